@@ -1,0 +1,94 @@
+# Functional mode constraints
+
+# Clocks
+create_clock -name clk -period 13.333 [get_ports clk]
+create_clock -name ctl_clk -period 40.0 [get_ports ctl_clk]
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Test controls
+# Hold test_mode low: the field never runs with the reset synchronisers bypassed or the lane clock gates forced open.
+set_case_analysis 0 [get_ports test_mode]
+# Hold scan_en low: functional operation never shifts the chains.
+set_case_analysis 0 [get_ports scan_en]
+
+# Boundary drive and load
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.030 [all_outputs]
+set_max_transition 1.5 [current_design]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# Widen the derate on the SRAMs because their only timing view is typical.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set control [at_mean_arrival ctl_clk]
+
+# Pixel input stream
+set pixel_inputs [get_ports {pix_valid pix_data[*] pix_sof pix_eor}]
+set_input_delay {*}$core -max 5.3 $pixel_inputs
+set_input_delay {*}$core -min 0.0 $pixel_inputs
+set_output_delay {*}$core -max 6.0 [get_ports pix_ready]
+set_output_delay {*}$core -min 0.0 [get_ports pix_ready]
+
+# Output stream
+set_input_delay {*}$core -max 5.3 [get_ports out_ready]
+set_input_delay {*}$core -min 0.0 [get_ports out_ready]
+set stream_outputs [get_ports {out_valid out_data[*] out_last}]
+set_output_delay {*}$core -max 6.0 $stream_outputs
+set_output_delay {*}$core -min 0.0 $stream_outputs
+
+# Register port
+set control_inputs [get_ports {ctl_req ctl_write ctl_addr[*] ctl_wdata[*]}]
+set control_outputs [get_ports {ctl_ack ctl_rdata[*]}]
+set_input_delay {*}$control -max 20.0 $control_inputs
+set_input_delay {*}$control -min 0.0 $control_inputs
+set_output_delay {*}$control -max 20.0 $control_outputs
+set_output_delay {*}$control -min 0.0 $control_outputs
+
+# Test ports
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set core_test_inputs [concat [get_ports {test_mode scan_en}] $core_scan_in]
+set_input_delay {*}$core -max 20.0 $core_test_inputs
+set_input_delay {*}$core -min 0.0 $core_test_inputs
+set_input_delay {*}$control -max 20.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$control -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$core -max 20.0 $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_output_delay {*}$control -max 20.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$control -min 0.0 [get_ports {scan_out[7]}]
+# Relax the core chains only once layout has stitched them to scan_in and scan_out.
+if {[llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[0]}]]]} {
+    # Give the chains two cycles from scan_in: their 20 ns budget exceeds the functional period, and nothing shifts here.
+    set_multicycle_path 2 -setup -from $core_scan_in
+    # Keep the hold check of the chain inputs at the launch edge.
+    set_multicycle_path 1 -hold -from $core_scan_in
+    # Give the chains two cycles to scan_out, which nothing samples in functional operation.
+    set_multicycle_path 2 -setup -to $core_scan_out
+    # Keep the hold check of the chain outputs at the launch edge.
+    set_multicycle_path 1 -hold -to $core_scan_out
+}
+
+# Asynchronous resets
+# Bound the raw resets, which are asserted asynchronously and reach only the reset synchronisers here.
+set_max_delay 13.333 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
+# Drop the hold check of the raw resets, which have no clock relation to either domain.
+set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]
+
+# Clock domain crossings
+# Bound the configuration word and the request into the core domain to one core period, so that the word settles before the synchronised request captures it.
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks clk]
+# Bound the counters and the acknowledge into the register port domain to one core period for the same reason.
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctl_clk]
+# Drop hold between the asynchronous clocks, where the synchronisers carry the timing.
+set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks clk]
+# Drop hold in the other direction as well.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
