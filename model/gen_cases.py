@@ -7,7 +7,7 @@ import random
 import sys
 import time
 
-from mq_decoder import decode_stream, parse_packets
+from mq_decoder import CausalityError, StreamError, decode_stream, parse_packets
 from photon_model import (
     DEFAULT_ROUND,
     KEEP_DECISION,
@@ -463,7 +463,7 @@ def main():
         try:
             case = CASES[name]()
             files = case_files(case)
-        except CaseError as error:
+        except (CaseError, CausalityError, StreamError) as error:
             print(f"FAIL {name}: {error}")
             return 1
         for file_name, (values, digits) in files.items():
