@@ -3,7 +3,6 @@
 TILE_ROWS = 256
 TILE_COLUMNS = 512
 STRIPE_ROWS = 4
-STRIPES_PER_FRAME = TILE_ROWS // STRIPE_ROWS
 SAMPLES = STRIPE_ROWS * TILE_COLUMNS
 PLANES = 8
 SEGMENT_BYTES = 256
@@ -462,8 +461,3 @@ def encode_stripes(stripes):
         words.extend(stripe_packet(stripe, segments))
         north = stripe.rows[STRIPE_ROWS - 1]
     return words
-
-
-def encode_pixels(pixels, round_value=DEFAULT_ROUND):
-    ingest = ingest_pixels(pixels, round_value)
-    return ingest, encode_stripes(ingest.stripes)

@@ -18,7 +18,6 @@ from photon_model import (
     MQEncoder,
     Stripe,
     budget_allows,
-    ceil_div,
     code_plane,
     code_plane_unbounded,
     code_stripe,

@@ -169,6 +169,17 @@ class IngestTest(unittest.TestCase):
         self.assertFalse(ingest.stripes[0].padded)
         self.assertEqual(ingest.stripes[0].rows[1][0], 3)
 
+    def test_long_last_row(self):
+        # The frame ends at column 511 of row 255, so the pixels after it are
+        # dropped between frames and the next start of frame is no error.
+        pixels = [(0, row == 0 and column == 0, column == 511 and row < 255)
+                  for row in range(256) for column in range(512)]
+        pixels += [(0, False, False), (0, False, True), (120, True, False)]
+        ingest = self.run_rows(pixels)
+        self.assertEqual((ingest.row_errors, ingest.frame_errors, ingest.dropped), (1, 0, 2))
+        self.assertEqual(len(ingest.stripes), 64)
+        self.assertEqual((ingest.frame, ingest.column), (1, 1))
+
     def test_pixels_between_frames(self):
         ingest = self.run_rows([(120, False, False), (120, False, True)])
         self.assertEqual((ingest.dropped, ingest.stripes), (2, []))
