@@ -1,0 +1,642 @@
+// Coder lane
+
+module coder_lane (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  input  logic        dec_valid,
+  input  logic        dec_first,
+  input  logic        dec_bit,
+  input  logic [5:0]  dec_label,
+  input  logic [2:0]  pass_plane,
+  input  logic        pass_slot,
+  input  logic        pass_empty,
+
+  output logic        hold,
+
+  output logic        wr_req,
+  output logic        wr_slot,
+  output logic [8:0]  wr_addr,
+  output logic [31:0] wr_data,
+  input  logic        wr_grant,
+
+  output logic        res_valid,
+  output logic        res_slot,
+  output logic [2:0]  res_plane,
+  output logic [8:0]  res_length,
+  output logic [11:0] res_raw_start
+);
+
+  // Input stage on the free-running clock. It sees every decision, so it decides
+  // whether the lane clock runs.
+  logic        in_live;
+  logic        in_first;
+  logic        in_bit;
+  logic [5:0]  in_label;
+  logic [10:0] in_index;
+  logic [11:0] input_count;
+  logic        pass_live;
+  logic [2:0]  front_plane;
+  logic        front_slot;
+  logic [10:0] input_index;
+  logic        input_live;
+
+  assign input_index = dec_first ? 11'd0 : input_count[10:0];
+  assign input_live = dec_valid & (dec_first ? ~pass_empty : pass_live);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_live <= 1'b0;
+      input_count <= 12'd2048;
+      pass_live <= 1'b0;
+      front_plane <= 3'd0;
+      front_slot <= 1'b0;
+    end else begin
+      in_live <= input_live;
+      if (dec_valid) begin
+        input_count <= {1'b0, input_index} + 12'd1;
+      end
+      if (dec_valid && dec_first) begin
+        pass_live <= ~pass_empty;
+        front_plane <= pass_plane;
+        front_slot <= pass_slot;
+      end else if (input_live && input_index == 11'd2047) begin
+        pass_live <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dec_valid) begin
+      in_first <= dec_first;
+      in_bit <= dec_bit;
+      in_label <= dec_label;
+      in_index <= input_index;
+    end
+  end
+
+  // lane clock
+  logic lane_clk;
+  logic lane_busy;
+  logic gate_enable;
+
+  assign gate_enable = in_live | lane_busy;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_mode),
+    .gated_clk   (lane_clk)
+  );
+
+  // coding stage tags
+  logic        k_valid;
+  logic        k_first;
+  logic        k_bit;
+  logic [10:0] k_index;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      k_valid <= 1'b0;
+    end else begin
+      k_valid <= in_live;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (in_live) begin
+      k_first <= in_first;
+      k_bit <= in_bit;
+      k_index <= in_index;
+    end
+  end
+
+  // MQ coder
+  logic        coded;
+  logic        coded_last;
+  logic        coded_drop;
+  logic [3:0]  coded_shift;
+  logic [1:0]  bytes_bound;
+  logic [1:0]  byte_count;
+  logic [15:0] byte_data;
+  logic        flush_valid;
+  logic [1:0]  flush_count;
+  logic [23:0] flush_data;
+  logic        coder_busy;
+
+  mq_coder u_mq_coder (
+    .clk         (lane_clk),
+    .rst_n       (rst_n),
+    .next_valid  (in_live),
+    .next_first  (in_first),
+    .next_label  (in_label),
+    .next_bit    (in_bit),
+    .code        (coded),
+    .code_last   (coded_last),
+    .code_drop   (coded_drop),
+    .coded_shift (coded_shift),
+    .bytes_bound (bytes_bound),
+    .byte_count  (byte_count),
+    .byte_data   (byte_data),
+    .flush_valid (flush_valid),
+    .flush_count (flush_count),
+    .flush_data  (flush_data),
+    .busy        (coder_busy)
+  );
+
+  // Budget rule. The score holds floor((S + 30) / 7) and its remainder for the
+  // shifts that have left the register stage, so adding the shift now there gives
+  // S(i - 1) for the decision after the one being coded.
+  logic        next_coded;
+  logic        prev_coded;
+  logic [8:0]  score_q;
+  logic [2:0]  score_r;
+  logic [4:0]  r_sum;
+  logic [1:0]  q_step;
+  logic [2:0]  r_new;
+  logic [9:0]  q_sum;
+  logic [8:0]  q_new;
+  logic [11:0] tail_distance;
+  logic [9:0]  budget;
+  logic        budget_ok;
+  logic        continue_next;
+  logic        raw;
+  logic        raw_first;
+  logic        restart;
+  logic        pass_end;
+
+  assign coded = k_valid & (k_first | next_coded);
+
+  assign r_sum = {2'd0, score_r} + {1'b0, coded_shift};
+
+  always_comb begin
+    if (r_sum >= 5'd21) begin
+      q_step = 2'd3;
+    end else if (r_sum >= 5'd14) begin
+      q_step = 2'd2;
+    end else if (r_sum >= 5'd7) begin
+      q_step = 2'd1;
+    end else begin
+      q_step = 2'd0;
+    end
+  end
+
+  // subtracting 7 q_step is adding q_step modulo 8
+  assign r_new = r_sum[2:0] + {1'b0, q_step};
+  assign q_sum = {1'b0, score_q} + {8'd0, q_step};
+  assign q_new = q_sum[9] ? 9'd511 : q_sum[8:0];
+
+  // ceil((2046 - i) / 8) raw bytes follow if decision i + 1 is coded and is the last
+  assign tail_distance = (12'd2053 - {1'b0, k_index}) >> 3;
+  assign budget = {1'b0, q_new} + tail_distance[9:0];
+  assign budget_ok = budget <= 10'd254;
+  assign continue_next = (k_index < 11'd255) | budget_ok;
+  assign coded_last = coded & ((k_index == 11'd2047) | ~continue_next);
+  assign coded_drop = coded_last & (k_index == 11'd255);
+  assign raw = k_valid & ~coded;
+  assign raw_first = raw & prev_coded;
+  assign restart = raw_first & (k_index == 11'd256);
+  assign pass_end = k_index == 11'd2047;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_coded <= 1'b0;
+      prev_coded <= 1'b0;
+      score_q <= 9'd4;
+      score_r <= 3'd2;
+    end else begin
+      if (k_valid) begin
+        next_coded <= coded & ~coded_last;
+        prev_coded <= coded;
+      end
+      if (k_valid && k_first) begin
+        score_q <= 9'd4;
+        score_r <= 3'd2;
+      end else begin
+        score_q <= q_new;
+        score_r <= r_new;
+      end
+    end
+  end
+
+  // Raw store of samples 0 to 255, one word per 32 samples into words 56 to 63
+  logic [30:0] store_bits;
+  logic [31:0] store_word;
+  logic        store_done;
+  logic        rawhold_valid;
+  logic        rawhold_slot;
+  logic [8:0]  rawhold_addr;
+  logic [31:0] rawhold_data;
+  logic        push_raw;
+
+  assign store_word = {store_bits, k_bit};
+  assign store_done = k_valid & (k_index < 11'd256) & (k_index[4:0] == 5'd31);
+
+  always_ff @(posedge lane_clk) begin
+    if (k_valid && k_index < 11'd256) begin
+      store_bits <= store_word[30:0];
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rawhold_valid <= 1'b0;
+    end else if (store_done) begin
+      rawhold_valid <= 1'b1;
+    end else if (push_raw) begin
+      rawhold_valid <= 1'b0;
+    end
+  end
+
+  // sample 32w + k goes to bit 7 - k % 8 of byte k / 8
+  always_ff @(posedge lane_clk) begin
+    if (store_done) begin
+      rawhold_slot <= front_slot;
+      rawhold_addr <= {front_plane, 3'b111, k_index[7:5]};
+      rawhold_data <= {store_word[7:0], store_word[15:8], store_word[23:16], store_word[31:24]};
+    end
+  end
+
+  // register stage tags
+  logic d_valid;
+  logic d_first;
+  logic d_coded;
+  logic d_raw;
+  logic d_raw_first;
+  logic d_restart;
+  logic d_end;
+  logic d_bit;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_valid <= 1'b0;
+    end else begin
+      d_valid <= k_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (k_valid) begin
+      d_first <= k_first;
+      d_coded <= coded;
+      d_raw <= raw;
+      d_raw_first <= raw_first;
+      d_restart <= restart;
+      d_end <= pass_end;
+      d_bit <= k_bit;
+    end
+  end
+
+  // byte stage tags
+  logic e1_valid;
+  logic e1_first;
+  logic e1_coded;
+  logic e1_raw;
+  logic e1_raw_first;
+  logic e1_restart;
+  logic e1_end;
+  logic e1_bit;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e1_valid <= 1'b0;
+    end else begin
+      e1_valid <= d_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (d_valid) begin
+      e1_first <= d_first;
+      e1_coded <= d_coded;
+      e1_raw <= d_raw;
+      e1_raw_first <= d_raw_first;
+      e1_restart <= d_restart;
+      e1_end <= d_end;
+      e1_bit <= d_bit;
+    end
+  end
+
+  // Raw bits after the codeword, MSB first from a byte boundary
+  logic [7:0] raw_acc;
+  logic [2:0] raw_count;
+  logic [7:0] raw_base;
+  logic [2:0] raw_position;
+  logic [7:0] raw_byte;
+  logic       raw_done;
+  logic       raw_take;
+
+  assign raw_take = e1_valid & e1_raw;
+  assign raw_base = e1_raw_first ? 8'd0 : raw_acc;
+  assign raw_position = e1_raw_first ? 3'd0 : raw_count;
+  assign raw_byte = raw_base | ({e1_bit, 7'd0} >> raw_position);
+  assign raw_done = raw_take & ((raw_position == 3'd7) | e1_end);
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_acc <= 8'd0;
+      raw_count <= 3'd0;
+    end else if (raw_take) begin
+      raw_acc <= raw_done ? 8'd0 : raw_byte;
+      raw_count <= raw_position + 3'd1;
+    end
+  end
+
+  // packer stage
+  logic        e2_valid;
+  logic        e2_first;
+  logic        e2_coded;
+  logic        e2_raw;
+  logic        e2_raw_first;
+  logic        e2_restart;
+  logic        e2_end;
+  logic [1:0]  e2_count;
+  logic [15:0] e2_data;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e2_valid <= 1'b0;
+      e2_count <= 2'd0;
+    end else begin
+      e2_valid <= e1_valid;
+      if (e1_valid && e1_coded) begin
+        e2_count <= byte_count;
+      end else begin
+        e2_count <= {1'b0, raw_done};
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (e1_valid) begin
+      e2_first <= e1_first;
+      e2_coded <= e1_coded;
+      e2_raw <= e1_raw;
+      e2_raw_first <= e1_raw_first;
+      e2_restart <= e1_restart;
+      e2_end <= e1_end;
+    end
+    if (e1_valid && e1_coded) begin
+      e2_data <= byte_data;
+    end else begin
+      e2_data <= {8'd0, raw_byte};
+    end
+  end
+
+  // Word packer. Up to four bytes stay in the accumulator, so the word that closes
+  // a pass always carries its result.
+  logic [2:0]  pk_pos;
+  logic [31:0] pk_acc;
+  logic [5:0]  pk_word;
+  logic [10:0] pk_index;
+  logic [8:0]  pk_length;
+  logic [11:0] pk_raw_start;
+  logic        pk_close_pending;
+  logic [2:0]  pk_plane;
+  logic        pk_slot;
+
+  logic [10:0] slot_index;
+  logic [1:0]  slot_count;
+  logic [15:0] slot_data;
+  logic [1:0]  fl_count;
+  logic [23:0] fl_data;
+  logic [2:0]  in_count;
+  logic [31:0] in_data;
+  logic        slot_restart;
+  logic [2:0]  keep_pos;
+  logic [31:0] keep_acc;
+  logic [5:0]  keep_word;
+  logic [3:0]  total;
+  logic [63:0] merged;
+  logic        spill;
+  logic        block;
+  logic        push_packer;
+  logic [5:0]  word_after;
+  logic [31:0] acc_after;
+  logic [2:0]  pos_after;
+  logic [8:0]  flush_length;
+  logic [8:0]  length_now;
+  logic [11:0] raw_start_now;
+  logic        close;
+  logic        open;
+
+  assign slot_index = e2_first ? 11'd0 : pk_index;
+  assign slot_count = e2_valid ? e2_count : 2'd0;
+  assign slot_data = (slot_count == 2'd2) ? e2_data : (slot_count == 2'd1) ? {8'd0, e2_data[7:0]} : 16'd0;
+  assign fl_count = flush_valid ? flush_count : 2'd0;
+  assign fl_data = flush_valid ? flush_data : 24'd0;
+  assign in_count = {1'b0, fl_count} + {1'b0, slot_count};
+  assign in_data = {8'd0, fl_data} | ({16'd0, slot_data} << {fl_count, 3'd0});
+
+  assign slot_restart = e2_valid & e2_restart;
+  assign keep_pos = slot_restart ? 3'd0 : pk_pos;
+  assign keep_acc = slot_restart ? 32'd0 : pk_acc;
+  assign keep_word = slot_restart ? 6'd0 : pk_word;
+  assign total = {1'b0, keep_pos} + {1'b0, in_count};
+  assign merged = {32'd0, keep_acc} | ({32'd0, in_data} << {keep_pos, 3'd0});
+  assign spill = total > 4'd4;
+
+  // A codeword word at 56 or above before the decision at 256 belongs to a
+  // codeword that will be dropped, and would overwrite the raw store.
+  assign block = e2_valid & (slot_index < 11'd256) & (keep_word >= 6'd56);
+  assign push_packer = spill & ~block;
+  assign word_after = keep_word + {5'd0, push_packer};
+  assign acc_after = spill ? merged[63:32] : merged[31:0];
+  assign pos_after = spill ? total[2:0] - 3'd4 : total[2:0];
+
+  assign flush_length = {1'b0, pk_word, 2'b00} + {6'd0, pk_pos} + {7'd0, fl_count};
+  assign length_now = flush_valid ? flush_length : slot_restart ? 9'd0 : pk_length;
+  assign raw_start_now = (e2_valid & e2_raw_first) ? (e2_restart ? 12'd0 : {1'b0, slot_index}) : pk_raw_start;
+  assign close = (flush_valid & pk_close_pending) | (e2_valid & e2_raw & e2_end);
+  assign open = e2_valid & e2_first;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pk_pos <= 3'd0;
+      pk_acc <= 32'd0;
+      pk_word <= 6'd0;
+      pk_index <= 11'd0;
+      pk_length <= 9'd0;
+      pk_raw_start <= 12'd2048;
+      pk_close_pending <= 1'b0;
+      pk_plane <= 3'd0;
+      pk_slot <= 1'b0;
+    end else begin
+      if (close || open) begin
+        pk_pos <= 3'd0;
+        pk_acc <= 32'd0;
+        pk_word <= 6'd0;
+      end else begin
+        pk_pos <= pos_after;
+        pk_acc <= acc_after;
+        pk_word <= word_after;
+      end
+      if (open) begin
+        pk_index <= 11'd1;
+        pk_length <= 9'd0;
+        pk_raw_start <= 12'd2048;
+        pk_plane <= front_plane;
+        pk_slot <= front_slot;
+      end else begin
+        if (e2_valid) begin
+          pk_index <= slot_index + 11'd1;
+        end
+        pk_length <= length_now;
+        pk_raw_start <= raw_start_now;
+      end
+      if (e2_valid && e2_coded && e2_end) begin
+        pk_close_pending <= 1'b1;
+      end else if (flush_valid) begin
+        pk_close_pending <= 1'b0;
+      end
+    end
+  end
+
+  // closing word, written the cycle after the close
+  logic        tail_valid;
+  logic        tail_slot;
+  logic [8:0]  tail_addr;
+  logic [31:0] tail_data;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_valid <= 1'b0;
+    end else begin
+      tail_valid <= close;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (close) begin
+      tail_slot <= pk_slot;
+      tail_addr <= {pk_plane, word_after};
+      tail_data <= acc_after;
+    end
+  end
+
+  // output FIFO: last, slot, address, data
+  logic [42:0] fifo_entry [8];
+  logic [2:0]  fifo_write;
+  logic [2:0]  fifo_read;
+  logic [3:0]  fifo_count;
+  logic        push;
+  logic        pop;
+  logic [42:0] push_entry;
+  logic [42:0] head;
+
+  assign push_raw = rawhold_valid & ~tail_valid & ~push_packer;
+  assign push = tail_valid | push_packer | rawhold_valid;
+
+  always_comb begin
+    if (tail_valid) begin
+      push_entry = {1'b1, tail_slot, tail_addr, tail_data};
+    end else if (push_packer) begin
+      push_entry = {1'b0, pk_slot, pk_plane, keep_word, merged[31:0]};
+    end else begin
+      push_entry = {1'b0, rawhold_slot, rawhold_addr, rawhold_data};
+    end
+  end
+
+  assign head = fifo_entry[fifo_read];
+  assign wr_req = fifo_count != 4'd0;
+  assign wr_slot = head[41];
+  assign wr_addr = head[40:32];
+  assign wr_data = head[31:0];
+  assign pop = wr_req & wr_grant;
+
+  always_ff @(posedge lane_clk) begin
+    if (push) begin
+      fifo_entry[fifo_write] <= push_entry;
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_write <= 3'd0;
+      fifo_read <= 3'd0;
+      fifo_count <= 4'd0;
+    end else begin
+      if (push) begin
+        fifo_write <= fifo_write + 3'd1;
+      end
+      if (pop) begin
+        fifo_read <= fifo_read + 3'd1;
+      end
+      fifo_count <= fifo_count + {3'd0, push} - {3'd0, pop};
+    end
+  end
+
+  // result of the pass, reported once its closing word is granted
+  logic result_waiting;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      result_waiting <= 1'b0;
+      res_slot <= 1'b0;
+      res_plane <= 3'd0;
+      res_length <= 9'd0;
+      res_raw_start <= 12'd0;
+    end else begin
+      res_valid <= pop & head[42];
+      if (close) begin
+        result_waiting <= 1'b1;
+        res_slot <= pk_slot;
+        res_plane <= pk_plane;
+        res_length <= length_now;
+        res_raw_start <= raw_start_now;
+      end else if (pop && head[42]) begin
+        result_waiting <= 1'b0;
+      end
+    end
+  end
+
+  // Hold. Count in bytes what can still reach the FIFO if the window keeps issuing
+  // for four more cycles: exact bytes already formed, two bytes for each decision
+  // not yet past the register stage, a flush, a raw-store word and the padding of
+  // two closing words.
+  logic [1:0] e1_bound;
+  logic       raw_soon;
+  logic [6:0] hold_bytes;
+
+  assign e1_bound = !e1_valid ? 2'd0 : e1_coded ? byte_count : {1'b0, e1_raw};
+  assign raw_soon = (k_valid & (k_index < 11'd256) & (k_index[4:0] == 5'd31))
+                  | (in_live & (in_index < 11'd256) & (in_index[4:0] == 5'd31))
+                  | ((input_count < 12'd256) & (input_count[4:0] >= 5'd28));
+  assign hold_bytes = {1'b0, fifo_count, 2'b00}
+                    + {4'd0, tail_valid, 2'b00}
+                    + {4'd0, rawhold_valid, 2'b00}
+                    + {4'd0, raw_soon, 2'b00}
+                    + {4'd0, pk_pos}
+                    + {5'd0, e2_count}
+                    + {5'd0, e1_bound}
+                    + {5'd0, bytes_bound}
+                    + {5'd0, k_valid, 1'b0}
+                    + {5'd0, in_live, 1'b0}
+                    + 7'd17;
+  assign hold = hold_bytes > 7'd32;
+
+  assign lane_busy = k_valid | d_valid | e1_valid | e2_valid | coder_busy | wr_req
+                   | tail_valid | rawhold_valid | res_valid | pk_close_pending;
+
+  // Checks: no word is lost, no segment exceeds 256 bytes, and passes do not overlap
+  // in the packer.
+  always @(posedge lane_clk) begin
+    if (rst_n) begin
+      assert (!(push && fifo_count == 4'd8 && !pop));
+      assert (!(tail_valid && push_packer));
+      assert (!(store_done && rawhold_valid && !push_raw));
+      assert (!(flush_valid && e2_valid && e2_coded && e2_count != 2'd0));
+      assert (!(open && e2_count != 2'd0));
+      assert (in_count <= 3'd4);
+      if (close) begin
+        assert (!result_waiting);
+        assert ({1'b0, word_after, 2'b00} + {6'd0, pos_after} <= 9'd256);
+        assert (pos_after != 3'd0);
+        assert (length_now <= 9'd256);
+      end
+    end
+  end
+
+endmodule
