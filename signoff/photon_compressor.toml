@@ -42,7 +42,17 @@ reason = "each domain's reset is asserted asynchronously and released through it
 scheme = "other"
 from = ["rst_n", "ctl_rst_n"]
 modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronisers, and the tester changes the resets only while both clocks are stopped"
+reason = "test_mode bypasses the reset synchronisers, so each raw reset reaches every register of its domain; the tester holds the resets steady while it clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_*_crossing.src_req", "u_control.u_*_crossing.dst_ack"]
+reason = "request and acknowledge of the configuration and counter handshakes, each through a two-flop sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_*_crossing.src_hold"]
+reason = "the holding register loads only while request and synchronised acknowledge are low, and the receiver captures it one cycle after the synchronised request rises"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
