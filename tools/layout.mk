@@ -1,0 +1,115 @@
+# Layout rules: OpenROAD-flow-scripts driven by laypnr
+
+LAYOUT_TOOL ?= /usr/local/bin/laypnr
+LAYOUT_VIEWER ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PYTHON ?= python3
+NUM_CORES ?= 4
+BUILD ?= build
+
+LAYOUT_DIR = $(abspath $(BUILD))/layout
+LAYOUT_RESULTS = $(LAYOUT_DIR)/results/sky130hd/photon_compressor/base
+LAYOUT_LOGS = $(LAYOUT_DIR)/logs/sky130hd/photon_compressor/base
+LAYOUT_REPORTS = $(LAYOUT_DIR)/reports/sky130hd/photon_compressor/base
+LAYOUT_STAMPS = $(LAYOUT_DIR)/stamps
+LAYOUT_CONFIG = $(abspath flow/config.mk)
+
+# Inputs, by the front end's names where it is included
+SYNTH_NETLIST ?= $(BUILD)/synth/photon_compressor.v
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_SDC ?= $(abspath constraints/func.sdc)
+LAYOUT_MACRO_DIR = $(abspath $(or $(MACRO_DIR),$(BUILD)/macros))
+LAYOUT_CELL_DIR = $(abspath $(or $(CELLS_DIR),$(BUILD)/cells))
+LAYOUT_SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+LAYOUT_SRAM_LEFS = $(foreach m,$(LAYOUT_SRAMS),$(LAYOUT_MACRO_DIR)/$(m).lef)
+LAYOUT_SRAM_LIBS = $(foreach m,$(LAYOUT_SRAMS),$(LAYOUT_MACRO_DIR)/$(m)_TT_1p8V_25C.lib)
+LAYOUT_SLOW_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+LAYOUT_PLATFORM_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+# The flow's own make, one list of stages at a time
+LAYOUT_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_CONFIG) PROJECT_DIR=$(CURDIR) WORK_HOME=$(LAYOUT_DIR) \
+  OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(NUM_CORES) \
+  SYNTH_NETLIST=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(LAYOUT_SDC) \
+  MACRO_VIEW_DIR=$(LAYOUT_MACRO_DIR) CELL_LIST_DIR=$(LAYOUT_CELL_DIR)
+
+# A layout script on a saved stage
+LAYOUT_SCRIPT = FLOW_HOME=$(FLOW_HOME) OMP_NUM_THREADS=$(NUM_CORES) $(LAYOUT_TOOL) -threads $(NUM_CORES) -no_splash -exit
+
+LAYOUT_FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_CONFIG) $(LAYOUT_SRAM_LEFS) $(LAYOUT_SRAM_LIBS) \
+  $(LAYOUT_CELL_DIR)/dont_use.txt $(LAYOUT_CELL_DIR)/cts_buffers.txt \
+  $(addprefix flow/,floorplan.tcl sram_grid.tcl pins.tcl scan_swap.tcl macro_place.tcl pdn.tcl power_sources.tcl)
+LAYOUT_GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl
+LAYOUT_DETAIL_PLACE_INPUTS = flow/padding.tcl
+LAYOUT_REPORT_INPUTS = flow/place_report.tcl flow/clock_trunk.tcl
+
+# Rewrite a stamp only when the sums of its inputs change
+define layout_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: $(notdir $@) changed"; fi
+endef
+
+.PHONY: layout-force
+layout-force:
+
+$(LAYOUT_STAMPS)/floorplan.sha: layout-force $(LAYOUT_NETLIST) $(LAYOUT_SRAM_LEFS) $(LAYOUT_SRAM_LIBS) \
+  $(LAYOUT_CELL_DIR)/dont_use.txt
+	$(call layout_stamp,$(LAYOUT_FLOORPLAN_INPUTS))
+
+$(LAYOUT_STAMPS)/global_place.sha: layout-force
+	$(call layout_stamp,$(LAYOUT_GLOBAL_PLACE_INPUTS))
+
+$(LAYOUT_STAMPS)/detail_place.sha: layout-force
+	$(call layout_stamp,$(LAYOUT_DETAIL_PLACE_INPUTS))
+
+$(LAYOUT_STAMPS)/report.sha: layout-force
+	$(call layout_stamp,$(LAYOUT_REPORT_INPUTS))
+
+# Front-end products made under other names
+$(LAYOUT_SRAM_LEFS) $(LAYOUT_SRAM_LIBS) &:
+	$(MAKE) --no-print-directory macro-views
+$(LAYOUT_CELL_DIR)/dont_use.txt:
+	$(MAKE) --no-print-directory cells
+
+# Floorplan: outline, pins, scan swap, macros, taps, grid
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_STAMPS)/floorplan.sha
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_FLOW) do-1_synth do-floorplan
+
+# Global placement with the chains stitched
+$(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_STAMPS)/global_place.sha
+	$(LAYOUT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Repair and detailed placement
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb $(LAYOUT_STAMPS)/detail_place.sha
+	$(LAYOUT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# DEF, netlist, slow-corner timing and clock trunk of a saved stage
+$(LAYOUT_RESULTS)/%.def: $(LAYOUT_RESULTS)/%.odb $(LAYOUT_STAMPS)/report.sha
+	cd $(LAYOUT_DIR) && STAGE=$* RESULTS_DIR=$(LAYOUT_RESULTS) REPORTS_DIR=$(LAYOUT_REPORTS) \
+	  SLOW_LIB_FILES="$(LAYOUT_SLOW_LIB) $(LAYOUT_SRAM_LIBS)" \
+	  $(LAYOUT_SCRIPT) $(CURDIR)/flow/place_report.tcl > $(LAYOUT_LOGS)/$*_report.log 2>&1 \
+	  || (tail -20 $(LAYOUT_LOGS)/$*_report.log; exit 1)
+	@grep -E '^(Report|Trunk):|^(wns|tns|worst slack)' $(LAYOUT_LOGS)/$*_report.log
+	test -s $@
+
+# Netlist of the last stage that CI reaches, for the equivalence proof
+LAYOUT_PLACED_NETLIST = $(or $(PLACED_NETLIST),$(BUILD)/place/photon_compressor.v)
+$(LAYOUT_PLACED_NETLIST): $(LAYOUT_RESULTS)/3_3_place_gp.def
+	mkdir -p $(dir $@)
+	cp $(LAYOUT_RESULTS)/3_3_place_gp.v $@
+
+# Picture of the placed layout
+LAYOUT_PICTURE = $(LAYOUT_DIR)/photon_compressor_place.png
+$(LAYOUT_PICTURE): $(LAYOUT_RESULTS)/3_place.def flow/picture.tcl
+	LEF_FILES="$(LAYOUT_PLATFORM_LEFS) $(LAYOUT_SRAM_LEFS)" DEF_FILE=$< PICTURE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/picture.tcl
+
+# Floorplan and scan checks on a placed DEF
+LAYOUT_CHECK = $(PYTHON) flow/check_floorplan.py \
+  --lef $(LAYOUT_PLATFORM_LEFS) $(LAYOUT_SRAM_LEFS) --config $(LAYOUT_CONFIG)
