@@ -1,0 +1,61 @@
+# Layout settings for photon_compressor
+
+PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+BUILD_DIR ?= $(PROJECT_DIR)/build
+LAYOUT_FLOW_DIR = $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = photon_compressor
+export DESIGN_NICKNAME = photon_compressor
+export PLATFORM = sky130hd
+
+# Inputs
+SYNTH_NETLIST ?= $(BUILD_DIR)/synth/photon_compressor.v
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+export PROJECT_SDC_FILE = $(SDC_FILE)
+
+# Macros
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MASTERS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+MACRO_VIEW_DIR ?= $(BUILD_DIR)/macros
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(MACRO_VIEW_DIR)/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(MACRO_VIEW_DIR)/$(m)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+
+# Corners
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Approved cells
+CELL_LIST_DIR ?= $(BUILD_DIR)/cells
+export DONT_USE_CELLS = $(shell cat $(CELL_LIST_DIR)/dont_use.txt)
+export CTS_BUF_LIST = $(filter %clkbuf_1 %clkbuf_2 %clkbuf_4 %clkbuf_8,$(shell cat $(CELL_LIST_DIR)/cts_buffers.txt))
+
+# Floorplan
+export FLOORPLAN_UTILIZATION = 45
+export FLOORPLAN_ASPECT_RATIO = 3.5
+export FLOORPLAN_CELL_AREA ?=
+export PRE_FLOORPLAN_TCL = $(LAYOUT_FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(LAYOUT_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(LAYOUT_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LAYOUT_FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 0 0
+export PDN_TCL = $(LAYOUT_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LAYOUT_FLOW_DIR)/power_sources.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# Placement
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(LAYOUT_FLOW_DIR)/padding.tcl
+
+# Clock tree and routing
+export PRE_CTS_TCL = $(LAYOUT_FLOW_DIR)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_FLOW_DIR)/padding.tcl

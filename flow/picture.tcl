@@ -1,0 +1,14 @@
+# Placed layout picture
+
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# Draw cells and macros without the power grid or the taps
+save_image -width 1600 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
+  $::env(PICTURE)
+puts "Picture: $::env(PICTURE)"
