@@ -1,0 +1,103 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+worked from the requirements and the plan alone. Each row is a fault that they
+showed with a concrete case, the fix that the plan took, and the test or run that
+covers it. Testbench runs are named as ``+test=NAME`` of ``tb/photon_compressor_tb.sv``.
+Model checks are in ``model/review_checks.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A lane whose plane is empty in the next stripe is clock-gated while its back
+       stages and FIFO still hold the previous stripe's flush, so that segment never
+       completes and the packer hangs.
+     - high
+     - The gate stays enabled while the plane is not empty or the lane still holds
+       data of an earlier pass.
+     - ``r1``: plane 7 set in one stripe and empty for the next ten, compared with
+       the model and seen to complete.
+   * - R2
+     - The north row written by ingest in ping-pong halves is overwritten by stripe
+       ``n + 2`` before stripe ``n + 1`` is coded, when the output stalls for about
+       5,000 cycles or at ``LANES = 4``.
+     - high
+     - Ingest no longer writes the north macro. The context window copies row-3 word
+       ``k`` into north word ``k`` in the last pass, after reading north word
+       ``k + 1``. A slot is released only when fully read.
+     - ``r2``: ``out_ready`` low for 5,000 cycles mid-frame, compared word for word.
+       The extra bench at ``LANES = 4`` runs with ``pix_valid`` held high.
+   * - R3
+     - Segment addressing by lane loses a segment at ``LANES`` below 8, because a
+       lane's two planes share 64 words.
+     - high at ``LANES = 4``
+     - Addressing by plane, ``64 p + word``, the same map at every ``LANES``.
+     - ``r3`` in the extra bench at ``LANES = 4``: planes 0 and 4 both at 256 bytes.
+   * - R4
+     - The context pre-read and bypass give the first decision of a stripe the state
+       written by the previous stripe's last decision, while the decoder starts at
+       state 0.
+     - high
+     - The first decision of a pass reads state 0 with MPS 0, the bypass is blocked,
+       and the clear of all states wins over the last write.
+     - ``r4``: two identical sparse stripes back to back. An assertion in
+       ``coder_lane`` that every pass's first decision reads state 0.
+   * - R5
+     - The south-west neighbour of row 3 lies in the next stripe, which makes
+       decoding circular.
+     - high
+     - South-west is used in rows 1 and 2 only. Samples below the stripe read as zero.
+     - Model check R5: every stripe decoded with only the previous stripe's bottom
+       row, over random counts.
+   * - R6
+     - A keep-or-raw decision at sample 64 sends most planes at 0.1 to 0.3 photons per
+       pixel raw, although their codewords fit in the share.
+     - medium
+     - One keep-or-raw decision at sample 256, with the first 256 raw bits held. The
+       margin counts decisions still in the back stages.
+     - Model check R6 on the 16-stripe workload at 0.1, 0.2 and 0.3 photons per pixel.
+       The testbench checks the RTL against the model.
+   * - R7
+     - A ``clkbuf_8`` trunk costs about 0.4 ns a stage at the slow corner, so the
+       tree reaches 3.7 to 4.3 ns against the 3.5 ns limit.
+     - high
+     - A ``clkinv_8`` trunk on met3 with budgets of 1.6 ns pin to tap and 1.6 ns tap
+       to flop at the slow corner.
+     - Trunk estimate at placement (``flow/clock_trunk.tcl``), and the insertion
+       delay report after the tree.
+   * - R8
+     - Reciprocal and offset written as two registers cross about 15 core cycles
+       apart, so a start of frame between them rounds a frame with a pair that was
+       never programmed.
+     - medium
+     - Both fields are in one register and one crossing, and are applied together at
+       the next start of frame.
+     - ``r8``: a ``ROUND`` write timed so that a start of frame falls during the
+       crossing. Every frame matches one complete setting.
+   * - S1
+     - The stream carries no frame start, so after a short frame or a core reset a
+       decoder that counts 64 stripes per frame takes the next frame's first stripe
+       for a later stripe of the old frame and decodes it with the wrong north row.
+     - high
+     - The header carries the stripe index, a first-stripe flag and the frame number,
+       and ``out_last`` ends each stripe packet. The model's decoder finds frames from
+       the stream alone.
+     - ``malformed`` and ``resets``, whose expected streams the model decodes from the
+       stream alone.
+   * - S2
+     - An asynchronous reset of one domain while the other captures a crossing word
+       clears the held flops at slightly different times, so the capture is a mix of
+       old bits and zeros.
+     - medium
+     - Holding and capture registers have no reset. Only the request and acknowledge
+       flops are reset, and a reset lasts at least 160 ns.
+     - ``resets``: ``ctl_rst_n`` asserted while a configuration word crosses, after
+       which the next frame matches one complete setting.
