@@ -22,9 +22,13 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# Widen the derate on the SRAMs because their only timing view is typical.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
+# Widen the derate on the SRAMs because their only timing view is typical. An empty list
+# would derate every cell, so the derate is set only where their Liberty is loaded.
+set sram_cells [get_lib_cells -quiet */sky130_sram_*]
+if {[llength $sram_cells]} {
+    set_timing_derate -early 0.90 -cell_delay $sram_cells
+    set_timing_derate -late 1.10 -cell_delay $sram_cells
+}
 
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
