@@ -8,7 +8,6 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-CELL_PREFIX = "sky130_"
 MACRO_PREFIX = "sky130_sram_"
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign",
             "supply0", "supply1", "tri", "wand", "wor", "parameter", "localparam", "defparam"}
@@ -63,13 +62,13 @@ def def_cells(path):
     cell_of = {}
     clock_drivers = []
     section = None
-    statement = ""
-    with open(path, errors="replace") as text:
-        for line in text:
+    statement = []
+    with open(path, errors="replace") as source:
+        for line in source:
             words = line.split()
             if not words:
                 continue
-            if words[0] in ("COMPONENTS", "NETS", "SPECIALNETS") and section is None:
+            if words[0] in ("COMPONENTS", "NETS") and section is None:
                 section = words[0]
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -77,16 +76,17 @@ def def_cells(path):
                 continue
             if section is None:
                 continue
-            statement += " " + line.strip()
+            statement.append(line.strip())
             if not line.rstrip().endswith(";"):
                 continue
-            parts = statement.split()
-            statement = ""
+            text = " ".join(statement)
+            parts = text.split()
+            statement = []
             if section == "COMPONENTS" and parts[0] == "-":
                 cell_of[parts[1]] = parts[2]
                 counts[parts[2]] += 1
             elif section == "NETS" and parts[0] == "-" and "CLOCK" in parts:
-                pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(parts))
+                pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split(" + ")[0])
                 clock_drivers.append((parts[1], [(cell_of.get(inst, "PIN"), pin) for inst, pin in pins]))
     if not counts:
         sys.exit(f"offlist_count: no COMPONENTS in {path}")
@@ -106,10 +106,11 @@ def main():
         sys.exit(f"offlist_count: {args.approved} is empty")
     outputs = {"GCLK", "X", "Y", "Q", "Q_N"}
     failures = 0
+    tree_failures = 0
     for design in args.design:
         print(f"offlist_count: reading {design}")
         clock_drivers = []
-        if design.endswith((".def", ".def.gz")):
+        if design.endswith(".def"):
             counts, clock_drivers = def_cells(design)
         else:
             counts = verilog_cells(design)
@@ -125,23 +126,27 @@ def main():
         failures += sum(off.values())
 
         # Check the drivers of clock nets against the tree cells
-        if clock_drivers and tree is not None:
+        if not design.endswith(".def"):
+            print(f"offlist_count: {design}: clock nets are not marked in a netlist, tree cells not checked")
+        elif tree is None:
+            print(f"offlist_count: {design}: no {args.clock_cells}, tree cells not checked")
+        elif not clock_drivers:
+            print(f"offlist_count: {design}: no net is marked as a clock, tree cells not checked")
+        else:
             wrong = Counter()
             for net, pins in clock_drivers:
                 for cell, pin in pins:
-                    if pin in outputs and cell.startswith(CELL_PREFIX) and cell not in tree \
-                            and not cell.startswith(MACRO_PREFIX):
+                    if pin in outputs and cell not in tree and not cell.startswith(MACRO_PREFIX):
                         wrong[cell] += 1
             for cell, number in sorted(wrong.items()):
                 print(f"  on clock  {number:7d}  {cell}")
             print(f"offlist_count: {design}: {len(clock_drivers)} clock nets, "
-                  f"{sum(wrong.values())} driven by cells outside the tree list")
-            failures += sum(wrong.values())
-        elif not design.endswith(".def"):
-            print(f"offlist_count: {design}: clock nets are not marked in a netlist, tree cells not checked")
+                  f"{sum(wrong.values())} drivers outside the tree cells")
+            tree_failures += sum(wrong.values())
 
-    if failures:
-        print(f"offlist_count: FAIL, {failures} instances off the list")
+    if failures or tree_failures:
+        print(f"offlist_count: FAIL, {failures} instances off the list, "
+              f"{tree_failures} clock drivers outside the tree cells")
         sys.exit(1)
     print("offlist_count: PASS, no instance off the list")
 
