@@ -86,12 +86,15 @@ offlist: $(SYNTH_NETLIST) $(CELLS_LISTS)
 	    --clock-cells $(CELLS_DIR)/clock_cells.txt $(SYNTH_NETLIST)
 
 offlist-selftest: $(CELLS_LISTS)
-	@echo "offlist-selftest: the count must fail on tests/cases/offlist_buf16.v"
-	@out=$$($(PYTHON) flow/offlist_count.py --approved $(CELLS_DIR)/approved.txt \
-	    tests/cases/offlist_buf16.v 2>&1); status=$$?; echo "$$out"; \
-	if [ $$status -eq 1 ] && echo "$$out" | grep -q 'off list .*sky130_fd_sc_hd__buf_16'; then \
-	    echo "offlist-selftest: PASS, the strong buffer was caught"; \
-	else echo "offlist-selftest: FAIL, exit $$status"; exit 1; fi
+	@for case in offlist_buf16.v:'off list .*__buf_16' offlist_clock_buf.def:'on clock .*__buf_8'; do \
+	    file=tests/cases/$${case%%:*}; expected=$${case#*:}; \
+	    echo "offlist-selftest: the count must fail on $$file"; \
+	    out=$$($(PYTHON) flow/offlist_count.py --approved $(CELLS_DIR)/approved.txt \
+	        --clock-cells $(CELLS_DIR)/clock_cells.txt $$file 2>&1); status=$$?; echo "$$out"; \
+	    if [ $$status -eq 1 ] && echo "$$out" | grep -q "$$expected"; then \
+	        echo "offlist-selftest: PASS, $$file was caught"; \
+	    else echo "offlist-selftest: FAIL, exit $$status on $$file"; exit 1; fi; \
+	done
 
 # Equivalence with the RTL
 EQUIV_THREADS ?= 4
