@@ -55,8 +55,7 @@ endef
 .PHONY: layout-force
 layout-force:
 
-$(LAYOUT_STAMPS)/floorplan.sha: layout-force $(LAYOUT_NETLIST) $(LAYOUT_SRAM_LEFS) $(LAYOUT_SRAM_LIBS) \
-  $(LAYOUT_CELL_DIR)/dont_use.txt
+$(LAYOUT_STAMPS)/floorplan.sha: layout-force $(LAYOUT_NETLIST) $(MACRO_LEFS) $(MACRO_LIBERTY) $(CELLS_LISTS)
 	$(call layout_stamp,$(LAYOUT_FLOORPLAN_INPUTS))
 
 $(LAYOUT_STAMPS)/global_place.sha: layout-force
@@ -67,12 +66,6 @@ $(LAYOUT_STAMPS)/detail_place.sha: layout-force
 
 $(LAYOUT_STAMPS)/report.sha: layout-force
 	$(call layout_stamp,$(LAYOUT_REPORT_INPUTS))
-
-# Front-end products made under other names
-$(LAYOUT_SRAM_LEFS) $(LAYOUT_SRAM_LIBS) &:
-	$(MAKE) --no-print-directory macro-views
-$(LAYOUT_CELL_DIR)/dont_use.txt:
-	$(MAKE) --no-print-directory cells
 
 # Floorplan: outline, pins, scan swap, macros, taps, grid
 $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_STAMPS)/floorplan.sha
