@@ -264,6 +264,13 @@ def check_macros(design, lef, core, row_height):
         for inst, pin in terms:
             connected.add((inst, pin))
 
+    # Cells sit on rows only once they are legalized
+    row_ys = {round(float(row[4]) / design["units"], 3) for row in design["rows"]}
+    legalized = all(round(c["y"], 3) in row_ys for c in design["components"].values()
+                    if c["y"] is not None and lef.get(c["master"], {}).get("class", "").startswith("CORE"))
+    note("halos", "cells are legalized, so each is checked" if legalized
+         else "cells are not legalized yet, so only the rows are checked")
+
     boxes = {}
     for role, name in roles.items():
         component = design["components"][name]
@@ -294,13 +301,17 @@ def check_macros(design, lef, core, row_height):
         counts = pin_edge_counts(name, component, master, connected)
         halo = {edge: max(MIN_HALO, HALO_PER_PIN * counts[edge]) for edge in ("left", "bottom", "right", "top")}
         keep_out = [box[0] - halo["left"], box[1] - halo["bottom"], box[2] + halo["right"], box[3] + halo["top"]]
-        intruders = [cell for cell, other in design["components"].items()
-                     if other["x"] is not None and other["master"] in lef
-                     and lef[other["master"]]["class"].startswith("CORE")
-                     and "WELLTAP" not in lef[other["master"]]["class"]
-                     and overlaps(cell_box(other, lef), keep_out)]
-        if intruders:
-            fail("halos", f"{len(intruders)} cells inside the keep-out of {role}, such as {intruders[0]}")
+        rows_inside = [row[1] for row in design["rows"] if overlaps(row_box(row, design["units"]), keep_out)]
+        if rows_inside:
+            fail("halos", f"{len(rows_inside)} rows reach into the keep-out of {role}, such as {rows_inside[0]}")
+        if legalized:
+            intruders = [cell for cell, other in design["components"].items()
+                         if other["x"] is not None and other["master"] in lef
+                         and lef[other["master"]]["class"].startswith("CORE")
+                         and "WELLTAP" not in lef[other["master"]]["class"]
+                         and overlaps(cell_box(other, lef), keep_out)]
+            if intruders:
+                fail("halos", f"{len(intruders)} cells inside the keep-out of {role}, such as {intruders[0]}")
 
     for row in (NORTH_ROW, SOUTH_ROW):
         ordered = sorted(row, key=lambda role: boxes[role][0])
@@ -325,6 +336,11 @@ def check_macros(design, lef, core, row_height):
 def cell_box(component, lef):
     width, height = lef[component["master"]]["size"]
     return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def row_box(row, units):
+    x, y = float(row[3]) / units, float(row[4]) / units
+    return [x, y, x + float(row[7]) * float(row[11]) / units, y + 2.72]
 
 
 def overlaps(a, b):

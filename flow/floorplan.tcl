@@ -59,24 +59,24 @@ set core_sites [expr {int(round($width_target / $site_width))}]
 set rows_target [expr {int(round($height_target / $row_height))}]
 
 # Pick bottom margin and row count so that both macro rows sit on the grid
-# less than a row from the core edge
+# less than a row from the core edge, with the smallest shift
 set tallest [tcl::mathfunc::max {*}$macro_heights]
 set heights [lsort -unique -real $macro_heights]
 set choice {}
-for {set step 0} {$step <= 10 && $choice eq ""} {incr step} {
-  foreach rows [list [expr {$rows_target + $step}] [expr {$rows_target - $step}]] {
-    if {$choice ne ""} break
-    for {set k [expr {int(ceil($margin_min / $row_height))}]} {$k < 16} {incr k} {
-      set core_y0 [expr {$k * $row_height}]
-      set core_y1 [expr {$core_y0 + $rows * $row_height}]
-      set fits [expr {[sram_shift $core_y1 -1 {*}$grid_rule] < $row_height}]
-      foreach h $heights {
-        if {[sram_shift [expr {$core_y0 + $h}] 1 {*}$grid_rule] >= $row_height} {set fits 0}
-      }
-      if {$fits} {
-        set choice [list $rows $core_y0]
-        break
-      }
+set best_shift $row_height
+for {set step -3} {$step <= 3} {incr step} {
+  set rows [expr {$rows_target + $step}]
+  for {set k [expr {int(ceil($margin_min / $row_height))}]} {$k <= 8} {incr k} {
+    set core_y0 [expr {$k * $row_height}]
+    set core_y1 [expr {$core_y0 + $rows * $row_height}]
+    set shifts [list [sram_shift $core_y1 -1 {*}$grid_rule]]
+    foreach h $heights {
+      lappend shifts [sram_shift [expr {$core_y0 + $h}] 1 {*}$grid_rule]
+    }
+    set shift [tcl::mathfunc::max {*}$shifts]
+    if {$shift < $best_shift - 1e-6} {
+      set best_shift $shift
+      set choice [list $rows $core_y0]
     }
   }
 }
@@ -105,6 +105,7 @@ puts [format "Floorplan: core %.2f x %.2f um (%d sites, %d rows), utilization %.
   [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_sites $rows \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]]
 puts [format "Floorplan: die 0 0 %.2f %.2f, core %.2f %.2f %.2f %.2f" $die_x1 $die_y1 $core_x0 $core_y0 $core_x1 $core_y1]
+puts [format "Floorplan: SRAMs shifted at most %.2f um off the core edges to meet the 6.9 um grid" $best_shift]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_x1 $die_y1]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $core_y1]
