@@ -26,10 +26,10 @@ set pin_box [$clock_port getBBox]
 set x_start [expr {[$pin_box xMax] + 5 * $dbu}]
 set y_trunk [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set x_end $x_start
-foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"] {
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-  if {$inst ne "NULL"} {
-    set x_end [expr {max($x_end, [[$inst getBBox] xMax])}]
+foreach pin [all_registers -clock clk -clock_pins] {
+  set iterm [$block findITerm [get_full_name $pin]]
+  if {$iterm ne "NULL"} {
+    set x_end [expr {max($x_end, [[$iterm getBBox] xMax])}]
   }
 }
 set length [expr {($x_end - $x_start) / double($dbu)}]
