@@ -113,8 +113,8 @@ put_macro $macro(segment1) [expr {$core_x1 - [$master getWidth] / double($dbu)}]
 # so an edge with N pins needs about N x 0.34 um (half a met3 pitch a pin).
 # Rows are cut by the largest side and end keep-outs, since taps that sit
 # under a placement blockage fail the placement checks.
-set halo_x $min_halo
-set halo_y $min_halo
+set keep_out_x $min_halo
+set keep_out_y $min_halo
 foreach role [lsort [array names macro]] {
   set inst $macro($role)
   set box [$inst getBBox]
@@ -137,18 +137,18 @@ foreach role [lsort [array names macro]] {
     set depth [expr {[dict get $open_edges $edge] ? max($min_halo, 0.34 * [dict get $count $edge]) : 0.0}]
     dict set halo $edge $depth
     if {$edge in {left right}} {
-      set halo_x [expr {max($halo_x, $depth)}]
+      set keep_out_x [expr {max($keep_out_x, $depth)}]
     } else {
-      set halo_y [expr {max($halo_y, $depth)}]
+      set keep_out_y [expr {max($keep_out_y, $depth)}]
     }
   }
   puts [format "Halo %-9s pins %s, keep-out %s um" $role $count \
     [join [lmap edge {left bottom right top} {format %.1f [dict get $halo $edge]}] " "]]
 }
-set halo_x [expr {ceil($halo_x / $site_width) * $site_width}]
-set halo_y [expr {ceil($halo_y / $row_height) * $row_height}]
-puts [format "Halo: rows cut %.2f um beside and %.2f um below or above each SRAM" $halo_x $halo_y]
-cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+set keep_out_x [expr {ceil($keep_out_x / $site_width) * $site_width}]
+set keep_out_y [expr {ceil($keep_out_y / $row_height) * $row_height}]
+puts [format "Halo: rows cut %.2f um beside and %.2f um below or above each SRAM" $keep_out_x $keep_out_y]
+cut_rows -halo_width_x $keep_out_x -halo_width_y $keep_out_y
 
 # Keep logic out of the channels between neighbouring SRAMs
 foreach {west east} {row0 row1 row1 row2 row3 north} {
@@ -156,8 +156,8 @@ foreach {west east} {row0 row1 row1 row2 row3 north} {
   set east_box [$macro($east) getBBox]
   set x0 [$west_box xMax]
   set x1 [$east_box xMin]
-  set y0 [expr {max([$core yMin], min([$west_box yMin], [$east_box yMin]) - int($halo_y * $dbu))}]
-  set y1 [expr {min([$core yMax], max([$west_box yMax], [$east_box yMax]) + int($halo_y * $dbu))}]
+  set y0 [expr {max([$core yMin], min([$west_box yMin], [$east_box yMin]) - int($keep_out_y * $dbu))}]
+  set y1 [expr {min([$core yMax], max([$west_box yMax], [$east_box yMax]) + int($keep_out_y * $dbu))}]
   set channel [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
   $channel setSoft
   puts [format "Channel %s-%s soft blockage %.2f %.2f %.2f %.2f" $west $east \
