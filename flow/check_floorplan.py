@@ -291,6 +291,9 @@ def check_macros(design, lef, core, row_height):
         error = error - SRAM_GRID if error > SRAM_GRID / 2 else error
         if abs(error) > SRAM_TOLERANCE + 1e-6:
             fail("macros", f"{role} top edge {box[3]:.3f} is {error + SRAM_OFFSET:.2f} um above the 6.9 um grid")
+        die = design["die"]
+        if box[0] < die[0] or box[1] < die[1] or box[2] > die[2] or box[3] > die[3]:
+            fail("macros", f"{role} reaches outside the die")
         for value in box:
             if abs(value * 1000 - round(value * 200) * 5) > 1e-3:
                 fail("macros", f"{role} is off the 5 nm manufacturing grid")
