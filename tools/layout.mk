@@ -89,6 +89,8 @@ $(LAYOUT_RESULTS)/%.def: $(LAYOUT_RESULTS)/%.odb $(LAYOUT_STAMPS)/report.sha
 	  $(LAYOUT_SCRIPT) $(CURDIR)/flow/place_report.tcl > $(LAYOUT_LOGS)/$*_report.log 2>&1 \
 	  || (tail -20 $(LAYOUT_LOGS)/$*_report.log; exit 1)
 	@grep -E '^(Report|Trunk):|^(wns|tns|worst slack)' $(LAYOUT_LOGS)/$*_report.log
+	@if grep -E 'STA-0(349|351|363|366|471|473)' $(LAYOUT_LOGS)/$*_report.log; then \
+	  echo "layout: constraints that match nothing in $(LAYOUT_SDC)"; rm -f $@; exit 1; fi
 	test -s $@
 
 # Netlist of the last stage that CI reaches, for the equivalence proof
