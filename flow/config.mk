@@ -12,6 +12,8 @@ export PLATFORM = sky130hd
 SYNTH_NETLIST ?= $(BUILD_DIR)/synth/photon_compressor.v
 export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+# The scan stitch hands this file to later stages, since the flow's own copy
+# predates the chains that the scan exceptions name.
 export PROJECT_SDC_FILE = $(SDC_FILE)
 
 # Macros
@@ -41,6 +43,8 @@ export PRE_FLOORPLAN_TCL = $(LAYOUT_FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(LAYOUT_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LAYOUT_FLOW_DIR)/macro_place.tcl
+# Keep the flow's own SRAM halo at zero, since macro_place.tcl cuts the rows
+# by each edge's pin count.
 export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(LAYOUT_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(LAYOUT_FLOW_DIR)/power_sources.tcl
@@ -51,6 +55,8 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # Placement
+# The logic fills about a third of the free rows, so a target density of one
+# half keeps each unit together without crowding it.
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_FLOW_DIR)/scan_stitch.tcl
