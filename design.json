@@ -33,8 +33,22 @@
     "files": ["tb/photon_compressor_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps +seed=3",
+      "+test=registers +seed=5",
+      "+test=resets +seed=7",
+      "+test=malformed +seed=11 +pix_gap=20 +out_gap=20",
+      "+test=noisy +seed=13 +out_gap=10 +test_mode=1",
+      "+test=empty +seed=17 +pix_gap=10 +out_gap=30",
+      "+test=frame",
+      "+test=r1",
+      "+test=r2",
+      "+test=r4",
+      "+test=r8 +seed=23"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/photon_model.py",

@@ -1067,7 +1067,8 @@ module photon_compressor_tb;
     monitor_start(1'b0);
     feed_start();
     core_cycles(300);
-    if (feed_accepted != 0) fail("a start of frame was taken with ENABLE clear");
+    if (feed_accepted != 0)
+      fail($sformatf("a start of frame was taken at cycle %0d with ENABLE clear between frames", first_accept_cycle));
     if (pix_ready !== 1'b0) fail("pix_ready high with ENABLE clear between frames");
     reg_write(ADDR_CTRL, 32'h1);
     since = core_cycle;
@@ -1075,15 +1076,18 @@ module photon_compressor_tb;
     if (feed_accepted == 0) fail("no start of frame taken after ENABLE was set");
     while (feed_accepted < pix_count / 2) @(posedge core_strobe);
     reg_write(ADDR_CTRL, 32'h0);
+    since = last_ack_core_cycle;
     wait_case_done();
 
-    // A second start of frame waits for ENABLE
+    // A second start of frame waits for ENABLE, here inside the first frame
     pix_mem[pix_count] = pix_mem[0];
     pix_count++;
     feed_stop = pix_count;
     feed_on = 1'b1;
     core_cycles(300);
-    if (feed_next != pix_count - 1) fail("a start of frame was taken with ENABLE clear");
+    if (feed_next != pix_count - 1)
+      fail($sformatf("a start of frame inside frame 0 was taken at cycle %0d, %0d cycles after CTRL was written 0",
+                     last_accept_cycle, last_accept_cycle - since));
     reg_write(ADDR_CTRL, 32'h1);
     since = core_cycle;
     while (feed_next < pix_count && core_cycle < since + 400) @(posedge core_strobe);
@@ -1130,18 +1134,22 @@ module photon_compressor_tb;
     reg_read(ADDR_COUNTS, counts_before);
     core_reset_assert();
     load_case("r8", 1'b1);
-    exp_count_a = exp_count_b;
-    for (int i = 0; i < exp_count_b; i++) exp_a[i] = exp_b[i];
     reg_expect(ADDR_ROUND, gaps_round, 32'hffff_ffff, "ROUND during the core reset");
     reg_expect(ADDR_COUNTS, counts_before, 32'hffff_ffff, "COUNTS during the core reset");
     reg_write(ADDR_ROUND, case_round2);
     reg_expect(ADDR_STATUS, 32'h100, 32'h0000_0100, "CONFIG_PENDING during the core reset");
-    monitor_start(1'b0);
+    monitor_start(1'b1);
     feed_start();
     core_reset_release();
     @(negedge ctl_clk);
     reg_expect(ADDR_ROUND, case_round2, 32'hffff_ffff, "ROUND just after the core reset");
     wait_case_done();
+    foreach (mon_choice[k]) begin
+      if (mon_choice[k] != 2)
+        fail($sformatf("frame %0d after the core reset is rounded with %s, not with ROUND %08h written during the reset",
+                       k, (mon_choice[k] == 1) ? $sformatf("the earlier ROUND %08h", case_round) : "neither setting",
+                       case_round2));
+    end
     check_counters();
 
     // ctl_rst_n alone while the core streams
@@ -1207,19 +1215,23 @@ module photon_compressor_tb;
   // Time a ROUND write so that a start of frame is taken while it crosses
   task automatic test_r8();
     int sof_index [$];
-    int offsets [$];
+    int new_waits [$];
+    int back_waits [$];
     string log_text;
     longint ack_cycle;
     longint delay;
     load_case("r8", 1'b1);
     for (int i = 0; i < pix_count; i++) if (pix_mem[i][16]) sof_index.push_back(i);
     if (sof_index.size() < 3) abort("r8 case has fewer than three frames");
-    offsets = '{0, 2, 5, 9, 14, 20, 28, 40, 90};
+    // The register changes as ctl_ack rises and reaches the core some ten
+    // cycles later, so the short waits start a frame while it crosses.
+    new_waits = '{0, 3, 6, 90};
+    back_waits = '{2, 5, 9, 90};
     for (int round_trip = 0; round_trip < 4; round_trip++) begin
       int wait_new;
       int wait_back;
-      wait_new = offsets[core_rand(offsets.size())];
-      wait_back = offsets[core_rand(offsets.size())];
+      wait_new = new_waits[round_trip] + int'(core_rand(2));
+      wait_back = back_waits[round_trip] + int'(core_rand(2));
       note($sformatf("pass %0d: start of frame 1 at +%0d cycles, frame 2 at +%0d cycles after the write",
                      round_trip, wait_new, wait_back));
       start_case("r8", 1'b1, sof_index[1]);
@@ -1277,12 +1289,13 @@ module photon_compressor_tb;
     void'($value$plusargs("out_gap=%d", out_gap_pct));
     void'($value$plusargs("figures=%d", print_figures));
     void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("test_mode=%d", test_mode));
     core_rng = xorshift(seed ^ 32'h9e37_79b9);
     ctl_rng = xorshift(seed ^ 32'h7f4a_7c15);
     if (core_rng == 0) core_rng = 1;
     if (ctl_rng == 0) ctl_rng = 1;
-    $display("photon_compressor_tb: test %s, seed %0d, LANES %0d, clk %0.3f ns, ctl_clk %0.3f ns",
-             test_name, seed, LANES, clk_period, ctl_period);
+    $display("photon_compressor_tb: test %s, seed %0d, LANES %0d, clk %0.3f ns, ctl_clk %0.3f ns, test_mode %b",
+             test_name, seed, LANES, clk_period, ctl_period, test_mode);
 
     // Both resets from time zero, released apart
     rst_n = 1'b0;
