@@ -95,6 +95,11 @@ module coder_lane (
   logic        k_first;
   logic        k_bit;
   logic [10:0] k_index;
+  logic [8:0]  k_tail;
+  logic [11:0] input_tail;
+
+  // ceil((2046 - i) / 8): raw bytes after decision i + 1 if that one ends the codeword
+  assign input_tail = (12'd2053 - {1'b0, in_index}) >> 3;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,6 +114,7 @@ module coder_lane (
       k_first <= in_first;
       k_bit <= in_bit;
       k_index <= in_index;
+      k_tail <= input_tail[8:0];
     end
   end
 
@@ -157,7 +163,6 @@ module coder_lane (
   logic [2:0]  r_new;
   logic [9:0]  q_sum;
   logic [8:0]  q_new;
-  logic [11:0] tail_distance;
   logic [9:0]  budget;
   logic        budget_ok;
   logic        continue_next;
@@ -187,10 +192,18 @@ module coder_lane (
   assign q_sum = {1'b0, score_q} + {8'd0, q_step};
   assign q_new = q_sum[9] ? 9'd511 : q_sum[8:0];
 
-  // ceil((2046 - i) / 8) raw bytes follow if decision i + 1 is coded and is the last
-  assign tail_distance = (12'd2053 - {1'b0, k_index}) >> 3;
-  assign budget = {1'b0, q_new} + tail_distance[9:0];
-  assign budget_ok = budget <= 10'd254;
+  // score + step + tail <= 254, with the step known late
+  assign budget = {1'b0, score_q} + {1'b0, k_tail};
+
+  always_comb begin
+    case (q_step)
+      2'd0: budget_ok = budget <= 10'd254;
+      2'd1: budget_ok = budget <= 10'd253;
+      2'd2: budget_ok = budget <= 10'd252;
+      default: budget_ok = budget <= 10'd251;
+    endcase
+  end
+
   assign continue_next = (k_index < 11'd255) | budget_ok;
   assign coded_last = coded & ((k_index == 11'd2047) | ~continue_next);
   assign coded_drop = coded_last & (k_index == 11'd255);
@@ -592,10 +605,10 @@ module coder_lane (
     end
   end
 
-  // Hold. Count in bytes what can still reach the FIFO if the window keeps issuing
-  // for four more cycles: exact bytes already formed, two bytes for each decision
-  // not yet past the register stage, a flush, a raw-store word and the padding of
-  // two closing words.
+  // Hold, registered on the free-running clock. Count in bytes what can still reach
+  // the FIFO if the window keeps issuing for five more cycles: exact bytes already
+  // formed, two bytes for each decision not yet past the register stage, a flush,
+  // a raw-store word and the padding of two closing words.
   logic [1:0] e1_bound;
   logic       raw_soon;
   logic [6:0] hold_bytes;
@@ -603,7 +616,7 @@ module coder_lane (
   assign e1_bound = !e1_valid ? 2'd0 : e1_coded ? byte_count : {1'b0, e1_raw};
   assign raw_soon = (k_valid & (k_index < 11'd256) & (k_index[4:0] == 5'd31))
                   | (in_live & (in_index < 11'd256) & (in_index[4:0] == 5'd31))
-                  | ((input_count < 12'd256) & (input_count[4:0] >= 5'd28));
+                  | ((input_count < 12'd256) & (input_count[4:0] >= 5'd27));
   assign hold_bytes = {1'b0, fifo_count, 2'b00}
                     + {4'd0, tail_valid, 2'b00}
                     + {4'd0, rawhold_valid, 2'b00}
@@ -614,8 +627,15 @@ module coder_lane (
                     + {5'd0, bytes_bound}
                     + {5'd0, k_valid, 1'b0}
                     + {5'd0, in_live, 1'b0}
-                    + 7'd17;
-  assign hold = hold_bytes > 7'd32;
+                    + 7'd19;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= hold_bytes > 7'd32;
+    end
+  end
 
   assign lane_busy = k_valid | d_valid | e1_valid | e2_valid | coder_busy | wr_req
                    | tail_valid | rawhold_valid | res_valid | pk_close_pending;

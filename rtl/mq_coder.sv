@@ -95,9 +95,6 @@ module mq_coder (
     .qe_next_lps (row_qe_next_lps)
   );
 
-  assign read_state = context_state[next_label];
-  assign read_mps = context_mps[next_label];
-
   mq_state_table u_read (
     .state       (read_state),
     .qe          (read_qe),
@@ -174,14 +171,27 @@ module mq_coder (
   end
 
   // Pre-read the next context. The decision in the coding stage writes the same
-  // context at this edge, so take its new state when the labels match. A pass
-  // starts from state 0 and never takes the previous pass's state.
+  // context at this edge, and the one before it is still in the write register,
+  // so take the newest state of the label. A pass starts from state 0 and never
+  // takes the previous pass's state.
+  logic        write_valid;
+  logic [5:0]  write_label;
+  logic [5:0]  write_state;
+  logic        write_mps;
   logic        bypass;
+  logic        bypass_write;
+  logic [5:0]  stored_state;
+  logic        stored_mps;
   logic [5:0]  pre_state;
   logic        pre_mps;
   logic [15:0] pre_qe;
 
   assign bypass = code & (next_label == code_label);
+  assign bypass_write = write_valid & (next_label == write_label);
+  assign stored_state = context_state[next_label];
+  assign stored_mps = context_mps[next_label];
+  assign read_state = bypass_write ? write_state : stored_state;
+  assign read_mps = bypass_write ? write_mps : stored_mps;
 
   always_comb begin
     if (next_first) begin
@@ -218,17 +228,34 @@ module mq_coder (
     end
   end
 
-  // Write back the context, or clear all of them for a new pass. The clear wins
-  // over the last write of the previous pass.
+  // Write back the context one cycle later, so the coding loop drives only the
+  // write register. A new pass clears every context, and its clear also drops the
+  // last write of the previous pass.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= code & ~(next_valid & next_first);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (code) begin
+      write_label <= code_label;
+      write_state <= state_next;
+      write_mps <= mps_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (next_valid && next_first) begin
       for (int k = 0; k < 64; k++) begin
         context_state[k] <= 6'd0;
       end
       context_mps <= '0;
-    end else if (code) begin
-      context_state[code_label] <= state_next;
-      context_mps[code_label] <= mps_next;
+    end else if (write_valid) begin
+      context_state[write_label] <= write_state;
+      context_mps[write_label] <= write_mps;
     end
   end
 
@@ -236,8 +263,10 @@ module mq_coder (
   logic        reg_valid;
   logic        reg_last;
   logic        reg_drop;
-  logic [15:0] reg_addend;
+  logic [27:0] reg_addend;
   logic [3:0]  reg_shift;
+  logic [3:0]  shift_now;
+  logic [27:0] aligned_addend;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -251,57 +280,100 @@ module mq_coder (
     if (code) begin
       reg_last <= code_last;
       reg_drop <= code_drop;
-      reg_addend <= take_qe ? 16'd0 : code_qe;
+      reg_addend <= take_qe ? 28'd0 : aligned_addend;
       reg_shift <= shift;
     end
   end
 
-  assign coded_shift = reg_valid ? reg_shift : 4'd0;
+  assign shift_now = reg_valid ? reg_shift : 4'd0;
+  assign coded_shift = shift_now;
 
   // Code register loop. The register holds C shifted left by CT, so a decision
-  // adds Qe << CT and a byte is due once its shift reaches CT.
+  // adds Qe << CT and a byte is due once its shift reaches CT. The addend comes
+  // already aligned, so the loop is the adder and a few selects.
   logic [27:0] c_reg;
   logic [3:0]  ct_reg;
   logic [7:0]  b_reg;
   logic        b_real;
 
-  logic [27:0] addend;
   logic [27:0] sum;
-  logic [44:0] first_out;
-  logic [44:0] second_out;
-  logic [3:0]  first_ct;
-  logic [3:0]  second_ct;
+  logic        carry;
+  logic        b_ff;
+  logic        stuff_first;
+  logic        stuff_second;
   logic        one_byte;
+  logic        two_if_stuffed;
+  logic        two_if_plain;
   logic        two_bytes;
+  logic [4:0]  ct_none;
+  logic [4:0]  ct_stuffed;
+  logic [4:0]  ct_plain;
+  logic [4:0]  ct_two_short;
+  logic [4:0]  ct_two_long;
+  logic [7:0]  b_first;
+  logic [7:0]  b_second;
+  logic [7:0]  done_byte;
   logic [27:0] c_next;
   logic [4:0]  ct_next;
   logic [7:0]  b_next;
   logic        real_next;
 
-  assign addend = {12'd0, reg_addend} << ct_reg;
-  assign sum = c_reg + addend;
-  assign first_out = byte_out(sum, b_reg);
-  assign first_ct = first_out[0] ? 4'd7 : 4'd8;
-  assign second_out = byte_out(first_out[28:1], first_out[36:29]);
-  assign second_ct = second_out[0] ? 4'd7 : 4'd8;
-  assign one_byte = reg_shift >= ct_reg;
-  assign two_bytes = {1'b0, reg_shift} >= ({1'b0, ct_reg} + {1'b0, first_ct});
+  assign sum = c_reg + reg_addend;
+
+  // Everything but the carry and the byte compare comes from registers, so the
+  // loop ends in a few selects after the adder. A byte after a stuffed 0xFF is at
+  // most 0x8F, so only an unstuffed first byte can make the second one stuffed.
+  assign carry = sum[27];
+  assign b_ff = b_reg == 8'hFF;
+  assign stuff_first = b_ff | (carry & (b_reg == 8'hFE));
+  assign stuff_second = ~stuff_first & (sum[26:19] == 8'hFF);
+  assign one_byte = shift_now >= ct_reg;
+  assign two_if_stuffed = {1'b0, shift_now} >= {1'b0, ct_reg} + 5'd7;
+  assign two_if_plain = {1'b0, shift_now} >= {1'b0, ct_reg} + 5'd8;
+  assign two_bytes = one_byte & (stuff_first ? two_if_stuffed : two_if_plain);
+
+  // CT after no, one or two bytes out
+  assign ct_none = {1'b0, ct_reg} - {1'b0, shift_now};
+  assign ct_stuffed = ct_none + 5'd7;
+  assign ct_plain = ct_none + 5'd8;
+  assign ct_two_short = ct_none + 5'd15;
+  assign ct_two_long = ct_none + 5'd16;
+
+  // pending byte after the first and the second byte out
+  always_comb begin
+    if (b_ff) begin
+      b_first = sum[27:20];
+    end else if (stuff_first) begin
+      b_first = {1'b0, sum[26:20]};
+    end else begin
+      b_first = sum[26:19];
+    end
+    if (stuff_first) begin
+      b_second = sum[19:12];
+    end else if (stuff_second) begin
+      b_second = {1'b0, sum[18:12]};
+    end else begin
+      b_second = sum[18:11];
+    end
+  end
+
+  assign done_byte = b_ff ? 8'hFF : b_reg + {7'd0, carry};
 
   always_comb begin
     if (!one_byte) begin
       c_next = sum;
-      ct_next = {1'b0, ct_reg} - {1'b0, reg_shift};
+      ct_next = ct_none;
       b_next = b_reg;
       real_next = b_real;
     end else if (!two_bytes) begin
-      c_next = first_out[28:1];
-      ct_next = {1'b0, ct_reg} + {1'b0, first_ct} - {1'b0, reg_shift};
-      b_next = first_out[36:29];
+      c_next = stuff_first ? {1'b0, sum[19:0], 7'd0} : {1'b0, sum[18:0], 8'd0};
+      ct_next = stuff_first ? ct_stuffed : ct_plain;
+      b_next = b_first;
       real_next = 1'b1;
     end else begin
-      c_next = second_out[28:1];
-      ct_next = {1'b0, ct_reg} + {1'b0, first_ct} + {1'b0, second_ct} - {1'b0, reg_shift};
-      b_next = second_out[36:29];
+      c_next = (stuff_first | stuff_second) ? {1'b0, sum[11:0], 15'd0} : {1'b0, sum[10:0], 16'd0};
+      ct_next = (stuff_first | stuff_second) ? ct_two_short : ct_two_long;
+      b_next = b_second;
       real_next = 1'b1;
     end
   end
@@ -329,7 +401,28 @@ module mq_coder (
     end
   end
 
-  assign bytes_bound = reg_valid ? {1'b0, one_byte} + {1'b0, reg_shift >= ct_reg + 4'd7} : 2'd0;
+  assign bytes_bound = {1'b0, one_byte} + {1'b0, two_if_stuffed};
+
+  // Align the next addend to the CT it will meet. Qe is shifted once by CT - n + 16,
+  // which is at least 2, and each outcome of the decision now in the loop takes a
+  // fixed slice. The first decision of a pass meets CT = 12.
+  logic [43:0] addend_base;
+  logic [4:0]  addend_shift;
+
+  assign addend_shift = ct_none + 5'd16;
+  assign addend_base = {28'd0, code_qe} << addend_shift;
+
+  always_comb begin
+    if (code_first) begin
+      aligned_addend = {12'd0, code_qe} << 12;
+    end else if (!one_byte) begin
+      aligned_addend = addend_base[43:16];
+    end else if (!two_bytes) begin
+      aligned_addend = stuff_first ? addend_base[36:9] : addend_base[35:8];
+    end else begin
+      aligned_addend = (stuff_first | stuff_second) ? addend_base[28:1] : addend_base[27:0];
+    end
+  end
 
   // bytes of the decision
   logic        done_first;
@@ -341,8 +434,8 @@ module mq_coder (
   assign done_first = reg_valid & one_byte & b_real;
   assign done_second = reg_valid & two_bytes;
   assign count_next = {1'b0, done_first} + {1'b0, done_second};
-  assign second_byte = done_second ? second_out[44:37] : 8'd0;
-  assign data_next = done_first ? {second_byte, first_out[44:37]} : {8'd0, second_byte};
+  assign second_byte = done_second ? b_first : 8'd0;
+  assign data_next = done_first ? {second_byte, done_byte} : {8'd0, second_byte};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -382,13 +475,15 @@ module mq_coder (
     end
   end
 
-  logic [28:0] set_top;
-  logic [27:0] set_ones;
+  // C | 0xFFFF reaches C + A exactly when the complement of the low 16 bits of C
+  // reaches A, and taking 0x8000 off then only clears bit 15.
+  logic [27:0] set_c_plain;
+  logic        set_lower;
   logic [27:0] set_result;
 
-  assign set_top = {1'b0, set_c} + ({13'd0, set_a} << set_ct);
-  assign set_ones = set_c | ({12'd0, 16'hFFFF} << set_ct);
-  assign set_result = ({1'b0, set_ones} >= set_top) ? set_ones - ({12'd0, 16'h8000} << set_ct) : set_ones;
+  assign set_c_plain = set_c >> set_ct;
+  assign set_lower = ~set_c_plain[15:0] >= set_a;
+  assign set_result = (set_c | ({12'd0, 16'hFFFF} << set_ct)) & ~({12'd0, set_lower, 15'd0} << set_ct);
 
   // Flush, second stage: two bytes out, then the last byte unless it is 0xFF
   logic        end_valid;
