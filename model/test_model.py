@@ -29,6 +29,16 @@ def decision_index(row, column):
     return 4 * column + row
 
 
+def first_difference(found, expected):
+    # Compare long sequences without the quadratic diff of assertEqual.
+    if len(found) != len(expected):
+        return f"lengths {len(found)} and {len(expected)}"
+    for index, (left, right) in enumerate(zip(found, expected)):
+        if left != right:
+            return f"item {index}: {left!r} against {right!r}"
+    return None
+
+
 class MQCoderTest(unittest.TestCase):
     def test_standard_sequence(self):
         # Test sequence for the arithmetic coder of ITU-T T.88 | ISO/IEC 14492
@@ -55,8 +65,8 @@ class MQCoderTest(unittest.TestCase):
             codeword = encoder.flush()
             self.assertNotEqual(codeword[-1:], b"\xff")
             decoder = MQDecoder(codeword)
-            self.assertEqual([decoder.decode(context) for _, context in decisions],
-                             [bit for bit, _ in decisions])
+            decoded = [decoder.decode(context) for _, context in decisions]
+            self.assertIsNone(first_difference(decoded, [bit for bit, _ in decisions]))
 
     def test_shift_counts(self):
         # First decision: A - Qe = 0x29FF, below Qe, so the MPS takes Qe.
@@ -201,8 +211,8 @@ class StreamTest(unittest.TestCase):
                 rows = [[rng.choice((0, 0, 0, 1, 2, 5)) for _ in range(TILE_COLUMNS)] for _ in range(4)]
                 stripes.append(Stripe(frame, index, index == 2, rows))
         decoded = decode_stream(encode_stripes(stripes))
-        self.assertEqual([(s.frame, s.index, s.padded, s.rows) for s in decoded],
-                         [(s.frame, s.index, s.padded, s.rows) for s in stripes])
+        self.assertIsNone(first_difference([(s.frame, s.index, s.padded, s.rows) for s in decoded],
+                                           [(s.frame, s.index, s.padded, s.rows) for s in stripes]))
 
 
 if __name__ == "__main__":
