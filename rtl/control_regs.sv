@@ -58,6 +58,7 @@ module control_regs (
   logic        config_done;
   logic [32:0] config_word;
   logic        config_update;
+  logic        config_first_seen;
 
   // Core counters and their crossing
   logic [31:0] bytes_sent;
@@ -165,12 +166,15 @@ module control_regs (
     .dst_update (config_update)
   );
 
-  // Core side configuration, valid from the first word after a core reset
+  // Skip the first word after a core reset, which the register port may have
+  // loaded before a write made during the reset, and trust the second
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      config_first_seen <= 1'b0;
       core_config_valid <= 1'b0;
     end else if (config_update) begin
-      core_config_valid <= 1'b1;
+      config_first_seen <= 1'b1;
+      core_config_valid <= config_first_seen;
     end
   end
 
