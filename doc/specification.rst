@@ -117,8 +117,8 @@ low.
        the next one with ``pix_eor``.
      - ``ROW_ERRORS`` once, ``DROPPED`` per pixel
    * - ``pix_sof`` inside a frame (short frame)
-     - If the current stripe has started, its remaining pixels are padded and the
-       stripe is coded and sent, with its padded flag set. Missing stripes are not
+     - If at least one pixel of the current stripe has been written, the rest of the
+       stripe is padded and the stripe is coded and sent. Missing stripes are not
        sent. The pixel with ``pix_sof`` then starts a new frame.
      - ``FRAME_ERRORS``
    * - A pixel without ``pix_sof`` between frames
@@ -128,8 +128,12 @@ low.
      - Starts a frame, then is a short row.
      - ``ROW_ERRORS``
 
-A ``pix_sof`` during a dropped run of a long row starts a new frame as above.
-Pixels of a frame end once row 255 ends. A start-of-frame pixel is accepted only
+A ``pix_sof`` during a dropped run of a long row starts a new frame as above, and
+counts in ``FRAME_ERRORS`` if the frame had not ended. A frame ends once row 255
+ends, so a long last row ends the frame at column 511 and the pixels after it,
+the one with ``pix_eor`` included, are dropped as pixels between frames. A stripe
+that holds a padded pixel (short row or short frame) has its padded flag set. A
+long row does not set it. A start-of-frame pixel is accepted only
 while ``CTRL.ENABLE`` is 1. While it is 0 and no frame is in progress,
 ``pix_ready`` is low.
 
@@ -241,7 +245,9 @@ initialised (INITENC) at the start of every pass: ``A = 0x8000``, ``C = 0``,
 ``CT = 12``, and all 64 contexts at state 0 with MPS 0. The byte before the first
 output byte is not part of the codeword. After FLUSH the codeword is the bytes
 from the first output byte up to and including the last one, where a final 0xFF
-is not included, as the standard's FLUSH gives.
+is not included, as the standard's FLUSH gives. Raw bits, not a marker, follow the
+codeword in a segment, so a decoder must read every byte at or past the codeword
+length as 0xFF.
 
 Pipeline. The interval update with renormalisation and the context-state
 read-modify-write close in one cycle, because the next decision may use the same
@@ -277,7 +283,8 @@ adds two. The lane codes decision ``i`` only if::
 
     floor((S(i - 1) + 30) / 7) + 2 + ceil((2047 - i) / 8)  <=  256
 
-for ``i >= 256``. ``S(i - 1)`` is one cycle older than the decision, so the test
+for ``i >= 256``, at every decision until the test first fails. ``S`` counts the
+shifts of RENORME only, not those of FLUSH. ``S(i - 1)`` is one cycle older than the decision, so the test
 is a registered compare outside the interval loop, and 30 allows for two decisions
 of at most 15 shifts. For ``i < 256`` the lane always codes.
 
@@ -290,10 +297,13 @@ of at most 15 shifts. For ``i < 256`` the lane always codes.
 
 The lane keeps the raw bits of samples 0 to 255 until the decision at 256. They
 are stored in words 56 to 63 of the plane's own segment share, which a codeword
-kept at 256 cannot reach (it is at most 34 bytes by the test), and codeword words
+kept at 256 cannot reach (the test bounds it at 30 bytes after a flush), and codeword words
 at 56 and above are not written before the decision. A plane sent whole is read
 out with words 56 to 63 first. This storage is inside the block. The stream
 carries the segment in byte order.
+
+A plane kept at 256 can be cut at 257. The unused low bits of the last raw byte
+are zero.
 
 Segment length is ``L + ceil((2048 - r) / 8)`` bytes for codeword length ``L`` and
 first raw sample ``r``. Bytes past the segment length in its last word are zero.
