@@ -64,7 +64,11 @@ Model checks are in ``model/review_checks.py``.
      - One keep-or-raw decision at sample 256, with the first 256 raw bits held. The
        margin counts decisions still in the back stages.
      - Model check R6 on the 16-stripe workload at 0.1, 0.2 and 0.3 photons per pixel.
-       The testbench checks the RTL against the model.
+       The testbench checks the RTL against the model. Still open in part: the
+       check finds 0, 11 and 16 planes (of 39, 42 and 49) sent raw or cut although
+       the whole codeword fits in 256 bytes, all of them plane 0. The test at 256
+       keeps a codeword only if it is at most one bit per sample so far, because the
+       other 1,792 samples must still fit raw.
    * - R7
      - A ``clkbuf_8`` trunk costs about 0.4 ns a stage at the slow corner, so the
        tree reaches 3.7 to 4.3 ns against the 3.5 ns limit.
