@@ -233,41 +233,21 @@ module coder_lane (
     end
   end
 
-  // Raw store of samples 0 to 255, one word per 32 samples into words 56 to 63
+  // Raw store of samples 0 to 255, one word per 32 samples into words 56 to 63.
+  // Sample 32w + k goes to bit 7 - k % 8 of byte k / 8.
   logic [30:0] store_bits;
   logic [31:0] store_word;
   logic        store_done;
-  logic        rawhold_valid;
-  logic        rawhold_slot;
-  logic [8:0]  rawhold_addr;
-  logic [31:0] rawhold_data;
-  logic        push_raw;
+  logic [42:0] store_entry;
 
   assign store_word = {store_bits, k_bit};
   assign store_done = k_valid & (k_index < 11'd256) & (k_index[4:0] == 5'd31);
+  assign store_entry = {1'b0, front_slot, front_plane, 3'b111, k_index[7:5],
+                        store_word[7:0], store_word[15:8], store_word[23:16], store_word[31:24]};
 
   always_ff @(posedge lane_clk) begin
     if (k_valid && k_index < 11'd256) begin
       store_bits <= store_word[30:0];
-    end
-  end
-
-  always_ff @(posedge lane_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rawhold_valid <= 1'b0;
-    end else if (store_done) begin
-      rawhold_valid <= 1'b1;
-    end else if (push_raw) begin
-      rawhold_valid <= 1'b0;
-    end
-  end
-
-  // sample 32w + k goes to bit 7 - k % 8 of byte k / 8
-  always_ff @(posedge lane_clk) begin
-    if (store_done) begin
-      rawhold_slot <= front_slot;
-      rawhold_addr <= {front_plane, 3'b111, k_index[7:5]};
-      rawhold_data <= {store_word[7:0], store_word[15:8], store_word[23:16], store_word[31:24]};
     end
   end
 
@@ -506,25 +486,29 @@ module coder_lane (
     end
   end
 
-  // closing word, written the cycle after the close
-  logic        tail_valid;
-  logic        tail_slot;
-  logic [8:0]  tail_addr;
-  logic [31:0] tail_data;
+  // Spare word, written the cycle after it is formed: the word that closes a pass,
+  // or a packer word that meets a raw-store word. Raw-store words fall in decisions
+  // 31 to 255, where the packer gets two bytes at most per cycle and cannot write
+  // in two cycles running, and a close comes within a few cycles of a pass start.
+  logic        spare_valid;
+  logic [42:0] spare_entry;
+  logic        displaced;
+
+  assign displaced = push_packer & store_done;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tail_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      tail_valid <= close;
+      spare_valid <= close | displaced;
     end
   end
 
   always_ff @(posedge lane_clk) begin
     if (close) begin
-      tail_slot <= pk_slot;
-      tail_addr <= {pk_plane, word_after};
-      tail_data <= acc_after;
+      spare_entry <= {1'b1, pk_slot, pk_plane, word_after, acc_after};
+    end else if (displaced) begin
+      spare_entry <= {1'b0, pk_slot, pk_plane, keep_word, merged[31:0]};
     end
   end
 
@@ -538,16 +522,15 @@ module coder_lane (
   logic [42:0] push_entry;
   logic [42:0] head;
 
-  assign push_raw = rawhold_valid & ~tail_valid & ~push_packer;
-  assign push = tail_valid | push_packer | rawhold_valid;
+  assign push = spare_valid | store_done | push_packer;
 
   always_comb begin
-    if (tail_valid) begin
-      push_entry = {1'b1, tail_slot, tail_addr, tail_data};
-    end else if (push_packer) begin
-      push_entry = {1'b0, pk_slot, pk_plane, keep_word, merged[31:0]};
+    if (spare_valid) begin
+      push_entry = spare_entry;
+    end else if (store_done) begin
+      push_entry = store_entry;
     end else begin
-      push_entry = {1'b0, rawhold_slot, rawhold_addr, rawhold_data};
+      push_entry = {1'b0, pk_slot, pk_plane, keep_word, merged[31:0]};
     end
   end
 
@@ -618,8 +601,7 @@ module coder_lane (
                   | (in_live & (in_index < 11'd256) & (in_index[4:0] == 5'd31))
                   | ((input_count < 12'd256) & (input_count[4:0] >= 5'd27));
   assign hold_bytes = {1'b0, fifo_count, 2'b00}
-                    + {4'd0, tail_valid, 2'b00}
-                    + {4'd0, rawhold_valid, 2'b00}
+                    + {4'd0, spare_valid, 2'b00}
                     + {4'd0, raw_soon, 2'b00}
                     + {4'd0, pk_pos}
                     + {5'd0, e2_count}
@@ -638,15 +620,15 @@ module coder_lane (
   end
 
   assign lane_busy = k_valid | d_valid | e1_valid | e2_valid | coder_busy | wr_req
-                   | tail_valid | rawhold_valid | res_valid | pk_close_pending;
+                   | spare_valid | res_valid | pk_close_pending;
 
   // Checks: no word is lost, no segment exceeds 256 bytes, and passes do not overlap
   // in the packer.
   always @(posedge lane_clk) begin
     if (rst_n) begin
       assert (!(push && fifo_count == 4'd8 && !pop));
-      assert (!(tail_valid && push_packer));
-      assert (!(store_done && rawhold_valid && !push_raw));
+      assert (!(spare_valid && (push_packer || store_done)));
+      assert (!(close && displaced));
       assert (!(flush_valid && e2_valid && e2_coded && e2_count != 2'd0));
       assert (!(open && e2_count != 2'd0));
       assert (in_count <= 3'd4);

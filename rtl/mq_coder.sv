@@ -67,11 +67,11 @@ module mq_coder (
   logic [5:0]  context_state [64];
   logic [63:0] context_mps;
 
-  // interval register
+  // interval register, and its value after the last coded decision for the flush
   logic [15:0] interval;
+  logic [15:0] final_interval;
 
   // table rows of the coded state and of the pre-read state
-  logic [15:0] row_qe;
   logic [15:0] row_qe_norm;
   logic [3:0]  row_shift;
   logic [5:0]  row_next_mps;
@@ -85,7 +85,7 @@ module mq_coder (
 
   mq_state_table u_row (
     .state       (code_state),
-    .qe          (row_qe),
+    .qe          (),
     .qe_norm     (row_qe_norm),
     .qe_shift    (row_shift),
     .next_mps    (row_next_mps),
@@ -108,7 +108,6 @@ module mq_coder (
   );
 
   // interval update
-  logic [15:0] a_in;
   logic [15:0] difference;
   logic        exchange;
   logic        lps;
@@ -122,9 +121,8 @@ module mq_coder (
   logic        mps_next;
   logic [15:0] qe_next;
 
-  assign a_in = code_first ? 16'h8000 : interval;
-  assign difference = a_in - code_qe;
-  assign exchange = a_in < {code_qe[14:0], 1'b0};
+  assign difference = interval - code_qe;
+  assign exchange = interval < {code_qe[14:0], 1'b0};
   assign lps = code_bit ^ code_mps;
   assign take_qe = exchange ^ lps;
   assign renorm = lps | ~difference[15];
@@ -162,11 +160,20 @@ module mq_coder (
 
   assign mps_next = code_mps ^ (lps & row_switch);
 
+  // INITENC sets A when the first decision of a pass enters the coding stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       interval <= 16'h8000;
+    end else if (next_valid && next_first) begin
+      interval <= 16'h8000;
     end else if (code) begin
       interval <= a_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (code && code_last) begin
+      final_interval <= a_next;
     end
   end
 
@@ -263,6 +270,7 @@ module mq_coder (
   logic        reg_valid;
   logic        reg_last;
   logic        reg_drop;
+  logic        reg_add;
   logic [27:0] reg_addend;
   logic [3:0]  reg_shift;
   logic [3:0]  shift_now;
@@ -280,7 +288,8 @@ module mq_coder (
     if (code) begin
       reg_last <= code_last;
       reg_drop <= code_drop;
-      reg_addend <= take_qe ? 28'd0 : aligned_addend;
+      reg_add <= ~take_qe;
+      reg_addend <= aligned_addend;
       reg_shift <= shift;
     end
   end
@@ -318,7 +327,7 @@ module mq_coder (
   logic [7:0]  b_next;
   logic        real_next;
 
-  assign sum = c_reg + reg_addend;
+  assign sum = c_reg + (reg_add ? reg_addend : 28'd0);
 
   // Everything but the carry and the byte compare comes from registers, so the
   // loop ends in a few selects after the adder. A byte after a stuffed 0xFF is at
@@ -455,7 +464,6 @@ module mq_coder (
   logic [3:0]  set_ct;
   logic [7:0]  set_b;
   logic        set_real;
-  logic [15:0] set_a;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -471,7 +479,6 @@ module mq_coder (
       set_ct <= ct_next[3:0];
       set_b <= b_next;
       set_real <= real_next;
-      set_a <= interval;
     end
   end
 
@@ -482,12 +489,13 @@ module mq_coder (
   logic [27:0] set_result;
 
   assign set_c_plain = set_c >> set_ct;
-  assign set_lower = ~set_c_plain[15:0] >= set_a;
+  assign set_lower = ~set_c_plain[15:0] >= final_interval;
   assign set_result = (set_c | ({12'd0, 16'hFFFF} << set_ct)) & ~({12'd0, set_lower, 15'd0} << set_ct);
 
-  // Flush, second stage: two bytes out, then the last byte unless it is 0xFF
+  // Flush, second stage: two bytes out, then the last byte unless it is 0xFF. The
+  // two bytes come from bits 27:11 only.
   logic        end_valid;
-  logic [27:0] end_c;
+  logic [27:11] end_c;
   logic [7:0]  end_b;
   logic        end_real;
 
@@ -501,7 +509,7 @@ module mq_coder (
 
   always_ff @(posedge clk) begin
     if (set_valid) begin
-      end_c <= set_result;
+      end_c <= set_result[27:11];
       end_b <= set_b;
       end_real <= set_real;
     end
@@ -514,7 +522,7 @@ module mq_coder (
   logic [23:0] end_data;
   logic [7:0]  end_last;
 
-  assign end_first = byte_out(end_c, end_b);
+  assign end_first = byte_out({end_c, 11'd0}, end_b);
   assign end_second = byte_out(end_first[28:1], end_first[36:29]);
   assign end_keep_last = end_second[36:29] != 8'hFF;
   assign end_count = {1'b0, end_real} + 2'd1 + {1'b0, end_keep_last};
