@@ -340,6 +340,7 @@ module photon_compressor_tb;
   // Output monitor against the model's streams
   bit mon_on = 1'b0;
   bit mon_dual = 1'b0;
+  bit mon_format_only = 1'b0;
   int mon_ptr [2];
   int mon_pkt_start [2];
   bit mon_pkt_ok [2];
@@ -363,6 +364,7 @@ module photon_compressor_tb;
   function automatic void monitor_start(bit dual);
     mon_on = 1'b1;
     mon_dual = dual;
+    mon_format_only = 1'b0;
     mon_ptr = '{0, 0};
     mon_pkt_start = '{0, 0};
     mon_pkt_ok = '{1'b1, 1'b1};
@@ -380,7 +382,7 @@ module photon_compressor_tb;
 
   function automatic bit monitor_done();
     if (!mon_on) return 1'b1;
-    if (mon_dual) return mon_packets == mon_total_packets;
+    if (mon_dual || mon_format_only) return mon_packets == mon_total_packets;
     return mon_ptr[0] >= exp_count_a;
   endfunction
 
@@ -399,7 +401,10 @@ module photon_compressor_tb;
       fail($sformatf("unexpected output word %s with no stream expected", word_text(word)));
       return;
     end
-    if (!mon_dual) begin
+    if (mon_format_only) begin
+      if (mon_packets >= mon_total_packets)
+        fail($sformatf("extra word %s after %0d packets", word_text(word), mon_total_packets));
+    end else if (!mon_dual) begin
       if (mon_ptr[0] >= exp_count_a) begin
         fail($sformatf("case %s: extra word %s after the %0d expected words",
                        case_name, word_text(word), exp_count_a));
@@ -1099,6 +1104,7 @@ module photon_compressor_tb;
 
   task automatic test_resets();
     logic [31:0] counts_before;
+    int bytes_before;
     logic [31:0] gaps_round;
     logic [31:0] held;
     int waited;
@@ -1162,9 +1168,10 @@ module photon_compressor_tb;
     reg_write(ADDR_ROUND, 32'h0100_0400);
     note("ctl reset with a request held across it");
     ctl_reset_assert();
+    bytes_before = 4 * words_since_reset;
     @(negedge ctl_clk);
     ctl_write = 1'b0;
-    ctl_addr = ADDR_CTRL;
+    ctl_addr = ADDR_BYTES;
     ctl_req = 1'b1;
     #(160.0);
     ctl_reset_release();
@@ -1177,7 +1184,12 @@ module photon_compressor_tb;
     end
     held = ctl_rdata;
     if (waited > 6) fail($sformatf("request held across ctl_rst_n acknowledged after %0d cycles", waited));
-    if (held !== RESET_CTRL) fail($sformatf("CTRL read across ctl_rst_n gives %08h", held));
+
+    // BYTES reads its reset value until the first copy, then a recent count
+    if (held != 32'h0 && (held < bytes_before || held > 4 * words_since_reset))
+      fail($sformatf("BYTES read across ctl_rst_n gives %0d, not 0 or %0d to %0d", held, bytes_before,
+                     4 * words_since_reset));
+    note($sformatf("BYTES read across ctl_rst_n gives %0d", held));
     @(negedge ctl_clk);
     ctl_req = 1'b0;
     while (ctl_ack !== 1'b0) @(posedge ctl_strobe);
@@ -1208,6 +1220,33 @@ module photon_compressor_tb;
     out_hold = 1'b0;
     note($sformatf("output released at pixel %0d", feed_next));
     if (!ingest_stopped) fail("pix_ready never fell while the output was held for 5000 cycles");
+    wait_case_done();
+    check_counters();
+  endtask
+
+  // Rounding at both clamps, on the pixels of the short case. With the
+  // lowest offset every count is zero, so the packet is known without the
+  // model. With the highest offset and reciprocal most counts clamp at 255,
+  // and only the packet format and the counters are checked.
+  task automatic test_round_extremes();
+    note("rounding clamped at 0");
+    load_case("short");
+    core_reset_pulse(160.0);
+    program_round(32'h8000_0000);
+    for (int i = 1; i <= 8; i++) exp_a[i] = {i == 8, 32'h8080_0000};
+    exp_count_a = 9;
+    monitor_start(1'b0);
+    feed_start();
+    wait_case_done();
+    check_counters();
+
+    note("rounding clamped at 255");
+    core_reset_pulse(160.0);
+    program_round(32'h7fff_ffff);
+    monitor_start(1'b0);
+    mon_format_only = 1'b1;
+    mon_total_packets = 1;
+    feed_start();
     wait_case_done();
     check_counters();
   endtask
@@ -1313,7 +1352,7 @@ module photon_compressor_tb;
       "registers": test_registers();
       "resets":    test_resets();
       "malformed": run_case("malformed");
-      "noisy":     begin run_case("noisy"); run_case("r3"); end
+      "noisy":     begin run_case("noisy"); run_case("r3"); test_round_extremes(); end
       "empty":     run_case("empty");
       "frame":     run_case("frame");
       "r1":        run_case("r1");
