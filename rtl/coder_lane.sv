@@ -591,25 +591,39 @@ module coder_lane (
   // Hold, registered on the free-running clock. Count in bytes what can still reach
   // the FIFO if the window keeps issuing for five more cycles: exact bytes already
   // formed, two bytes for each decision not yet past the register stage, a flush,
-  // a raw-store word and the padding of two closing words.
+  // a raw-store word, and the padding of the closing word near the end of a pass.
+  logic       closing;
   logic [1:0] e1_bound;
   logic       raw_soon;
+  logic       close_soon;
   logic [6:0] hold_bytes;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closing <= 1'b0;
+    end else if (close) begin
+      closing <= 1'b0;
+    end else if (in_live && in_index >= 11'd2040) begin
+      closing <= 1'b1;
+    end
+  end
 
   assign e1_bound = !e1_valid ? 2'd0 : e1_coded ? byte_count : {1'b0, e1_raw};
   assign raw_soon = (k_valid & (k_index < 11'd256) & (k_index[4:0] == 5'd31))
                   | (in_live & (in_index < 11'd256) & (in_index[4:0] == 5'd31))
                   | ((input_count < 12'd256) & (input_count[4:0] >= 5'd27));
+  assign close_soon = closing | (in_live & (in_index >= 11'd2040)) | (pass_live & (input_count >= 12'd2043));
   assign hold_bytes = {1'b0, fifo_count, 2'b00}
                     + {4'd0, spare_valid, 2'b00}
                     + {4'd0, raw_soon, 2'b00}
+                    + {5'd0, close_soon, close_soon}
                     + {4'd0, pk_pos}
                     + {5'd0, e2_count}
                     + {5'd0, e1_bound}
                     + {5'd0, bytes_bound}
                     + {5'd0, k_valid, 1'b0}
                     + {5'd0, in_live, 1'b0}
-                    + 7'd19;
+                    + 7'd13;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
