@@ -1,7 +1,7 @@
 // Photon frame compressor channel
 
 `ifndef PHOTON_COMPRESSOR_LANES
-`define PHOTON_COMPRESSOR_LANES 8
+`define PHOTON_COMPRESSOR_LANES 4
 `endif
 
 module photon_compressor #(
