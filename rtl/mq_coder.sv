@@ -121,8 +121,35 @@ module mq_coder (
   logic        mps_next;
   logic [15:0] qe_next;
 
-  assign difference = interval - code_qe;
-  assign exchange = interval < {code_qe[14:0], 1'b0};
+  // A - Qe and A < 2 Qe in four-bit blocks with a carry select, so the loop does not
+  // wait on a 16-bit ripple
+  logic [15:0] qe_inverse;
+  logic [15:0] twice_inverse;
+  logic [4:0]  diff_block [4][2];
+  logic [4:0]  cmp_block [4][2];
+  logic [4:0]  diff_carry;
+  logic [4:0]  cmp_carry;
+
+  assign qe_inverse = ~code_qe;
+  assign twice_inverse = ~{code_qe[14:0], 1'b0};
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      diff_block[k][0] = {1'b0, interval[4*k +: 4]} + {1'b0, qe_inverse[4*k +: 4]};
+      diff_block[k][1] = {1'b0, interval[4*k +: 4]} + {1'b0, qe_inverse[4*k +: 4]} + 5'd1;
+      cmp_block[k][0] = {1'b0, interval[4*k +: 4]} + {1'b0, twice_inverse[4*k +: 4]};
+      cmp_block[k][1] = {1'b0, interval[4*k +: 4]} + {1'b0, twice_inverse[4*k +: 4]} + 5'd1;
+    end
+    diff_carry[0] = 1'b1;
+    cmp_carry[0] = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      difference[4*k +: 4] = diff_carry[k] ? diff_block[k][1][3:0] : diff_block[k][0][3:0];
+      diff_carry[k + 1] = diff_carry[k] ? diff_block[k][1][4] : diff_block[k][0][4];
+      cmp_carry[k + 1] = cmp_carry[k] ? cmp_block[k][1][4] : cmp_block[k][0][4];
+    end
+  end
+
+  assign exchange = ~cmp_carry[4];
   assign lps = code_bit ^ code_mps;
   assign take_qe = exchange ^ lps;
   assign renorm = lps | ~difference[15];
@@ -327,7 +354,24 @@ module mq_coder (
   logic [7:0]  b_next;
   logic        real_next;
 
-  assign sum = c_reg + (reg_add ? reg_addend : 28'd0);
+  // the same carry select over seven blocks
+  logic [27:0] addend;
+  logic [4:0]  sum_block [7][2];
+  logic [7:0]  sum_carry;
+
+  assign addend = reg_add ? reg_addend : 28'd0;
+
+  always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      sum_block[k][0] = {1'b0, c_reg[4*k +: 4]} + {1'b0, addend[4*k +: 4]};
+      sum_block[k][1] = {1'b0, c_reg[4*k +: 4]} + {1'b0, addend[4*k +: 4]} + 5'd1;
+    end
+    sum_carry[0] = 1'b0;
+    for (int k = 0; k < 7; k++) begin
+      sum[4*k +: 4] = sum_carry[k] ? sum_block[k][1][3:0] : sum_block[k][0][3:0];
+      sum_carry[k + 1] = sum_carry[k] ? sum_block[k][1][4] : sum_block[k][0][4];
+    end
+  end
 
   // Everything but the carry and the byte compare comes from registers, so the
   // loop ends in a few selects after the adder. A byte after a stuffed 0xFF is at
