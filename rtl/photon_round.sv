@@ -14,21 +14,14 @@ module photon_round (
 
   logic               product_valid;
   logic               product_zero;
-  logic signed [25:0] product_low;
-  logic        [23:0] product_high;
+  logic [3:0][19:0]   product;
+  logic        [15:0] product_offset;
 
   logic               sum_valid;
   logic               sum_zero;
   logic signed [33:0] sum;
 
-  logic        [23:0] low_product;
-  logic signed [25:0] low_term;
-  logic signed [33:0] high_term;
-
-  // Stage 1: two 16x8 partial products, the offset added to the low one
-  assign low_product = in_pixel * reciprocal[7:0];
-  assign low_term    = $signed({2'b00, low_product}) + $signed({{2{offset[15]}}, offset, 8'h00});
-
+  // Stage 1: four 16x4 partial products, with the frame's offset carried beside them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
@@ -38,14 +31,14 @@ module photon_round (
   end
 
   always_ff @(posedge clk) begin
-    product_zero <= in_zero;
-    product_low  <= low_term;
-    product_high <= in_pixel * reciprocal[15:8];
+    product_zero   <= in_zero;
+    for (int k = 0; k < 4; k++) begin
+      product[k] <= in_pixel * reciprocal[4*k +: 4];
+    end
+    product_offset <= offset;
   end
 
-  // Stage 2: full sum, P * R + O * 256
-  assign high_term = $signed({2'b00, product_high, 8'h00});
-
+  // Stage 2: P * R + O * 256, signed
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
@@ -56,7 +49,11 @@ module photon_round (
 
   always_ff @(posedge clk) begin
     sum_zero <= product_zero;
-    sum      <= high_term + 34'(product_low);
+    sum      <= $signed({14'h0000, product[0]})
+              + $signed({10'h000, product[1], 4'h0})
+              + $signed({6'h00, product[2], 8'h00})
+              + $signed({2'b00, product[3], 12'h000})
+              + $signed({{10{product_offset[15]}}, product_offset, 8'h00});
   end
 
   // Stage 3: floor by 65536 and clamp to 0..255

@@ -61,12 +61,14 @@ module stripe_packer #(
   logic [3:0]             header_count;
   logic [2:0]             plane;
   logic [7:0]             word_count;
+  logic [2:0]             setup_plane;
+  logic [9:0]             segment_bytes;
+  logic [7:0]             segment_words;
   logic [7:0]             nonzero;
+  logic [7:0][7:0]        last_word;
   logic [7:0]             planes_above;
   logic [2:0]             first_plane;
   logic [2:0]             following_plane;
-  logic [9:0]             segment_bytes;
-  logic [7:0]             segment_words;
   logic                   plane_end;
   logic                   credit;
   logic                   issue_head;
@@ -148,23 +150,28 @@ module stripe_packer #(
     end
   end
 
-  // Planes that send at least one word
+  // Size each plane's segment while header word p sends, L + ceil((2048 - r) / 8) bytes
+  assign setup_plane   = header_count[2:0];
+  assign segment_bytes = 10'(result_length[pack_slot][setup_plane])
+                       + 10'((12'd2048 - result_raw[pack_slot][setup_plane] + 12'd7) >> 3);
+  assign segment_words = stored_occupancy[pack_slot][setup_plane] ? 8'((segment_bytes + 10'd3) >> 2) : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (issue_head && !header_count[3]) begin
+      nonzero[setup_plane]   <= (segment_words != 8'd0);
+      last_word[setup_plane] <= segment_words - 8'd1;
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      nonzero[p] = stored_occupancy[pack_slot][p]
-                 & ((result_length[pack_slot][p] != 9'd0) | (result_raw[pack_slot][p] != 12'd2048));
       planes_above[p] = nonzero[p] & (3'(p) > plane);
     end
   end
 
   assign first_plane     = lowest_plane(nonzero);
   assign following_plane = lowest_plane(planes_above);
-
-  // Segment length L + ceil((2048 - r) / 8) bytes, in words
-  assign segment_bytes = 10'(result_length[pack_slot][plane])
-                       + 10'((12'd2048 - result_raw[pack_slot][plane] + 12'd7) >> 3);
-  assign segment_words = 8'((segment_bytes + 10'd3) >> 2);
-  assign plane_end     = (word_count == segment_words - 8'd1);
+  assign plane_end       = (word_count == last_word[plane]);
 
   // A fully raw plane starts with the words that held its first 256 samples
   assign word_offset = (result_raw[pack_slot][plane] == 12'd0) ? 6'd56 : 6'd0;
