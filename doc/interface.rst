@@ -339,3 +339,5 @@ Where requests meet
        and sent.
    * - ``CTRL.ENABLE`` cleared during a frame
      - The frame completes. The next start of frame waits until it is set again.
+       A start-of-frame pixel that arrives before the frame completes is taken,
+       ends the frame early and is held until ``ENABLE`` is set.

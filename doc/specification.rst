@@ -133,9 +133,14 @@ counts in ``FRAME_ERRORS`` if the frame had not ended. A frame ends once row 255
 ends, so a long last row ends the frame at column 511 and the pixels after it,
 the one with ``pix_eor`` included, are dropped as pixels between frames. A stripe
 that holds a padded pixel (short row or short frame) has its padded flag set. A
-long row does not set it. A start-of-frame pixel is accepted only
-while ``CTRL.ENABLE`` is 1. While it is 0 and no frame is in progress,
-``pix_ready`` is low.
+long row does not set it.
+
+While ``CTRL.ENABLE`` is 0 and no frame is in progress, ``pix_ready`` is low, so
+no new frame starts. A start-of-frame pixel that arrives inside a frame while
+``CTRL.ENABLE`` is 0 is taken, because the port cannot see ``pix_sof`` before the
+transfer. It ends the current frame as above and is then held, with
+``pix_ready`` low, until ``CTRL.ENABLE`` is 1 again, when it starts the new
+frame.
 
 The ingest sets occupancy flag ``p`` of a stripe when any count of the stripe has
 bit ``p`` set. A plane whose flag is clear is empty for that stripe.
