@@ -89,8 +89,8 @@ module photon_compressor_tb;
   int pix_gap_pct = 0;
   int out_gap_pct = 0;
   bit print_figures = 1'b1;
-  longint max_cycles = 1_500_000;
-  int progress_limit = 30_000;
+  longint max_cycles = 600_000;
+  int progress_limit = 10_000;
 
   // Clocks
   // Both clocks have a sampling strobe a quarter period before each rising
