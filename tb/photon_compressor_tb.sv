@@ -30,6 +30,7 @@ module photon_compressor_tb;
   // Configuration reaches the core within 64 core cycles, and the pending
   // flag needs a few more register-port cycles to come back.
   localparam int CONFIG_CORE_CYCLES = 64;
+  localparam int HELD_PIXELS = 4;
   localparam int CONFIG_SLACK_CTL_CYCLES = 8;
 
   // Ports
@@ -942,6 +943,8 @@ module photon_compressor_tb;
     logic [31:0] status;
     longint cycles;
     longint since;
+    int frame_length;
+    int packet_length;
     logic [7:0] unmapped [$];
     logic [31:0] patterns [$];
 
@@ -1064,13 +1067,22 @@ module photon_compressor_tb;
     check_counters();
     reg_expect(ADDR_STATUS, 32'h4, 32'hffff_ffff, "STATUS after dropped pixels");
 
-    // ENABLE blocks a start of frame, and a frame in progress completes
+    // ENABLE blocks a start of frame between frames, and a frame in progress
+    // completes. The short case is sent twice, and the second copy differs
+    // from the model's stream only in the frame number of its header.
     note("CTRL.ENABLE");
     load_case("short");
+    frame_length = pix_count;
+    packet_length = exp_count_a;
+    for (int i = 0; i < frame_length; i++) pix_mem[frame_length + i] = pix_mem[i];
+    for (int i = 0; i < packet_length; i++) exp_a[packet_length + i] = exp_a[i];
+    exp_a[packet_length][31:16] = 16'd1;
+    pix_count = 2 * frame_length;
+    exp_count_a = 2 * packet_length;
     reg_write(ADDR_CTRL, 32'h0);
     wait_config_taken(cycles);
     monitor_start(1'b0);
-    feed_start();
+    feed_start(frame_length + 1);
     core_cycles(300);
     if (feed_accepted != 0)
       fail($sformatf("a start of frame was taken at cycle %0d with ENABLE clear between frames", first_accept_cycle));
@@ -1079,26 +1091,33 @@ module photon_compressor_tb;
     since = core_cycle;
     while (feed_accepted == 0 && core_cycle < since + 400) @(posedge core_strobe);
     if (feed_accepted == 0) fail("no start of frame taken after ENABLE was set");
-    while (feed_accepted < pix_count / 2) @(posedge core_strobe);
+    while (feed_accepted < frame_length / 2) @(posedge core_strobe);
     reg_write(ADDR_CTRL, 32'h0);
-    since = last_ack_core_cycle;
-    wait_case_done();
 
-    // A second start of frame waits for ENABLE, here inside the first frame
-    pix_mem[pix_count] = pix_mem[0];
-    pix_count++;
+    // A start of frame inside the frame is taken, ends it and waits for
+    // ENABLE. The port may take the few pixels behind it that its input
+    // queue holds, but no more, while frame 0 drains.
+    since = core_cycle;
+    while (feed_next <= frame_length && core_cycle < since + 4000) @(posedge core_strobe);
+    if (feed_next <= frame_length) fail("the start of frame inside frame 0 was not taken with ENABLE clear");
     feed_stop = pix_count;
-    feed_on = 1'b1;
-    core_cycles(300);
-    if (feed_next != pix_count - 1)
-      fail($sformatf("a start of frame inside frame 0 was taken at cycle %0d, %0d cycles after CTRL was written 0",
-                     last_accept_cycle, last_accept_cycle - since));
+    since = core_cycle;
+    while (mon_packets < 1 || core_cycle < since + 300) begin
+      @(posedge core_strobe);
+      if (core_cycle > since + 8000) begin
+        fail("frame 0 was not sent while the next start of frame waited for ENABLE");
+        break;
+      end
+    end
+    if (feed_next > frame_length + 1 + HELD_PIXELS)
+      fail($sformatf("%0d pixels after a held start of frame were taken with ENABLE clear",
+                     feed_next - frame_length - 1));
+    note($sformatf("frame 0 sent, %0d pixels taken behind the held start of frame", feed_next - frame_length - 1));
     reg_write(ADDR_CTRL, 32'h1);
     since = core_cycle;
-    while (feed_next < pix_count && core_cycle < since + 400) @(posedge core_strobe);
-    if (feed_next < pix_count) fail("no start of frame taken after ENABLE was set");
-    core_cycles(300);
-    feed_on = 1'b0;
+    while (feed_next <= frame_length + 1 && core_cycle < since + 400) @(posedge core_strobe);
+    if (feed_next <= frame_length + 1) fail("the held frame did not start after ENABLE was set");
+    wait_case_done();
     check_counters();
   endtask
 
