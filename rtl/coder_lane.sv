@@ -91,11 +91,11 @@ module coder_lane (
   );
 
   // coding stage tags
-  logic        k_valid;
-  logic        k_first;
-  logic        k_bit;
-  logic [10:0] k_index;
-  logic [8:0]  k_tail;
+  logic        code_valid;
+  logic        code_first;
+  logic        code_bit;
+  logic [10:0] code_index;
+  logic [8:0]  code_tail;
   logic [11:0] input_tail;
 
   // ceil((2046 - i) / 8): raw bytes after decision i + 1 if that one ends the codeword
@@ -103,18 +103,18 @@ module coder_lane (
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      k_valid <= 1'b0;
+      code_valid <= 1'b0;
     end else begin
-      k_valid <= in_live;
+      code_valid <= in_live;
     end
   end
 
   always_ff @(posedge lane_clk) begin
     if (in_live) begin
-      k_first <= in_first;
-      k_bit <= in_bit;
-      k_index <= in_index;
-      k_tail <= input_tail[8:0];
+      code_first <= in_first;
+      code_bit <= in_bit;
+      code_index <= in_index;
+      code_tail <= input_tail[8:0];
     end
   end
 
@@ -124,8 +124,8 @@ module coder_lane (
   logic        coded_drop;
   logic [3:0]  coded_shift;
   logic [1:0]  bytes_bound;
-  logic [1:0]  byte_count;
-  logic [15:0] byte_data;
+  logic [1:0]  decision_count;
+  logic [15:0] decision_data;
   logic        flush_valid;
   logic [1:0]  flush_count;
   logic [23:0] flush_data;
@@ -143,8 +143,8 @@ module coder_lane (
     .code_drop   (coded_drop),
     .coded_shift (coded_shift),
     .bytes_bound (bytes_bound),
-    .byte_count  (byte_count),
-    .byte_data   (byte_data),
+    .byte_count  (decision_count),
+    .byte_data   (decision_data),
     .flush_valid (flush_valid),
     .flush_count (flush_count),
     .flush_data  (flush_data),
@@ -156,13 +156,13 @@ module coder_lane (
   // S(i - 1) for the decision after the one being coded.
   logic        next_coded;
   logic        prev_coded;
-  logic [8:0]  score_q;
-  logic [2:0]  score_r;
-  logic [4:0]  r_sum;
-  logic [1:0]  q_step;
-  logic [2:0]  r_new;
-  logic [9:0]  q_sum;
-  logic [8:0]  q_new;
+  logic [8:0]  quotient;
+  logic [2:0]  remainder;
+  logic [4:0]  remainder_sum;
+  logic [1:0]  quotient_step;
+  logic [2:0]  remainder_next;
+  logic [9:0]  quotient_sum;
+  logic [8:0]  quotient_next;
   logic [9:0]  budget;
   logic        budget_ok;
   logic        continue_next;
@@ -171,32 +171,32 @@ module coder_lane (
   logic        restart;
   logic        pass_end;
 
-  assign coded = k_valid & (k_first | next_coded);
+  assign coded = code_valid & (code_first | next_coded);
 
-  assign r_sum = {2'd0, score_r} + {1'b0, coded_shift};
+  assign remainder_sum = {2'd0, remainder} + {1'b0, coded_shift};
 
   always_comb begin
-    if (r_sum >= 5'd21) begin
-      q_step = 2'd3;
-    end else if (r_sum >= 5'd14) begin
-      q_step = 2'd2;
-    end else if (r_sum >= 5'd7) begin
-      q_step = 2'd1;
+    if (remainder_sum >= 5'd21) begin
+      quotient_step = 2'd3;
+    end else if (remainder_sum >= 5'd14) begin
+      quotient_step = 2'd2;
+    end else if (remainder_sum >= 5'd7) begin
+      quotient_step = 2'd1;
     end else begin
-      q_step = 2'd0;
+      quotient_step = 2'd0;
     end
   end
 
-  // subtracting 7 q_step is adding q_step modulo 8
-  assign r_new = r_sum[2:0] + {1'b0, q_step};
-  assign q_sum = {1'b0, score_q} + {8'd0, q_step};
-  assign q_new = q_sum[9] ? 9'd511 : q_sum[8:0];
+  // subtracting 7 quotient_step is adding quotient_step modulo 8
+  assign remainder_next = remainder_sum[2:0] + {1'b0, quotient_step};
+  assign quotient_sum = {1'b0, quotient} + {8'd0, quotient_step};
+  assign quotient_next = quotient_sum[9] ? 9'd511 : quotient_sum[8:0];
 
   // score + step + tail <= 254, with the step known late
-  assign budget = {1'b0, score_q} + {1'b0, k_tail};
+  assign budget = {1'b0, quotient} + {1'b0, code_tail};
 
   always_comb begin
-    case (q_step)
+    case (quotient_step)
       2'd0: budget_ok = budget <= 10'd254;
       2'd1: budget_ok = budget <= 10'd253;
       2'd2: budget_ok = budget <= 10'd252;
@@ -204,31 +204,31 @@ module coder_lane (
     endcase
   end
 
-  assign continue_next = (k_index < 11'd255) | budget_ok;
-  assign coded_last = coded & ((k_index == 11'd2047) | ~continue_next);
-  assign coded_drop = coded_last & (k_index == 11'd255);
-  assign raw = k_valid & ~coded;
+  assign continue_next = (code_index < 11'd255) | budget_ok;
+  assign coded_last = coded & ((code_index == 11'd2047) | ~continue_next);
+  assign coded_drop = coded_last & (code_index == 11'd255);
+  assign raw = code_valid & ~coded;
   assign raw_first = raw & prev_coded;
-  assign restart = raw_first & (k_index == 11'd256);
-  assign pass_end = k_index == 11'd2047;
+  assign restart = raw_first & (code_index == 11'd256);
+  assign pass_end = code_index == 11'd2047;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_coded <= 1'b0;
       prev_coded <= 1'b0;
-      score_q <= 9'd4;
-      score_r <= 3'd2;
+      quotient <= 9'd4;
+      remainder <= 3'd2;
     end else begin
-      if (k_valid) begin
+      if (code_valid) begin
         next_coded <= coded & ~coded_last;
         prev_coded <= coded;
       end
-      if (k_valid && k_first) begin
-        score_q <= 9'd4;
-        score_r <= 3'd2;
+      if (code_valid && code_first) begin
+        quotient <= 9'd4;
+        remainder <= 3'd2;
       end else begin
-        score_q <= q_new;
-        score_r <= r_new;
+        quotient <= quotient_next;
+        remainder <= remainder_next;
       end
     end
   end
@@ -240,79 +240,79 @@ module coder_lane (
   logic        store_done;
   logic [42:0] store_entry;
 
-  assign store_word = {store_bits, k_bit};
-  assign store_done = k_valid & (k_index < 11'd256) & (k_index[4:0] == 5'd31);
-  assign store_entry = {1'b0, front_slot, front_plane, 3'b111, k_index[7:5],
+  assign store_word = {store_bits, code_bit};
+  assign store_done = code_valid & (code_index < 11'd256) & (code_index[4:0] == 5'd31);
+  assign store_entry = {1'b0, front_slot, front_plane, 3'b111, code_index[7:5],
                         store_word[7:0], store_word[15:8], store_word[23:16], store_word[31:24]};
 
   always_ff @(posedge lane_clk) begin
-    if (k_valid && k_index < 11'd256) begin
+    if (code_valid && code_index < 11'd256) begin
       store_bits <= store_word[30:0];
     end
   end
 
   // register stage tags
-  logic d_valid;
-  logic d_first;
-  logic d_coded;
-  logic d_raw;
-  logic d_raw_first;
-  logic d_restart;
-  logic d_end;
-  logic d_bit;
+  logic reg_valid;
+  logic reg_first;
+  logic reg_coded;
+  logic reg_raw;
+  logic reg_raw_first;
+  logic reg_restart;
+  logic reg_end;
+  logic reg_bit;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      d_valid <= 1'b0;
+      reg_valid <= 1'b0;
     end else begin
-      d_valid <= k_valid;
+      reg_valid <= code_valid;
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    if (k_valid) begin
-      d_first <= k_first;
-      d_coded <= coded;
-      d_raw <= raw;
-      d_raw_first <= raw_first;
-      d_restart <= restart;
-      d_end <= pass_end;
-      d_bit <= k_bit;
+    if (code_valid) begin
+      reg_first <= code_first;
+      reg_coded <= coded;
+      reg_raw <= raw;
+      reg_raw_first <= raw_first;
+      reg_restart <= restart;
+      reg_end <= pass_end;
+      reg_bit <= code_bit;
     end
   end
 
   // byte stage tags
-  logic e1_valid;
-  logic e1_first;
-  logic e1_coded;
-  logic e1_raw;
-  logic e1_raw_first;
-  logic e1_restart;
-  logic e1_end;
-  logic e1_bit;
+  logic byte_valid;
+  logic byte_first;
+  logic byte_coded;
+  logic byte_raw;
+  logic byte_raw_first;
+  logic byte_restart;
+  logic byte_end;
+  logic byte_bit;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      e1_valid <= 1'b0;
+      byte_valid <= 1'b0;
     end else begin
-      e1_valid <= d_valid;
+      byte_valid <= reg_valid;
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    if (d_valid) begin
-      e1_first <= d_first;
-      e1_coded <= d_coded;
-      e1_raw <= d_raw;
-      e1_raw_first <= d_raw_first;
-      e1_restart <= d_restart;
-      e1_end <= d_end;
-      e1_bit <= d_bit;
+    if (reg_valid) begin
+      byte_first <= reg_first;
+      byte_coded <= reg_coded;
+      byte_raw <= reg_raw;
+      byte_raw_first <= reg_raw_first;
+      byte_restart <= reg_restart;
+      byte_end <= reg_end;
+      byte_bit <= reg_bit;
     end
   end
 
   // Raw bits after the codeword, MSB first from a byte boundary
-  logic [7:0] raw_acc;
+  logic [7:0] raw_bits;
   logic [2:0] raw_count;
   logic [7:0] raw_base;
   logic [2:0] raw_position;
@@ -320,85 +320,85 @@ module coder_lane (
   logic       raw_done;
   logic       raw_take;
 
-  assign raw_take = e1_valid & e1_raw;
-  assign raw_base = e1_raw_first ? 8'd0 : raw_acc;
-  assign raw_position = e1_raw_first ? 3'd0 : raw_count;
-  assign raw_byte = raw_base | ({e1_bit, 7'd0} >> raw_position);
-  assign raw_done = raw_take & ((raw_position == 3'd7) | e1_end);
+  assign raw_take = byte_valid & byte_raw;
+  assign raw_base = byte_raw_first ? 8'd0 : raw_bits;
+  assign raw_position = byte_raw_first ? 3'd0 : raw_count;
+  assign raw_byte = raw_base | ({byte_bit, 7'd0} >> raw_position);
+  assign raw_done = raw_take & ((raw_position == 3'd7) | byte_end);
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      raw_acc <= 8'd0;
+      raw_bits <= 8'd0;
       raw_count <= 3'd0;
     end else if (raw_take) begin
-      raw_acc <= raw_done ? 8'd0 : raw_byte;
+      raw_bits <= raw_done ? 8'd0 : raw_byte;
       raw_count <= raw_position + 3'd1;
     end
   end
 
   // packer stage
-  logic        e2_valid;
-  logic        e2_first;
-  logic        e2_coded;
-  logic        e2_raw;
-  logic        e2_raw_first;
-  logic        e2_restart;
-  logic        e2_end;
-  logic [1:0]  e2_count;
-  logic [15:0] e2_data;
+  logic        pack_valid;
+  logic        pack_first;
+  logic        pack_coded;
+  logic        pack_raw;
+  logic        pack_raw_first;
+  logic        pack_restart;
+  logic        pack_end;
+  logic [1:0]  pack_count;
+  logic [15:0] pack_data;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      e2_valid <= 1'b0;
-      e2_count <= 2'd0;
+      pack_valid <= 1'b0;
+      pack_count <= 2'd0;
     end else begin
-      e2_valid <= e1_valid;
-      if (e1_valid && e1_coded) begin
-        e2_count <= byte_count;
+      pack_valid <= byte_valid;
+      if (byte_valid && byte_coded) begin
+        pack_count <= decision_count;
       end else begin
-        e2_count <= {1'b0, raw_done};
+        pack_count <= {1'b0, raw_done};
       end
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    if (e1_valid) begin
-      e2_first <= e1_first;
-      e2_coded <= e1_coded;
-      e2_raw <= e1_raw;
-      e2_raw_first <= e1_raw_first;
-      e2_restart <= e1_restart;
-      e2_end <= e1_end;
+    if (byte_valid) begin
+      pack_first <= byte_first;
+      pack_coded <= byte_coded;
+      pack_raw <= byte_raw;
+      pack_raw_first <= byte_raw_first;
+      pack_restart <= byte_restart;
+      pack_end <= byte_end;
     end
-    if (e1_valid && e1_coded) begin
-      e2_data <= byte_data;
+    if (byte_valid && byte_coded) begin
+      pack_data <= decision_data;
     end else begin
-      e2_data <= {8'd0, raw_byte};
+      pack_data <= {8'd0, raw_byte};
     end
   end
 
   // Word packer. Up to four bytes stay in the accumulator, so the word that closes
   // a pass always carries its result.
-  logic [2:0]  pk_pos;
-  logic [31:0] pk_acc;
-  logic [5:0]  pk_word;
-  logic [10:0] pk_index;
-  logic [8:0]  pk_length;
-  logic [11:0] pk_raw_start;
-  logic        pk_close_pending;
-  logic [2:0]  pk_plane;
-  logic        pk_slot;
+  logic [2:0]  packer_position;
+  logic [31:0] packer_bytes;
+  logic [5:0]  packer_word;
+  logic [10:0] packer_index;
+  logic [8:0]  packer_length;
+  logic [11:0] packer_raw_start;
+  logic        packer_close_pending;
+  logic [2:0]  packer_plane;
+  logic        packer_slot;
 
   logic [10:0] slot_index;
   logic [1:0]  slot_count;
   logic [15:0] slot_data;
-  logic [1:0]  fl_count;
-  logic [23:0] fl_data;
+  logic [1:0]  flushed_count;
+  logic [23:0] flushed_data;
   logic [2:0]  in_count;
   logic [31:0] in_data;
   logic        slot_restart;
-  logic [2:0]  keep_pos;
-  logic [31:0] keep_acc;
+  logic [2:0]  keep_position;
+  logic [31:0] keep_bytes;
   logic [5:0]  keep_word;
   logic [3:0]  total;
   logic [63:0] merged;
@@ -406,82 +406,82 @@ module coder_lane (
   logic        block;
   logic        push_packer;
   logic [5:0]  word_after;
-  logic [31:0] acc_after;
-  logic [2:0]  pos_after;
+  logic [31:0] bytes_after;
+  logic [2:0]  position_after;
   logic [8:0]  flush_length;
   logic [8:0]  length_now;
   logic [11:0] raw_start_now;
   logic        close;
   logic        open;
 
-  assign slot_index = e2_first ? 11'd0 : pk_index;
-  assign slot_count = e2_valid ? e2_count : 2'd0;
-  assign slot_data = (slot_count == 2'd2) ? e2_data : (slot_count == 2'd1) ? {8'd0, e2_data[7:0]} : 16'd0;
-  assign fl_count = flush_valid ? flush_count : 2'd0;
-  assign fl_data = flush_valid ? flush_data : 24'd0;
-  assign in_count = {1'b0, fl_count} + {1'b0, slot_count};
-  assign in_data = {8'd0, fl_data} | ({16'd0, slot_data} << {fl_count, 3'd0});
+  assign slot_index = pack_first ? 11'd0 : packer_index;
+  assign slot_count = pack_valid ? pack_count : 2'd0;
+  assign slot_data = (slot_count == 2'd2) ? pack_data : (slot_count == 2'd1) ? {8'd0, pack_data[7:0]} : 16'd0;
+  assign flushed_count = flush_valid ? flush_count : 2'd0;
+  assign flushed_data = flush_valid ? flush_data : 24'd0;
+  assign in_count = {1'b0, flushed_count} + {1'b0, slot_count};
+  assign in_data = {8'd0, flushed_data} | ({16'd0, slot_data} << {flushed_count, 3'd0});
 
-  assign slot_restart = e2_valid & e2_restart;
-  assign keep_pos = slot_restart ? 3'd0 : pk_pos;
-  assign keep_acc = slot_restart ? 32'd0 : pk_acc;
-  assign keep_word = slot_restart ? 6'd0 : pk_word;
-  assign total = {1'b0, keep_pos} + {1'b0, in_count};
-  assign merged = {32'd0, keep_acc} | ({32'd0, in_data} << {keep_pos, 3'd0});
+  assign slot_restart = pack_valid & pack_restart;
+  assign keep_position = slot_restart ? 3'd0 : packer_position;
+  assign keep_bytes = slot_restart ? 32'd0 : packer_bytes;
+  assign keep_word = slot_restart ? 6'd0 : packer_word;
+  assign total = {1'b0, keep_position} + {1'b0, in_count};
+  assign merged = {32'd0, keep_bytes} | ({32'd0, in_data} << {keep_position, 3'd0});
   assign spill = total > 4'd4;
 
   // A codeword word at 56 or above before the decision at 256 belongs to a
   // codeword that will be dropped, and would overwrite the raw store.
-  assign block = e2_valid & (slot_index < 11'd256) & (keep_word >= 6'd56);
+  assign block = pack_valid & (slot_index < 11'd256) & (keep_word >= 6'd56);
   assign push_packer = spill & ~block;
   assign word_after = keep_word + {5'd0, push_packer};
-  assign acc_after = spill ? merged[63:32] : merged[31:0];
-  assign pos_after = spill ? total[2:0] - 3'd4 : total[2:0];
+  assign bytes_after = spill ? merged[63:32] : merged[31:0];
+  assign position_after = spill ? total[2:0] - 3'd4 : total[2:0];
 
-  assign flush_length = {1'b0, pk_word, 2'b00} + {6'd0, pk_pos} + {7'd0, fl_count};
-  assign length_now = flush_valid ? flush_length : slot_restart ? 9'd0 : pk_length;
-  assign raw_start_now = (e2_valid & e2_raw_first) ? (e2_restart ? 12'd0 : {1'b0, slot_index}) : pk_raw_start;
-  assign close = (flush_valid & pk_close_pending) | (e2_valid & e2_raw & e2_end);
-  assign open = e2_valid & e2_first;
+  assign flush_length = {1'b0, packer_word, 2'b00} + {6'd0, packer_position} + {7'd0, flushed_count};
+  assign length_now = flush_valid ? flush_length : slot_restart ? 9'd0 : packer_length;
+  assign raw_start_now = (pack_valid & pack_raw_first) ? (pack_restart ? 12'd0 : {1'b0, slot_index}) : packer_raw_start;
+  assign close = (flush_valid & packer_close_pending) | (pack_valid & pack_raw & pack_end);
+  assign open = pack_valid & pack_first;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pk_pos <= 3'd0;
-      pk_acc <= 32'd0;
-      pk_word <= 6'd0;
-      pk_index <= 11'd0;
-      pk_length <= 9'd0;
-      pk_raw_start <= 12'd2048;
-      pk_close_pending <= 1'b0;
-      pk_plane <= 3'd0;
-      pk_slot <= 1'b0;
+      packer_position <= 3'd0;
+      packer_bytes <= 32'd0;
+      packer_word <= 6'd0;
+      packer_index <= 11'd0;
+      packer_length <= 9'd0;
+      packer_raw_start <= 12'd2048;
+      packer_close_pending <= 1'b0;
+      packer_plane <= 3'd0;
+      packer_slot <= 1'b0;
     end else begin
       if (close || open) begin
-        pk_pos <= 3'd0;
-        pk_acc <= 32'd0;
-        pk_word <= 6'd0;
+        packer_position <= 3'd0;
+        packer_bytes <= 32'd0;
+        packer_word <= 6'd0;
       end else begin
-        pk_pos <= pos_after;
-        pk_acc <= acc_after;
-        pk_word <= word_after;
+        packer_position <= position_after;
+        packer_bytes <= bytes_after;
+        packer_word <= word_after;
       end
       if (open) begin
-        pk_index <= 11'd1;
-        pk_length <= 9'd0;
-        pk_raw_start <= 12'd2048;
-        pk_plane <= front_plane;
-        pk_slot <= front_slot;
+        packer_index <= 11'd1;
+        packer_length <= 9'd0;
+        packer_raw_start <= 12'd2048;
+        packer_plane <= front_plane;
+        packer_slot <= front_slot;
       end else begin
-        if (e2_valid) begin
-          pk_index <= slot_index + 11'd1;
+        if (pack_valid) begin
+          packer_index <= slot_index + 11'd1;
         end
-        pk_length <= length_now;
-        pk_raw_start <= raw_start_now;
+        packer_length <= length_now;
+        packer_raw_start <= raw_start_now;
       end
-      if (e2_valid && e2_coded && e2_end) begin
-        pk_close_pending <= 1'b1;
+      if (pack_valid && pack_coded && pack_end) begin
+        packer_close_pending <= 1'b1;
       end else if (flush_valid) begin
-        pk_close_pending <= 1'b0;
+        packer_close_pending <= 1'b0;
       end
     end
   end
@@ -506,9 +506,9 @@ module coder_lane (
 
   always_ff @(posedge lane_clk) begin
     if (close) begin
-      spare_entry <= {1'b1, pk_slot, pk_plane, word_after, acc_after};
+      spare_entry <= {1'b1, packer_slot, packer_plane, word_after, bytes_after};
     end else if (displaced) begin
-      spare_entry <= {1'b0, pk_slot, pk_plane, keep_word, merged[31:0]};
+      spare_entry <= {1'b0, packer_slot, packer_plane, keep_word, merged[31:0]};
     end
   end
 
@@ -530,7 +530,7 @@ module coder_lane (
     end else if (store_done) begin
       push_entry = store_entry;
     end else begin
-      push_entry = {1'b0, pk_slot, pk_plane, keep_word, merged[31:0]};
+      push_entry = {1'b0, packer_slot, packer_plane, keep_word, merged[31:0]};
     end
   end
 
@@ -578,8 +578,8 @@ module coder_lane (
       res_valid <= pop & head[42];
       if (close) begin
         result_waiting <= 1'b1;
-        res_slot <= pk_slot;
-        res_plane <= pk_plane;
+        res_slot <= packer_slot;
+        res_plane <= packer_plane;
         res_length <= length_now;
         res_raw_start <= raw_start_now;
       end else if (pop && head[42]) begin
@@ -593,7 +593,7 @@ module coder_lane (
   // formed, two bytes for each decision not yet past the register stage, a flush,
   // a raw-store word, and the padding of the closing word near the end of a pass.
   logic       closing;
-  logic [1:0] e1_bound;
+  logic [1:0] byte_stage_count;
   logic       raw_soon;
   logic       close_soon;
   logic [6:0] hold_bytes;
@@ -608,8 +608,8 @@ module coder_lane (
     end
   end
 
-  assign e1_bound = !e1_valid ? 2'd0 : e1_coded ? byte_count : {1'b0, e1_raw};
-  assign raw_soon = (k_valid & (k_index < 11'd256) & (k_index[4:0] == 5'd31))
+  assign byte_stage_count = !byte_valid ? 2'd0 : byte_coded ? decision_count : {1'b0, byte_raw};
+  assign raw_soon = (code_valid & (code_index < 11'd256) & (code_index[4:0] == 5'd31))
                   | (in_live & (in_index < 11'd256) & (in_index[4:0] == 5'd31))
                   | ((input_count < 12'd256) & (input_count[4:0] >= 5'd27));
   assign close_soon = closing | (in_live & (in_index >= 11'd2040)) | (pass_live & (input_count >= 12'd2043));
@@ -617,11 +617,11 @@ module coder_lane (
                     + {4'd0, spare_valid, 2'b00}
                     + {4'd0, raw_soon, 2'b00}
                     + {5'd0, close_soon, close_soon}
-                    + {4'd0, pk_pos}
-                    + {5'd0, e2_count}
-                    + {5'd0, e1_bound}
+                    + {4'd0, packer_position}
+                    + {5'd0, pack_count}
+                    + {5'd0, byte_stage_count}
                     + {5'd0, bytes_bound}
-                    + {5'd0, k_valid, 1'b0}
+                    + {5'd0, code_valid, 1'b0}
                     + {5'd0, in_live, 1'b0}
                     + 7'd13;
 
@@ -633,8 +633,8 @@ module coder_lane (
     end
   end
 
-  assign lane_busy = k_valid | d_valid | e1_valid | e2_valid | coder_busy | wr_req
-                   | spare_valid | res_valid | pk_close_pending;
+  assign lane_busy = code_valid | reg_valid | byte_valid | pack_valid | coder_busy | wr_req
+                   | spare_valid | res_valid | packer_close_pending;
 
   // Checks: no word is lost, no segment exceeds 256 bytes, and passes do not overlap
   // in the packer.
@@ -643,13 +643,13 @@ module coder_lane (
       assert (!(push && fifo_count == 4'd8 && !pop));
       assert (!(spare_valid && (push_packer || store_done)));
       assert (!(close && displaced));
-      assert (!(flush_valid && e2_valid && e2_coded && e2_count != 2'd0));
-      assert (!(open && e2_count != 2'd0));
+      assert (!(flush_valid && pack_valid && pack_coded && pack_count != 2'd0));
+      assert (!(open && pack_count != 2'd0));
       assert (in_count <= 3'd4);
       if (close) begin
         assert (!result_waiting);
-        assert ({1'b0, word_after, 2'b00} + {6'd0, pos_after} <= 9'd256);
-        assert (pos_after != 3'd0);
+        assert ({1'b0, word_after, 2'b00} + {6'd0, position_after} <= 9'd256);
+        assert (position_after != 3'd0);
         assert (length_now <= 9'd256);
       end
     end

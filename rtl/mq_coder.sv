@@ -125,28 +125,26 @@ module mq_coder (
   // wait on a 16-bit ripple
   logic [15:0] qe_inverse;
   logic [15:0] twice_inverse;
-  logic [4:0]  diff_block [4][2];
-  logic [4:0]  cmp_block [4][2];
-  logic [4:0]  diff_carry;
-  logic [4:0]  cmp_carry;
+  logic [4:0]  diff_plain [4];
+  logic [4:0]  diff_carried [4];
+  logic [4:0]  cmp_plain [4];
+  logic [4:0]  cmp_carried [4];
+  logic        diff_carry [5];
+  logic        cmp_carry [5];
 
   assign qe_inverse = ~code_qe;
   assign twice_inverse = ~{code_qe[14:0], 1'b0};
+  assign diff_carry[0] = 1'b1;
+  assign cmp_carry[0] = 1'b1;
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      diff_block[k][0] = {1'b0, interval[4*k +: 4]} + {1'b0, qe_inverse[4*k +: 4]};
-      diff_block[k][1] = {1'b0, interval[4*k +: 4]} + {1'b0, qe_inverse[4*k +: 4]} + 5'd1;
-      cmp_block[k][0] = {1'b0, interval[4*k +: 4]} + {1'b0, twice_inverse[4*k +: 4]};
-      cmp_block[k][1] = {1'b0, interval[4*k +: 4]} + {1'b0, twice_inverse[4*k +: 4]} + 5'd1;
-    end
-    diff_carry[0] = 1'b1;
-    cmp_carry[0] = 1'b1;
-    for (int k = 0; k < 4; k++) begin
-      difference[4*k +: 4] = diff_carry[k] ? diff_block[k][1][3:0] : diff_block[k][0][3:0];
-      diff_carry[k + 1] = diff_carry[k] ? diff_block[k][1][4] : diff_block[k][0][4];
-      cmp_carry[k + 1] = cmp_carry[k] ? cmp_block[k][1][4] : cmp_block[k][0][4];
-    end
+  for (genvar k = 0; k < 4; k++) begin : g_interval_block
+    assign diff_plain[k] = {1'b0, interval[4*k +: 4]} + {1'b0, qe_inverse[4*k +: 4]};
+    assign diff_carried[k] = {1'b0, interval[4*k +: 4]} + {1'b0, qe_inverse[4*k +: 4]} + 5'd1;
+    assign cmp_plain[k] = {1'b0, interval[4*k +: 4]} + {1'b0, twice_inverse[4*k +: 4]};
+    assign cmp_carried[k] = {1'b0, interval[4*k +: 4]} + {1'b0, twice_inverse[4*k +: 4]} + 5'd1;
+    assign difference[4*k +: 4] = diff_carry[k] ? diff_carried[k][3:0] : diff_plain[k][3:0];
+    assign diff_carry[k + 1] = diff_carry[k] ? diff_carried[k][4] : diff_plain[k][4];
+    assign cmp_carry[k + 1] = cmp_carry[k] ? cmp_carried[k][4] : cmp_plain[k][4];
   end
 
   assign exchange = ~cmp_carry[4];
@@ -356,21 +354,18 @@ module mq_coder (
 
   // the same carry select over seven blocks
   logic [27:0] addend;
-  logic [4:0]  sum_block [7][2];
-  logic [7:0]  sum_carry;
+  logic [4:0]  sum_plain [7];
+  logic [4:0]  sum_carried [7];
+  logic        sum_carry [8];
 
   assign addend = reg_add ? reg_addend : 28'd0;
+  assign sum_carry[0] = 1'b0;
 
-  always_comb begin
-    for (int k = 0; k < 7; k++) begin
-      sum_block[k][0] = {1'b0, c_reg[4*k +: 4]} + {1'b0, addend[4*k +: 4]};
-      sum_block[k][1] = {1'b0, c_reg[4*k +: 4]} + {1'b0, addend[4*k +: 4]} + 5'd1;
-    end
-    sum_carry[0] = 1'b0;
-    for (int k = 0; k < 7; k++) begin
-      sum[4*k +: 4] = sum_carry[k] ? sum_block[k][1][3:0] : sum_block[k][0][3:0];
-      sum_carry[k + 1] = sum_carry[k] ? sum_block[k][1][4] : sum_block[k][0][4];
-    end
+  for (genvar k = 0; k < 7; k++) begin : g_sum_block
+    assign sum_plain[k] = {1'b0, c_reg[4*k +: 4]} + {1'b0, addend[4*k +: 4]};
+    assign sum_carried[k] = {1'b0, c_reg[4*k +: 4]} + {1'b0, addend[4*k +: 4]} + 5'd1;
+    assign sum[4*k +: 4] = sum_carry[k] ? sum_carried[k][3:0] : sum_plain[k][3:0];
+    assign sum_carry[k + 1] = sum_carry[k] ? sum_carried[k][4] : sum_plain[k][4];
   end
 
   // Everything but the carry and the byte compare comes from registers, so the
