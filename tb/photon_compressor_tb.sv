@@ -5,10 +5,12 @@ module photon_compressor_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  // The lane count follows the design's own define, which the RTL sets
+  // ahead of this file unless the build gives it.
 `ifdef PHOTON_COMPRESSOR_LANES
   localparam int LANES = `PHOTON_COMPRESSOR_LANES;
 `else
-  localparam int LANES = 8;
+  localparam int LANES = 4;
 `endif
 
   localparam int PIX_DEPTH = 1 << 18;
