@@ -1126,6 +1126,7 @@ module photon_compressor_tb;
   task automatic test_resets();
     logic [31:0] counts_before;
     int bytes_before;
+    int packets_before;
     logic [31:0] gaps_round;
     logic [31:0] held;
     int waited;
@@ -1190,6 +1191,7 @@ module photon_compressor_tb;
     note("ctl reset with a request held across it");
     ctl_reset_assert();
     bytes_before = 4 * words_since_reset;
+    packets_before = packets_since_reset;
     @(negedge ctl_clk);
     ctl_write = 1'b0;
     ctl_addr = ADDR_BYTES;
@@ -1214,6 +1216,15 @@ module photon_compressor_tb;
     @(negedge ctl_clk);
     ctl_req = 1'b0;
     while (ctl_ack !== 1'b0) @(posedge ctl_strobe);
+
+    // Read the other counters before their first copy too
+    reg_read(ADDR_COUNTS, held);
+    if (held != 32'h0 && (held[31:16] != 16'(ing_frames) || int'(held[15:0]) < packets_before ||
+                          int'(held[15:0]) > packets_since_reset))
+      fail($sformatf("COUNTS read after ctl_rst_n gives %08h", held));
+    reg_read(ADDR_ERRORS, held);
+    if (held != 32'h0 && held != {16'(ing_dropped), 8'(ing_frame_errors), 8'(ing_row_errors)})
+      fail($sformatf("ERRORS read after ctl_rst_n gives %08h", held));
     reg_expect(ADDR_CTRL, RESET_CTRL, 32'hffff_ffff, "CTRL after ctl_rst_n");
     reg_expect(ADDR_ROUND, RESET_ROUND, 32'hffff_ffff, "ROUND after ctl_rst_n");
     reg_expect(ADDR_STATUS, 32'h0, 32'h0000_00ff, "STATUS after ctl_rst_n");
