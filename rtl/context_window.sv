@@ -91,6 +91,10 @@ module context_window #(
   logic            load;
 
   // Neighbour selection
+  logic [1:0]      col_west;
+  logic [1:0]      col_east;
+  logic [1:0]      row_north;
+  logic [1:0]      row_south;
   logic [7:0]      north_east;
   logic [7:0]      sel_s;
   logic [7:0]      sel_w;
@@ -291,11 +295,16 @@ module context_window #(
   // Select the sample and its neighbours
   assign north_east = (cur_word == 7'd127 || cur_first) ? 8'h00 : north_rdata[7:0];
 
+  assign col_west  = cur_col - 2'd1;
+  assign col_east  = cur_col + 2'd1;
+  assign row_north = cur_row - 2'd1;
+  assign row_south = cur_row + 2'd1;
+
   always_comb begin
     sel_s = block[cur_row][8*cur_col +: 8];
 
     if (cur_col != 2'd0) begin
-      sel_w = block[cur_row][8*(cur_col-2'd1) +: 8];
+      sel_w = block[cur_row][8*col_west +: 8];
     end else begin
       sel_w = west[cur_row];
     end
@@ -303,28 +312,28 @@ module context_window #(
     if (cur_row == 2'd0) begin
       sel_n = north_cur[8*cur_col +: 8];
       if (cur_col != 2'd0) begin
-        sel_nw = north_cur[8*(cur_col-2'd1) +: 8];
+        sel_nw = north_cur[8*col_west +: 8];
       end else begin
         sel_nw = north_prev_last;
       end
       if (cur_col != 2'd3) begin
-        sel_x = north_cur[8*(cur_col+2'd1) +: 8];
+        sel_x = north_cur[8*col_east +: 8];
       end else begin
         sel_x = north_east;
       end
     end else begin
-      sel_n = block[cur_row-2'd1][8*cur_col +: 8];
+      sel_n = block[row_north][8*cur_col +: 8];
       if (cur_col != 2'd0) begin
-        sel_nw = block[cur_row-2'd1][8*(cur_col-2'd1) +: 8];
+        sel_nw = block[row_north][8*col_west +: 8];
       end else begin
-        sel_nw = west[cur_row-2'd1];
+        sel_nw = west[row_north];
       end
       if (cur_row == 2'd3) begin
         sel_x = 8'h00;
       end else if (cur_col != 2'd0) begin
-        sel_x = block[cur_row+2'd1][8*(cur_col-2'd1) +: 8];
+        sel_x = block[row_south][8*col_west +: 8];
       end else begin
-        sel_x = west[cur_row+2'd1];
+        sel_x = west[row_south];
       end
     end
   end

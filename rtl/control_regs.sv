@@ -19,7 +19,7 @@ module control_regs (
   input  logic        row_error_event,
   input  logic        frame_error_event,
   input  logic        drop_event,
-  input  logic        frame_start_event,
+  input  logic [15:0] frames_started,
   input  logic        word_sent_event,
   input  logic        packet_sent_event
 );
@@ -63,7 +63,6 @@ module control_regs (
   // Core counters and their crossing
   logic [31:0] bytes_sent;
   logic [15:0] packets_sent;
-  logic [15:0] frames_started;
   logic [7:0]  row_errors;
   logic [7:0]  frame_errors;
   logic [15:0] dropped;
@@ -186,7 +185,6 @@ module control_regs (
     if (!rst_n) begin
       bytes_sent     <= 32'h0;
       packets_sent   <= 16'h0;
-      frames_started <= 16'h0;
       row_errors     <= 8'h0;
       frame_errors   <= 8'h0;
       dropped        <= 16'h0;
@@ -196,9 +194,6 @@ module control_regs (
       end
       if (packet_sent_event) begin
         packets_sent <= packets_sent + 16'd1;
-      end
-      if (frame_start_event) begin
-        frames_started <= frames_started + 16'd1;
       end
       if (row_error_event) begin
         row_errors <= row_errors + 8'd1;

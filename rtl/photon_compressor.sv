@@ -47,7 +47,7 @@ module photon_compressor #(
   logic                   row_error_event;
   logic                   frame_error_event;
   logic                   drop_event;
-  logic                   frame_start_event;
+  logic [15:0]            frames_started;
   logic                   word_sent_event;
   logic                   packet_sent_event;
 
@@ -168,7 +168,7 @@ module photon_compressor #(
     .row_error_event   (row_error_event),
     .frame_error_event (frame_error_event),
     .drop_event        (drop_event),
-    .frame_start_event (frame_start_event),
+    .frames_started    (frames_started),
     .word_sent_event   (word_sent_event),
     .packet_sent_event (packet_sent_event)
   );
@@ -201,7 +201,7 @@ module photon_compressor #(
     .row_error_event   (row_error_event),
     .frame_error_event (frame_error_event),
     .drop_event        (drop_event),
-    .frame_start_event (frame_start_event)
+    .frames_started    (frames_started)
   );
 
   stripe_buffer u_stripe_buffer (

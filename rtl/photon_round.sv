@@ -17,9 +17,10 @@ module photon_round (
   logic [3:0][19:0]   product;
   logic        [15:0] product_offset;
 
+  logic signed [33:0] total;
   logic               sum_valid;
   logic               sum_zero;
-  logic signed [33:0] sum;
+  logic signed [17:0] sum;
 
   // Stage 1: four 16x4 partial products, with the frame's offset carried beside them
   always_ff @(posedge clk or negedge rst_n) begin
@@ -38,7 +39,13 @@ module photon_round (
     product_offset <= offset;
   end
 
-  // Stage 2: P * R + O * 256, signed
+  // Stage 2: P * R + O * 256, signed, of which only the integer part is kept
+  assign total = $signed({14'h0000, product[0]})
+               + $signed({10'h000, product[1], 4'h0})
+               + $signed({6'h00, product[2], 8'h00})
+               + $signed({2'b00, product[3], 12'h000})
+               + $signed({{10{product_offset[15]}}, product_offset, 8'h00});
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
@@ -49,11 +56,7 @@ module photon_round (
 
   always_ff @(posedge clk) begin
     sum_zero <= product_zero;
-    sum      <= $signed({14'h0000, product[0]})
-              + $signed({10'h000, product[1], 4'h0})
-              + $signed({6'h00, product[2], 8'h00})
-              + $signed({2'b00, product[3], 12'h000})
-              + $signed({{10{product_offset[15]}}, product_offset, 8'h00});
+    sum      <= total[33:16];
   end
 
   // Stage 3: floor by 65536 and clamp to 0..255
@@ -66,12 +69,12 @@ module photon_round (
   end
 
   always_ff @(posedge clk) begin
-    if (sum_zero || sum[33]) begin
+    if (sum_zero || sum[17]) begin
       out_count <= 8'h00;
-    end else if (|sum[32:24]) begin
+    end else if (|sum[16:8]) begin
       out_count <= 8'hff;
     end else begin
-      out_count <= sum[23:16];
+      out_count <= sum[7:0];
     end
   end
 

@@ -34,7 +34,7 @@ module pixel_ingest (
   output logic        row_error_event,
   output logic        frame_error_event,
   output logic        drop_event,
-  output logic        frame_start_event
+  output logic [15:0] frames_started
 );
 
   // Pin registers
@@ -65,7 +65,6 @@ module pixel_ingest (
   logic        pad_stripe;
   logic        stripe_padded;
   logic        slot;
-  logic [15:0] frames_started;
   logic [15:0] frame_number;
   logic [15:0] frame_reciprocal;
   logic [15:0] frame_offset;
@@ -319,12 +318,10 @@ module pixel_ingest (
       row_error_event   <= 1'b0;
       frame_error_event <= 1'b0;
       drop_event        <= 1'b0;
-      frame_start_event <= 1'b0;
     end else begin
       row_error_event   <= row_error;
       frame_error_event <= frame_error;
       drop_event        <= drop;
-      frame_start_event <= start_frame;
     end
   end
 

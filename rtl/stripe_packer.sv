@@ -236,9 +236,6 @@ module stripe_packer #(
             state       <= IDLE;
           end
         end
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end
