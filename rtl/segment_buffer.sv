@@ -77,10 +77,6 @@ module segment_buffer #(
 
   assign segment_wdata = word_data;
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(word_valid && rd_valid && word_slot == rd_slot));
-    end
-  end
+  slots_apart : assert property (@(posedge clk) disable iff (!rst_n) !(word_valid && rd_valid && word_slot == rd_slot));
 
 endmodule

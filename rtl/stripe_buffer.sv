@@ -127,10 +127,6 @@ module stripe_buffer (
   end
 
   // A new write must never find the holding register still waiting
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(write_valid && hold_valid && !hold_issue));
-    end
-  end
+  hold_free : assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && hold_valid && !hold_issue));
 
 endmodule
