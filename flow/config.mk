@@ -33,7 +33,9 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDI
 # Approved cells
 CELL_LIST_DIR ?= $(BUILD_DIR)/cells
 export DONT_USE_CELLS = $(shell cat $(CELL_LIST_DIR)/dont_use.txt)
-export CTS_BUF_LIST = $(filter %clkbuf_1 %clkbuf_2 %clkbuf_4 %clkbuf_8,$(shell cat $(CELL_LIST_DIR)/cts_buffers.txt))
+# The clock tree takes the approved clock buffers and inverters
+export CTS_BUF_LIST = $(filter %clkbuf_1 %clkbuf_2 %clkbuf_4 %clkbuf_8 %clkinv_1 %clkinv_2 %clkinv_4 %clkinv_8,\
+  $(shell cat $(CELL_LIST_DIR)/clock_cells.txt))
 
 # Floorplan
 export FLOORPLAN_UTILIZATION = 45
@@ -47,7 +49,7 @@ export MACRO_PLACEMENT_TCL = $(LAYOUT_FLOW_DIR)/macro_place.tcl
 # by each edge's pin count.
 export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(LAYOUT_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(LAYOUT_FLOW_DIR)/power_sources.tcl
+export POST_PDN_TCL = $(LAYOUT_FLOW_DIR)/sram_power.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = met1
@@ -62,6 +64,25 @@ export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(LAYOUT_FLOW_DIR)/padding.tcl
 
-# Clock tree and routing
-export PRE_CTS_TCL = $(LAYOUT_FLOW_DIR)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_FLOW_DIR)/padding.tcl
+# Clock tree
+# The trunk reaches two taps over four clkinv_8 stages of up to 1000 um, and
+# the lane clock gates from the trunk's centre over three. The tree builder
+# builds only below those. No tree waits for a later one, since the gated
+# lane trees are the deepest and set the insertion delay.
+export CLOCK_TAP_LEVELS = 1
+export CLOCK_REPEATER_SPACING = 1000
+export CLOCK_TAP_BUFFERS = 1
+export CTS_MAX_SKEW = 0.2
+export CTS_TREE_ARGS = -no_tree_balance
+export PRE_CTS_TCL = $(LAYOUT_FLOW_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LAYOUT_FLOW_DIR)/post_cts.tcl
+
+# Timing repair at both corners
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.15
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_FLOW_DIR)/global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_FLOW_DIR)/antennas.tcl

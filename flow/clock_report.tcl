@@ -1,0 +1,149 @@
+# Clock insertion delay and port register spread
+
+# Limits come from the environment, so that a run can be tightened on the
+# command line: CLOCK_LATENCY_LIMIT (ns, the core clock at the slow corner)
+# and PORT_SPREAD_LIMIT (ns, port registers around the mean, every corner).
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set stage $::env(STAGE)
+set latency_limit [expr {[info exists ::env(CLOCK_LATENCY_LIMIT)] ? $::env(CLOCK_LATENCY_LIMIT) : 3.5}]
+set spread_limit [expr {[info exists ::env(PORT_SPREAD_LIMIT)] ? $::env(PORT_SPREAD_LIMIT) : 0.3}]
+set latency_clock clk
+set latency_corner slow
+file mkdir $reports
+
+# Load the stage at every corner
+set corners {}
+foreach corner {slow typical fast} {
+  set variable "[string toupper $corner]_LIB_FILES"
+  if {[info exists ::env($variable)]} {lappend corners $corner}
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $results/$stage.odb
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_propagated_clock [all_clocks]
+if {[string match 5_2_* $stage] || [string match 6_* $stage] || [string match 7_* $stage]} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+  write_spef $reports/${stage}_clock.spef
+  read_spef $reports/${stage}_clock.spef
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+puts "Clock report: $stage, $parasitics, corners [join $corners {, }]"
+
+# Walk the netlist with whichever fan-out command the timer has
+proc fanout_cells {port} {
+  if {[info commands all_fanout] ne ""} {
+    return [all_fanout -from $port -endpoints_only -only_cells]
+  }
+  return [get_fanout -from $port -endpoints_only -only_cells]
+}
+proc fanin_cells {port} {
+  if {[info commands all_fanin] ne ""} {
+    return [all_fanin -to $port -startpoints_only -only_cells]
+  }
+  return [get_fanin -to $port -startpoints_only -only_cells]
+}
+
+# Find the registers on port paths, leaving out scan, test and reset ports
+set port_registers [dict create]
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {[regexp {^(scan_|test_mode|.*rst_n|.*clk$)} $name]} continue
+  foreach cell [fanout_cells $port] {
+    dict set port_registers [get_full_name $cell] $name
+  }
+}
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  if {[regexp {^scan_} $name]} continue
+  foreach cell [fanin_cells $port] {
+    dict set port_registers [get_full_name $cell] $name
+  }
+}
+
+# Collect the rising-edge arrival at each register, as early and late average
+# Clock gates and macros are no registers of the tree and are left out.
+proc register_arrivals {clock corner} {
+  set head "($clock ^) r "
+  set found [dict create]
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match *sram* $master] || [string match *dlclkp* $master]} continue
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      dict set found [get_full_name $cell] [list $early $late]
+    }
+  }
+  return $found
+}
+
+set failures {}
+set summary [open $reports/${stage}_clock.rpt w]
+foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+  foreach corner $corners {
+    set arrivals [register_arrivals $clock $corner]
+    if {![dict size $arrivals]} {
+      lappend failures "$clock at $corner has no register with an arrival"
+      continue
+    }
+    set mids {}
+    set lates {}
+    set earlies {}
+    dict for {cell times} $arrivals {
+      lassign $times early late
+      lappend earlies $early
+      lappend lates $late
+      lappend mids [expr {($early + $late) / 2}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+    set minimum [tcl::mathfunc::min {*}$earlies]
+    set maximum [tcl::mathfunc::max {*}$lates]
+
+    # Measure the port registers against the mean
+    set worst 0.0
+    set worst_cell ""
+    set port_count 0
+    dict for {cell port} $port_registers {
+      if {![dict exists $arrivals $cell]} continue
+      lassign [dict get $arrivals $cell] early late
+      set gap [expr {($early + $late) / 2 - $mean}]
+      incr port_count
+      if {abs($gap) > abs($worst)} {
+        set worst $gap
+        set worst_cell "$cell ($port)"
+      }
+    }
+    set line [format "Clock report: %-8s %-8s registers %5d  min %.3f  mean %.3f  max %.3f ns  port registers %3d, worst %+.3f ns at %s" \
+      $clock $corner [dict size $arrivals] $minimum $mean $maximum $port_count $worst $worst_cell]
+    puts $line
+    puts $summary $line
+
+    if {$clock eq $latency_clock && $corner eq $latency_corner && $maximum > $latency_limit} {
+      lappend failures [format "%s insertion delay %.3f ns at %s is over %.3f ns" $clock $maximum $corner $latency_limit]
+    }
+    if {abs($worst) > $spread_limit} {
+      lappend failures [format "%s port register %s lies %+.3f ns from the mean at %s, over %.3f ns" \
+        $clock $worst_cell $worst $corner $spread_limit]
+    }
+  }
+}
+close $summary
+
+foreach failure $failures {
+  puts "Clock report: FAIL $failure"
+}
+if {[llength $failures]} {
+  utl::error FLW 971 "[llength $failures] clock limits missed, see $reports/${stage}_clock.rpt"
+}
+puts "Clock report: PASS, insertion delay within $latency_limit ns and port registers within $spread_limit ns"

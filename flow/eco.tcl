@@ -1,0 +1,132 @@
+# Routed timing repair
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set rc_rules $platform/rcx_patterns.rules
+set hold_margin 0.05
+
+# Load the final database at the slow and fast corners
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $results/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Take the sign-off parasitics where a run left them, else extract here
+set spef_corners [dict create slow ss_100C_1v60 fast ff_n40C_1v95]
+set spef_found 1
+foreach corner {slow fast} {
+  set spef [file join $::env(ECO_SPEF_DIR) "[dict get $spef_corners $corner].spef"]
+  if {![file exists $spef]} {set spef_found 0}
+}
+if {$::env(ECO_SPEF_DIR) ne "" && $spef_found} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) "[dict get $spef_corners $corner].spef"]
+  }
+  puts "ECO: parasitics from $::env(ECO_SPEF_DIR)"
+} else {
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $reports/7_eco_before.spef
+  read_spef $reports/7_eco_before.spef
+  puts "ECO: parasitics extracted from the routed database"
+}
+
+proc timing_line {label} {
+  puts [format "ECO: %-6s setup wns %.3f tns %.3f ns, hold wns %.3f ns, slew violations %d" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
+    [sta::max_slew_violation_count]]
+}
+timing_line before
+
+# Note each cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getPlacementStatus]]
+}
+
+# Repair only what misses: slew and capacitance, then setup, then hold
+# Each repair is kept to the failing paths, so that the routed cells stay where they are.
+remove_fillers
+global_route -start_incremental
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  repair_design
+}
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0 -few_cells -skip_cell_moves
+}
+if {[sta::worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+}
+
+# Legalize only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  lassign [dict get $before $name] master x y status
+  if {$status eq "PLACED" && [[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Find the nets of new, resized or moved cells
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set now [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+  if {[dict exists $before [$inst getName]] && [lrange [dict get $before [$inst getName]] 0 2] eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "ECO: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+
+# Route the touched nets again
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+if {[dict size $touched]} {
+  detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# Fill the rows and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Report the repaired timing on fresh parasitics
+extract_parasitics -ext_model_file $rc_rules
+write_spef $reports/7_eco_after.spef
+read_spef $reports/7_eco_after.spef
+timing_line after
+check_antennas -report_file $reports/7_eco_antennas.log
+
+# Write the database, the DEF and the netlist
+write_db $results/7_eco.odb
+write_def $results/7_eco.def
+write_verilog -remove_cells [concat $::env(FILL_CELLS) sky130_fd_sc_hd__tapvpwrvgnd_1] $results/7_eco.v
+puts "ECO: wrote $results/7_eco.odb, 7_eco.def and 7_eco.v"
