@@ -25,6 +25,8 @@ LAYOUT_SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512
 LAYOUT_SRAM_LEFS = $(foreach m,$(LAYOUT_SRAMS),$(LAYOUT_MACRO_DIR)/$(m).lef)
 LAYOUT_SRAM_LIBS = $(foreach m,$(LAYOUT_SRAMS),$(LAYOUT_MACRO_DIR)/$(m)_TT_1p8V_25C.lib)
 LAYOUT_SLOW_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+LAYOUT_TYPICAL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+LAYOUT_FAST_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 LAYOUT_PLATFORM_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
@@ -40,10 +42,14 @@ LAYOUT_SCRIPT = FLOW_HOME=$(FLOW_HOME) OMP_NUM_THREADS=$(NUM_CORES) $(LAYOUT_TOO
 
 LAYOUT_FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_CONFIG) $(LAYOUT_SRAM_LEFS) $(LAYOUT_SRAM_LIBS) \
   $(LAYOUT_CELL_DIR)/dont_use.txt $(LAYOUT_CELL_DIR)/cts_buffers.txt \
-  $(addprefix flow/,floorplan.tcl sram_grid.tcl pins.tcl scan_swap.tcl macro_place.tcl pdn.tcl power_sources.tcl)
+  $(addprefix flow/,floorplan.tcl sram_grid.tcl pins.tcl scan_swap.tcl macro_place.tcl pdn.tcl sram_power.tcl power_sources.tcl)
 LAYOUT_GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl
 LAYOUT_DETAIL_PLACE_INPUTS = flow/padding.tcl
 LAYOUT_REPORT_INPUTS = flow/place_report.tcl flow/clock_trunk.tcl
+LAYOUT_CTS_INPUTS = flow/clock_tree.tcl flow/post_cts.tcl flow/padding.tcl
+LAYOUT_GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/antennas.tcl
+LAYOUT_ECO_INPUTS = flow/eco.tcl
+LAYOUT_GDS_INPUTS = flow/gds_pins.py
 
 # Rewrite a stamp only when the sums of its inputs change
 define layout_stamp
@@ -67,6 +73,18 @@ $(LAYOUT_STAMPS)/detail_place.sha: layout-force
 $(LAYOUT_STAMPS)/report.sha: layout-force
 	$(call layout_stamp,$(LAYOUT_REPORT_INPUTS))
 
+$(LAYOUT_STAMPS)/cts.sha: layout-force
+	$(call layout_stamp,$(LAYOUT_CTS_INPUTS))
+
+$(LAYOUT_STAMPS)/global_route.sha: layout-force
+	$(call layout_stamp,$(LAYOUT_GLOBAL_ROUTE_INPUTS))
+
+$(LAYOUT_STAMPS)/eco.sha: layout-force
+	$(call layout_stamp,$(LAYOUT_ECO_INPUTS))
+
+$(LAYOUT_STAMPS)/gds.sha: layout-force
+	$(call layout_stamp,$(LAYOUT_GDS_INPUTS))
+
 # Floorplan: outline, pins, scan swap, macros, taps, grid
 $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_STAMPS)/floorplan.sha
 	mkdir -p $(LAYOUT_RESULTS)
@@ -81,6 +99,68 @@ $(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_S
 # Repair and detailed placement
 $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb $(LAYOUT_STAMPS)/detail_place.sha
 	$(LAYOUT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Trunk, clock tree and timing repair on the tree
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_STAMPS)/cts.sha
+	$(LAYOUT_FLOW) do-4_1_cts do-4_cts
+	-$(MAKE) --no-print-directory clock-report STAGE=4_cts
+
+# Global route with repair and antenna diodes
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_STAMPS)/global_route.sha
+	$(LAYOUT_FLOW) do-5_1_grt
+	@grep -E 'GRT-0096|overflow|antenna' $(LAYOUT_LOGS)/5_1_grt.log | tail -5
+
+# Detailed route and fill cells
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF, netlist and extracted timing
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb
+	$(LAYOUT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# Routed timing repair
+LAYOUT_CORNER_LIBS = SLOW_LIB_FILES="$(LAYOUT_SLOW_LIB) $(LAYOUT_SRAM_LIBS)" \
+  TYPICAL_LIB_FILES="$(LAYOUT_TYPICAL_LIB) $(LAYOUT_SRAM_LIBS)" \
+  FAST_LIB_FILES="$(LAYOUT_FAST_LIB) $(LAYOUT_SRAM_LIBS)"
+$(LAYOUT_RESULTS)/7_eco.odb: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_STAMPS)/eco.sha
+	cd $(LAYOUT_DIR) && RESULTS_DIR=$(LAYOUT_RESULTS) REPORTS_DIR=$(LAYOUT_REPORTS) SDC_FILE=$(LAYOUT_SDC) \
+	  ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR))) $(LAYOUT_CORNER_LIBS) \
+	  DONT_USE_CELLS="$$(cat $(LAYOUT_CELL_DIR)/dont_use.txt)" FILL_CELLS="$(LAYOUT_FILL_CELLS)" \
+	  $(LAYOUT_SCRIPT) $(CURDIR)/flow/eco.tcl > $(LAYOUT_LOGS)/7_eco.log 2>&1 \
+	  || (tail -20 $(LAYOUT_LOGS)/7_eco.log; exit 1)
+	@grep -E '^ECO:' $(LAYOUT_LOGS)/7_eco.log
+	-$(MAKE) --no-print-directory clock-report STAGE=7_eco
+
+# Hand-off views: GDS with drawn pin shapes, DEF, netlists
+LAYOUT_FINAL_DIR = $(abspath $(BUILD))/final
+LAYOUT_FINAL = $(addprefix $(LAYOUT_FINAL_DIR)/photon_compressor,.gds .def .v _synth.v)
+LAYOUT_FILL_CELLS = $(addprefix sky130_fd_sc_hd__fill_,1 2 4 8)
+LAYOUT_GDS_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(foreach m,$(LAYOUT_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
+LAYOUT_OBJECTS = $(LAYOUT_DIR)/objects/sky130hd/photon_compressor/base
+LAYOUT_STREAM = klayout
+
+$(LAYOUT_FINAL) &: $(LAYOUT_RESULTS)/7_eco.odb $(LAYOUT_STAMPS)/gds.sha
+	mkdir -p $(LAYOUT_FINAL_DIR)
+	$(LAYOUT_FLOW) do-klayout_tech do-klayout
+	$(LAYOUT_STREAM) -zz -rd design_name=photon_compressor -rd in_def=$(LAYOUT_RESULTS)/7_eco.def \
+	  -rd in_files="$(LAYOUT_GDS_FILES)" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=$(LAYOUT_RESULTS)/7_eco_merged.gds -rd tech_file=$(LAYOUT_OBJECTS)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_LOGS)/7_eco_merge.log 2>&1 \
+	  || (tail -20 $(LAYOUT_LOGS)/7_eco_merge.log; exit 1)
+	@grep -iE 'error|warn' $(LAYOUT_LOGS)/7_eco_merge.log | head -5 || true
+	$(PYTHON) flow/gds_pins.py $(LAYOUT_RESULTS)/7_eco_merged.gds $(LAYOUT_FINAL_DIR)/photon_compressor.gds
+	cp $(LAYOUT_RESULTS)/7_eco.def $(LAYOUT_FINAL_DIR)/photon_compressor.def
+	cp $(LAYOUT_RESULTS)/7_eco.v $(LAYOUT_FINAL_DIR)/photon_compressor.v
+	cp $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_FINAL_DIR)/photon_compressor_synth.v
+
+# Insertion delay and port register spread of a stage, by STAGE
+.PHONY: clock-report
+clock-report:
+	cd $(LAYOUT_DIR) && STAGE=$(STAGE) RESULTS_DIR=$(LAYOUT_RESULTS) REPORTS_DIR=$(LAYOUT_REPORTS) SDC_FILE=$(LAYOUT_SDC) \
+	  $(if $(CLOCK_LATENCY_LIMIT),CLOCK_LATENCY_LIMIT=$(CLOCK_LATENCY_LIMIT)) $(if $(PORT_SPREAD_LIMIT),PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT)) \
+	  $(LAYOUT_CORNER_LIBS) $(LAYOUT_SCRIPT) $(CURDIR)/flow/clock_report.tcl > $(LAYOUT_LOGS)/$(STAGE)_clock.log 2>&1; \
+	  status=$$?; grep -E '^Clock report:' $(LAYOUT_LOGS)/$(STAGE)_clock.log; exit $$status
 
 # DEF, netlist, slow-corner timing and clock trunk of a saved stage
 $(LAYOUT_RESULTS)/%.def: $(LAYOUT_RESULTS)/%.odb $(LAYOUT_STAMPS)/report.sha
@@ -103,6 +183,12 @@ $(LAYOUT_PLACED_NETLIST): $(LAYOUT_RESULTS)/3_3_place_gp.def
 LAYOUT_PICTURE = $(LAYOUT_DIR)/photon_compressor_place.png
 $(LAYOUT_PICTURE): $(LAYOUT_RESULTS)/3_place.def flow/picture.tcl
 	LEF_FILES="$(LAYOUT_PLATFORM_LEFS) $(LAYOUT_SRAM_LEFS)" DEF_FILE=$< PICTURE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/picture.tcl
+
+# Picture of the routed layout
+LAYOUT_FINAL_PICTURE = $(LAYOUT_FINAL_DIR)/photon_compressor.png
+$(LAYOUT_FINAL_PICTURE): $(LAYOUT_FINAL) flow/picture.tcl
+	LEF_FILES="$(LAYOUT_PLATFORM_LEFS) $(LAYOUT_SRAM_LEFS)" DEF_FILE=$(LAYOUT_FINAL_DIR)/photon_compressor.def PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/picture.tcl
 
 # Floorplan and scan checks on a placed DEF
