@@ -1,13 +1,13 @@
 # photon_compressor build
 
 PYTHON ?= python3
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 BUILD ?= build
 
 include tools/synth.mk
 include tools/layout.mk
 
-.PHONY: all cells synth floorplan place picture check-floorplan check-floorplan-selftest equiv ci-flow clean
+.PHONY: all cells synth floorplan place cts route final eco gds signoff picture check-floorplan check-floorplan-selftest equiv ci-flow clean
 
 all: place
 
@@ -16,7 +16,31 @@ floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 # Place through detailed placement, with the DEF and the timing report
 place: $(LAYOUT_RESULTS)/3_place.def
 
-picture: $(LAYOUT_PICTURE)
+# Clock trunk and tree, with timing repair on the tree
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+
+# Global and detailed route, fill cells and the final database
+route: $(LAYOUT_RESULTS)/5_route.odb
+final: $(LAYOUT_RESULTS)/6_final.odb
+
+# Timing repair on the routed database
+eco: $(LAYOUT_RESULTS)/7_eco.odb
+
+# GDS, DEF and netlists for hand-off and sign-off
+gds: $(LAYOUT_FINAL)
+
+picture: $(LAYOUT_PICTURE) $(LAYOUT_FINAL_PICTURE)
+
+# Sign-off of the final layout, then the project's own checks on it
+# Every check runs, and the target fails if any of them failed.
+SIGNOFF_CONFIG = signoff/photon_compressor.toml
+signoff: $(LAYOUT_FINAL) $(CELLS_LISTS)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory clock-report STAGE=7_eco || status=1; \
+	$(PYTHON) flow/offlist_count.py --approved $(CELLS_DIR)/approved.txt \
+	    --clock-cells $(CELLS_DIR)/clock_cells.txt $(LAYOUT_FINAL_DIR)/photon_compressor.def || status=1; \
+	exit $$status
 
 check-floorplan: $(LAYOUT_RESULTS)/3_place.def
 	$(LAYOUT_CHECK) --def $<
