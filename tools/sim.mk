@@ -1,0 +1,62 @@
+# Simulation rules: four-state reset run and the scan shift simulator
+
+PDK_ROOT ?= /opt/pdk
+BUILD ?= build
+PYTHON ?= python3
+SIM_KIT := $(PDK_ROOT)/sky130A/libs.ref
+SIM_SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SIM_DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SIM_SOURCES ?= $(or $(SIM_DESIGN_FILES),$(sort $(wildcard rtl/*.sv)))
+
+# Scan shift: the script builds and runs this simulator on the cell models
+SCAN_SIMULATOR ?= verilator
+
+# Four-state run from unknown state, with the kit's models for the clock gate cell and the SRAMs
+RESET_X_DIR = $(BUILD)/reset_x
+RESET_X_SEED ?= 1
+RESET_X_MODELS = -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
+    -v $(SIM_KIT)/sky130_fd_sc_hd/verilog/primitives.v -v $(SIM_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+    $(foreach name,$(SIM_SRAMS),-v $(SIM_KIT)/sky130_sram_macros/verilog/$(name).v)
+
+# $(1) folder, $(2) design sources; leaves the exit code in $(1)/status
+define reset_x_run
+	@mkdir -p $(1)
+	@printf '%s\n' $(RESET_X_MODELS) $(2) tb/reset_x_tb.sv > $(1)/files.f
+	@echo "reset-x: simulating $(words $(2)) files in four states, log in $(1)/sim.log"
+	@status=0; poppy sim -f $(1)/files.f --top reset_x_tb --seed $(RESET_X_SEED) --threads 1 --build-threads 2 > $(1)/sim.log 2>&1 || status=$$?; \
+	echo $$status > $(1)/status; \
+	grep -E '^reset-x:|^ERROR|^%Error|^poppy: error' $(1)/sim.log || tail -20 $(1)/sim.log
+endef
+
+# $(1) folder of a run that must pass
+define reset_x_verdict
+	@status=$$(cat $(1)/status); \
+	if [ "$$status" = 0 ] && grep -q '^reset-x: PASS after' $(1)/sim.log; then \
+	    echo "reset-x: PASS"; \
+	else echo "reset-x: FAIL, exit $$status"; exit 1; fi
+endef
+
+.PHONY: reset-x reset-x-netlist reset-x-selftest
+reset-x:
+	$(call reset_x_run,$(RESET_X_DIR)/rtl,$(SIM_SOURCES))
+	$(call reset_x_verdict,$(RESET_X_DIR)/rtl)
+
+# The same run on a netlist, the placed one unless another is named
+RESET_X_NETLIST ?= $(LAYOUT_PLACED_NETLIST)
+reset-x-netlist: $(RESET_X_NETLIST)
+	$(call reset_x_run,$(RESET_X_DIR)/netlist,$(RESET_X_NETLIST))
+	$(call reset_x_verdict,$(RESET_X_DIR)/netlist)
+
+# The run must fail on a copy of the packer whose out_valid flop has lost its reset
+RESET_X_BROKEN = $(RESET_X_DIR)/selftest/stripe_packer.sv
+reset-x-selftest:
+	@mkdir -p $(dir $(RESET_X_BROKEN))
+	@test "$$(grep -c 'out_valid <= 1.b0;' rtl/stripe_packer.sv)" = 1 \
+	    || { echo "reset-x-selftest: FAIL, the reset of out_valid is not found in rtl/stripe_packer.sv"; exit 1; }
+	@sed '/out_valid <= 1.b0;/d' rtl/stripe_packer.sv > $(RESET_X_BROKEN)
+	@echo "reset-x-selftest: out_valid has no reset in $(RESET_X_BROKEN)"
+	$(call reset_x_run,$(RESET_X_DIR)/selftest,$(patsubst rtl/stripe_packer.sv,$(RESET_X_BROKEN),$(SIM_SOURCES)))
+	@status=$$(cat $(RESET_X_DIR)/selftest/status); \
+	if [ "$$status" = 1 ] && grep -q '^reset-x: out_valid: FAIL' $(RESET_X_DIR)/selftest/sim.log; then \
+	    echo "reset-x-selftest: PASS, the unknown out_valid was caught"; \
+	else echo "reset-x-selftest: FAIL, exit $$status"; exit 1; fi
