@@ -6,8 +6,10 @@ BUILD ?= build
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/sim.mk
 
-.PHONY: all cells synth floorplan place cts route final eco gds signoff picture check-floorplan check-floorplan-selftest equiv ci-flow clean
+.PHONY: all cells synth floorplan place cts route final eco gds signoff picture check-floorplan check-floorplan-selftest equiv ci-flow clean \
+  scan-shift scan-shift-selftest
 
 all: place
 
@@ -50,7 +52,7 @@ ci-flow: $(LAYOUT_RESULTS)/3_3_place_gp.def $(LAYOUT_PLACED_NETLIST)
 	$(LAYOUT_CHECK) --def $<
 
 clean:
-	rm -rf $(BUILD)/layout $(BUILD)/place
+	rm -rf $(BUILD)/layout $(BUILD)/place $(BUILD)/scan_shift $(BUILD)/reset_x
 
 # The floorplan check must fail on a pin moved to the north edge
 check-floorplan-selftest:
@@ -59,3 +61,24 @@ check-floorplan-selftest:
 	if [ $$status -eq 1 ] && echo "$$out" | grep -q 'out_valid is on the north edge'; then \
 	    echo "check-floorplan-selftest: PASS, the misplaced pin was caught"; \
 	else echo "check-floorplan-selftest: FAIL, exit $$status"; exit 1; fi
+
+# Scan shift through every chain, on the placed netlist unless another is named
+SCAN_NETLIST ?= $(LAYOUT_PLACED_NETLIST)
+SCAN_DIR = $(BUILD)/scan_shift
+SCAN_THREADS ?= 2
+SCAN_SHIFT = $(PYTHON) flow/scan_shift.py --simulator $(SCAN_SIMULATOR) --threads $(SCAN_THREADS)
+
+scan-shift: $(SCAN_NETLIST)
+	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $(SCAN_DIR)/run
+
+# The simulation must fail on a copy with one scan data pin tied low and one scan enable cut
+SCAN_SELFTEST = $(SCAN_DIR)/selftest
+scan-shift-selftest: $(SCAN_NETLIST)
+	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $(SCAN_SELFTEST) --faulty $(SCAN_SELFTEST)/faulty.v
+	@{ $(SCAN_SHIFT) --netlist $(SCAN_SELFTEST)/faulty.v --work $(SCAN_SELFTEST); echo $$? > $(SCAN_SELFTEST)/status; } \
+	    2>&1 | tee $(SCAN_SELFTEST)/result.log
+	@status=$$(cat $(SCAN_SELFTEST)/status); result=$(SCAN_SELFTEST)/result.log; \
+	if [ "$$status" = 1 ] && grep -q 'chain 3: broken' $$result && grep -q 'chain 5: .*FAIL' $$result \
+	    && grep -q 'chain 0: .*PASS' $$result; then \
+	    echo "scan-shift-selftest: PASS, the tied scan data and the cut enable were caught"; \
+	else echo "scan-shift-selftest: FAIL, exit $$status"; exit 1; fi
