@@ -85,7 +85,7 @@ foreach edge $edges {
   set pitch [expr {($x1 - $x0) / double($count)}]
   for {set k 0} {$k < $count} {incr k} {
     set x [expr {int($x0 + $k * $pitch)}]
-    set repeater [place_cell $repeater_master "clock_trunk_$index" $x $y_trunk]
+    set repeater [place_cell $repeater_master "clock_repeater_$index" $x $y_trunk]
     set output [odb::dbNet_create $block "clock_trunk_$index"]
     [$repeater findITerm A] connect $net
     [$repeater findITerm Y] connect $output
@@ -115,7 +115,7 @@ if {[llength $gate_pins]} {
   set gate_master [expr {[lindex $stages 0] % 2 ? $repeater_master : $tap_master}]
   set gate_driver [place_cell $gate_master clock_gate_driver \
     [expr {$gate_x / [llength $gate_pins]}] [expr {$gate_y / [llength $gate_pins]}]]
-  set gate_net [odb::dbNet_create $block clock_gate_driver]
+  set gate_net [odb::dbNet_create $block clock_gate_feed]
   [$gate_driver findITerm A] connect [dict get $node_net [format %.0f $x_center]]
   [$gate_driver findITerm [lindex {X Y} [expr {[lindex $stages 0] % 2}]]] connect $gate_net
   foreach iterm $gate_pins {
@@ -133,7 +133,7 @@ set tap_sinks [dict create]
 foreach x $taps {
   set net [dict get $node_net [format %.0f $x]]
   if {$::env(CLOCK_TAP_BUFFERS)} {
-    set tap [place_cell $tap_master "clock_tap_[llength $tap_nets]" [expr {int($x)}] $y_trunk]
+    set tap [place_cell $tap_master "clock_tap_buffer_[llength $tap_nets]" [expr {int($x)}] $y_trunk]
     [$tap findITerm A] connect $net
     set net [odb::dbNet_create $block "clock_tap_[llength $tap_nets]"]
     [$tap findITerm X] connect $net

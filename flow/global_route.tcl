@@ -10,7 +10,7 @@ set_global_routing_layer_adjustment met4 0.1
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Keep the clock trunk on met3 and met4
-foreach net [get_nets -quiet {clk clock_trunk_* clock_tap_* clock_gate_driver}] {
+foreach net [get_nets -quiet {clk clock_trunk_* clock_tap_* clock_gate_feed}] {
   set_net_routing -layers met3-met4 $net
 }
 
