@@ -133,7 +133,9 @@ module context_window #(
   assign fetch_north    = (north_state == 2'd0);
   assign copy_now       = copy_pending & (north_state != 2'd0);
 
-  // Planes of the starting pass, and those known to be empty
+  // Planes of the starting pass, and those known to be empty. Emptiness is known
+  // only once the stripe is complete, so a pass that starts earlier codes every
+  // plane, and the packer marks the empty ones from the occupancy flags.
   assign next_complete = slot_row3_words[next_slot][7];
   assign pass_planes   = 8'((1 << LANES) - 1) << (next_pass ? LANES : 0);
   assign commit_empty  = next_complete ? ~slot_occupancy[next_slot] : 8'h00;
@@ -176,7 +178,8 @@ module context_window #(
     end
   end
 
-  // Commit a pass when its first block is read, release the slot with its last
+  // Commit a pass when its first block is read. Release the slot as soon as the
+  // last block of the last pass is read, because the block registers keep the data.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       segment_busy  <= 2'b00;
