@@ -162,6 +162,16 @@ clock-report:
 	  $(LAYOUT_CORNER_LIBS) $(LAYOUT_SCRIPT) $(CURDIR)/flow/clock_report.tcl > $(LAYOUT_LOGS)/$(STAGE)_clock.log 2>&1; \
 	  status=$$?; grep -E '^Clock report:' $(LAYOUT_LOGS)/$(STAGE)_clock.log; exit $$status
 
+# The clock report must fail when the port registers are held to 10 ps
+.PHONY: clock-report-selftest
+clock-report-selftest:
+	@echo "clock-report-selftest: $(or $(STAGE),7_eco) with PORT_SPREAD_LIMIT=0.01 must fail"
+	@out=$$($(MAKE) --no-print-directory clock-report STAGE=$(or $(STAGE),7_eco) PORT_SPREAD_LIMIT=0.01 2>&1); status=$$?; \
+	echo "$$out"; \
+	if [ $$status -ne 0 ] && echo "$$out" | grep -q 'FAIL clk port register'; then \
+	    echo "clock-report-selftest: PASS, the spread was caught"; \
+	else echo "clock-report-selftest: FAIL, exit $$status"; exit 1; fi
+
 # DEF, netlist, slow-corner timing and clock trunk of a saved stage
 $(LAYOUT_RESULTS)/%.def: $(LAYOUT_RESULTS)/%.odb $(LAYOUT_STAMPS)/report.sha
 	cd $(LAYOUT_DIR) && STAGE=$* RESULTS_DIR=$(LAYOUT_RESULTS) REPORTS_DIR=$(LAYOUT_REPORTS) \
