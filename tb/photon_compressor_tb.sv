@@ -463,6 +463,7 @@ module photon_compressor_tb;
   int pc_plane = 0;
   int pc_plane_word = 0;
   bit pc_have_prev = 1'b0;
+  int cut_planes = 0;
   int pc_prev_frame = 0;
   int pc_prev_stripe = 0;
 
@@ -524,6 +525,7 @@ module photon_compressor_tb;
         fail($sformatf("header word %0d %08h: empty plane with a segment", pc_pos, data));
       if (raw != 2048 && !(raw == 0 && length == 0) && raw <= 256)
         fail($sformatf("header word %0d %08h: raw bits start at sample %0d", pc_pos, data, raw));
+      if (raw > 256 && raw < 2048 && length > 0) cut_planes++;
       pc_seg_bytes[plane] = length + (2048 - raw + 7) / 8;
       if (pc_seg_bytes[plane] > 256)
         fail($sformatf("header word %0d %08h: segment of %0d bytes", pc_pos, data, pc_seg_bytes[plane]));
@@ -935,10 +937,53 @@ module photon_compressor_tb;
     check_counters();
   endtask
 
+  // Random gaps on both streams, then long pauses inside row 3 of two
+  // stripes, where the coder reads each block as soon as it is written.
   task automatic test_gaps();
+    int pauses [$];
     gap_bursts = 1'b1;
     run_case("gaps");
     gap_bursts = 1'b0;
+
+    note("pixels paused inside row 3");
+    pauses = '{2048 + 3 * 512 + 40, 3 * 2048 + 3 * 512 + 300};
+    start_case("gaps", 1'b0, pauses[0]);
+    foreach (pauses[k]) begin
+      while (feed_next < pauses[k]) @(posedge core_strobe);
+      core_cycles(1500);
+      feed_stop = (k + 1 < pauses.size()) ? pauses[k + 1] : pix_count;
+    end
+    wait_case_done();
+    check_counters();
+  endtask
+
+  // Planes cut in mid-stripe in every lane. The counts are the pixel values
+  // (ROUND 0x0080_FFFF), zero up to column 80 and random after it, so each
+  // plane keeps its codeword at sample 256 and is cut later. The model has
+  // no stream for this stimulus, so only the packet format and the counters
+  // are checked.
+  task automatic test_cut_planes();
+    note("planes cut in every lane");
+    case_name = "cut";
+    cut_planes = 0;
+    pix_count = 2 * 2048;
+    for (int i = 0; i < pix_count; i++) begin
+      int column;
+      column = i % 512;
+      pix_mem[i][17] = column == 511;
+      pix_mem[i][16] = i == 0;
+      pix_mem[i][15:0] = (column < 80) ? 16'h0 : 16'(core_rand(256));
+    end
+    core_reset_pulse(160.0);
+    program_round(32'h0080_ffff);
+    monitor_start(1'b0);
+    mon_format_only = 1'b1;
+    mon_total_packets = 2;
+    feed_start();
+    wait_case_done();
+    check_counters();
+    note($sformatf("%0d of 16 planes cut in mid-stripe", cut_planes));
+    if (cut_planes < 16) fail($sformatf("only %0d of 16 planes were cut in mid-stripe", cut_planes));
   endtask
 
   task automatic test_registers();
@@ -1231,6 +1276,17 @@ module photon_compressor_tb;
     reg_expect(ADDR_ID, RESET_ID, 32'hffff_ffff, "ID after ctl_rst_n");
     wait_case_done();
     check_counters();
+
+    // The next frame takes the reset values, whatever the words that crossed
+    // around the reset. It is the short case again, as frame 1.
+    note("next frame after ctl_rst_n");
+    load_case("short");
+    if (case_round != RESET_ROUND) abort("the short case needs the reset ROUND value");
+    exp_a[0][31:16] = 16'd1;
+    monitor_start(1'b0);
+    feed_start();
+    wait_case_done();
+    check_counters();
     pix_gap_pct = 0;
     out_gap_pct = 0;
   endtask
@@ -1384,7 +1440,7 @@ module photon_compressor_tb;
       "registers": test_registers();
       "resets":    test_resets();
       "malformed": run_case("malformed");
-      "noisy":     begin run_case("noisy"); run_case("r3"); test_round_extremes(); end
+      "noisy":     begin run_case("noisy"); run_case("r3"); test_round_extremes(); test_cut_planes(); end
       "empty":     run_case("empty");
       "frame":     run_case("frame");
       "r1":        run_case("r1");
