@@ -307,10 +307,18 @@ module stripe_packer #(
     end
   end
 
+  // Reset out_last as well, because it is a control output even without out_valid
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_last <= 1'b0;
+    end else if (queue_pop) begin
+      out_last <= queue_entry[queue_read_ptr][32];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       out_data <= queue_entry[queue_read_ptr][31:0];
-      out_last <= queue_entry[queue_read_ptr][32];
     end
   end
 
