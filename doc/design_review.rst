@@ -33,14 +33,16 @@ Model checks are in ``model/review_checks.py``.
      - Ingest no longer writes the north macro. The context window copies row-3 word
        ``k`` into north word ``k`` in the last pass, after reading north word
        ``k + 1``. A slot is released only when fully read.
-     - ``r2``: ``out_ready`` low for 5,000 cycles mid-frame, compared word for word.
-       The extra bench at ``LANES = 4`` runs with ``pix_valid`` held high.
+     - ``r2``: ``out_ready`` low for 5,000 cycles mid-frame, compared word for word,
+       at four lanes with ``pix_valid`` held high, and again in the extra bench at
+       eight lanes.
    * - R3
      - Segment addressing by lane loses a segment at ``LANES`` below 8, because a
        lane's two planes share 64 words.
      - high at ``LANES = 4``
      - Addressing by plane, ``64 p + word``, the same map at every ``LANES``.
-     - ``r3`` in the extra bench at ``LANES = 4``: planes 0 and 4 both at 256 bytes.
+     - The r3 case (planes 0 and 4 both at 256 bytes) inside ``noisy`` at four lanes,
+       the default, and ``r3`` in the extra bench at eight lanes.
    * - R4
      - The context pre-read and bypass give the first decision of a stripe the state
        written by the previous stripe's last decision, while the decoder starts at

@@ -295,11 +295,22 @@ two address bits are part of the address, so only the listed addresses decode.
      - bits 7:0 ``ROW_ERRORS``, bits 15:8 ``FRAME_ERRORS``, bits 31:16 ``DROPPED``
 
 Counters live in the core domain, are cleared only by ``rst_n``, wrap at their
-width, and are copied to the register port at least every 64 core cycles.
-``BYTES`` counts four bytes for each word sent. ``STATUS`` bits 0 to 2 are set
-in the register-port domain when a new copy of ``ERRORS`` shows that the
-matching field changed. ``CONFIG_PENDING`` is 1 from a write of ``CTRL`` or
-``ROUND`` until the core has taken the written value.
+width, and are copied to the register port at least every 64 core cycles. After
+``ctl_rst_n`` the counter registers read zero until the first copy arrives. After
+``rst_n`` they keep the last copy until the next one, which holds the cleared
+counters. ``BYTES`` counts four bytes for each word sent.
+
+``STATUS`` bits 0 to 2 are set in the register-port domain when a new copy of
+``ERRORS`` differs from the previous copy in the matching field, so a core reset
+that clears a non-zero field also sets its bit. The first copy after
+``ctl_rst_n`` sets nothing. ``CONFIG_PENDING`` is 1 from a write of ``CTRL`` or
+``ROUND`` until the core has captured a crossing word loaded after that write,
+which takes at most 64 core cycles, and is cleared by ``ctl_rst_n``.
+
+A start of frame that arrives inside a frame while ``ENABLE`` is 0 is held with at
+most four pixels behind it, which wait with it. The pixel input queue holds four
+pixels, so ``pix_ready`` falls at most two cycles after the ingest stops taking
+them.
 
 Where requests meet
 -------------------
