@@ -429,6 +429,13 @@ empty for the current pass, or while its back stages, word packer or output FIFO
 still hold data of an earlier pass, so the flush of an earlier stripe always
 completes.
 
+A plane is known to be empty only once its stripe is complete. A pass that starts
+while its stripe is still being written codes every plane, and the packer still
+marks an empty plane empty from the occupancy flags, so the stream is the same.
+At four lanes the second pass of a stripe always knows, so its empty planes are
+gated. The first pass knows only when ingest is ahead of coding, as it is under
+sustained input.
+
 Approved cell list
 ------------------
 
