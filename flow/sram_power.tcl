@@ -17,8 +17,9 @@ set bar_overlap [expr {int(1.0 * $dbu)}]
 set spacing [expr {int(0.3 * $dbu)}]
 set via_pitch [expr {int(0.4 * $dbu)}]
 set via_margin [expr {int(0.2 * $dbu)}]
-# Jumper bands below the channel edge, one for each net so that they never meet
-set bands [dict create VSS [list 2.0 3.6] VDD [list 4.4 6.0]]
+# Jumper bands beyond the channel edge, one for each net so that they never meet,
+# and both past the pulled-back strap ends
+set bands [dict create VSS [list 3.0 4.6] VDD [list 5.4 7.0]]
 set pins [dict create vssd1 VSS vccd1 VDD]
 
 # Collect the met4 straps of each net
@@ -88,6 +89,50 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Cut back a strap of the other net that runs into a stub's path
+# The SRAMs sit where the core edge puts them, so a strap may end right below
+# a bar of the other net. It then stops short of the stub, and the rows
+# further out still join it to the grid.
+set stub_reach [expr {int(7.0 * $dbu) + 2 * $spacing}]
+set cleared 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set transform [$inst getTransform]
+  set below [expr {[$box yMin] > $die_middle}]
+  set edge [expr {$below ? [$box yMin] : [$box yMax]}]
+  foreach {pin_name net_name} $pins {
+    set other [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
+    foreach mpin [[[$inst getMaster] findMTerm $pin_name] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne $met4} continue
+        set bar [$shape getBox]
+        $transform apply $bar
+        foreach swire [$other getSWires] {
+          foreach wire [$swire getWires] {
+            if {[$wire isVia] || [$wire getTechLayer] ne $met4} continue
+            if {[$wire xMax] <= [$bar xMin] - $spacing || [$wire xMin] >= [$bar xMax] + $spacing} continue
+            set coordinates [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+            if {$below && [$wire yMax] > $edge - $stub_reach && [$wire yMin] < $edge} {
+              lset coordinates 3 [expr {$edge - $stub_reach}]
+            } elseif {!$below && [$wire yMin] < $edge + $stub_reach && [$wire yMax] > $edge} {
+              lset coordinates 1 [expr {$edge + $stub_reach}]
+            } else {
+              continue
+            }
+            set wire_shape [$wire getWireShapeType]
+            dict set moved [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]] $coordinates
+            odb::dbSBox_destroy $wire
+            odb::dbSBox_create $swire $met4 {*}$coordinates $wire_shape
+            incr cleared
+          }
+        }
+      }
+    }
+  }
+}
+puts "SRAM power: $cleared straps of the other net cut back from the stubs"
 
 # Give the block's supply pins the same new ends
 set moved_pins 0
@@ -175,11 +220,14 @@ foreach inst [$block getInsts] {
         }
 
         # Find the nearest strap of the net that crosses the band
+        # Only straps under the SRAM qualify, since the rows between two SRAMs
+        # reach their edges and bring vias close to the band.
         set target ""
         set best 0
         foreach strap [dict get $straps $net_name] {
           lassign $strap tx0 ty0 tx1 ty1
           if {$ty0 > $band_y0 || $ty1 < $band_y1} continue
+          if {$tx0 < [$box xMin] || $tx1 > [$box xMax]} continue
           set distance [expr {abs(($tx0 + $tx1) / 2 - ($x0 + $x1) / 2)}]
           if {$target eq "" || $distance < $best} {
             set target $strap
