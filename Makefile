@@ -82,3 +82,24 @@ scan-shift-selftest: $(SCAN_NETLIST)
 	    && grep -q 'chain 0: .*PASS' $$result; then \
 	    echo "scan-shift-selftest: PASS, the tied scan data and the cut enable were caught"; \
 	else echo "scan-shift-selftest: FAIL, exit $$status"; exit 1; fi
+
+# Continuous integration, the test command of the README
+CI_OUT = $(BUILD)/signoff/ci
+.PHONY: ci ci-model ci-function ci-selftests ci-early
+ci: ci-model ci-function ci-selftests ci-flow offlist equiv-placed ci-early
+	@echo "ci: PASS"
+
+ci-model:
+	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) -m unittest discover -s model
+	$(PYTHON) model/review_checks.py
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	    -D build=$(BUILD) --out $(CI_OUT)/function
+
+ci-selftests:
+	$(MAKE) --no-print-directory offlist-selftest check-floorplan-selftest reset-x reset-x-selftest
+
+ci-early: $(LAYOUT_RESULTS)/3_3_place_gp.def
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) --early $< --out $(CI_OUT)/early
