@@ -204,3 +204,35 @@ $(LAYOUT_FINAL_PICTURE): $(LAYOUT_FINAL) flow/picture.tcl
 # Floorplan and scan checks on a placed DEF
 LAYOUT_CHECK = $(PYTHON) flow/check_floorplan.py \
   --lef $(LAYOUT_PLATFORM_LEFS) $(LAYOUT_SRAM_LEFS) --config $(LAYOUT_CONFIG)
+
+# Hand-off views of the final layout, one laypnr session for the layout views
+# and one for each corner's parasitics and timing view
+HANDOFF_DIR = $(abspath $(BUILD))/handoff
+HANDOFF_WORK = $(LAYOUT_DIR)/handoff
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/photon_compressor_$(corner).lib)
+HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/photon_compressor_$(corner).spef)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/photon_compressor,.gds .lef .v .sdc) $(HANDOFF_LIBERTY) $(HANDOFF_SPEF)
+HANDOFF_INPUTS = flow/handoff.tcl $(LAYOUT_SDC)
+HANDOFF_SCRIPT = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) PDK_ROOT=$(PDK_ROOT) \
+  LEF_FILES="$(LAYOUT_PLATFORM_LEFS) $(LAYOUT_SRAM_LEFS)" DEF_FILE=$(LAYOUT_FINAL_DIR)/photon_compressor.def \
+  SDC_FILE=$(LAYOUT_SDC) PHYSICAL_CELLS="$(LAYOUT_FILL_CELLS) sky130_fd_sc_hd__tapvpwrvgnd_1" \
+  $(LAYOUT_SCRIPT) $(CURDIR)/flow/handoff.tcl
+
+$(LAYOUT_STAMPS)/handoff.sha: layout-force
+	$(call layout_stamp,$(HANDOFF_INPUTS))
+
+# One session by name (layout or a corner) with its cell library
+define handoff_session
+	cd $(HANDOFF_WORK) && HANDOFF_CORNER=$(1) LIB_FILES="$(2) $(LAYOUT_SRAM_LIBS)" $(3) $(HANDOFF_SCRIPT) \
+	  > $(LAYOUT_LOGS)/8_handoff_$(1).log 2>&1 || (tail -20 $(LAYOUT_LOGS)/8_handoff_$(1).log; exit 1)
+	@grep -E '^Handoff: (wrote|.* wns)' $(LAYOUT_LOGS)/8_handoff_$(1).log
+endef
+
+$(HANDOFF_VIEWS) &: $(LAYOUT_FINAL) $(LAYOUT_STAMPS)/handoff.sha
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK) $(LAYOUT_LOGS)
+	$(call handoff_session,ss_100C_1v60,$(LAYOUT_SLOW_LIB))
+	$(call handoff_session,tt_025C_1v80,$(LAYOUT_TYPICAL_LIB))
+	$(call handoff_session,ff_n40C_1v95,$(LAYOUT_FAST_LIB))
+	$(call handoff_session,layout,$(LAYOUT_SLOW_LIB),HANDOFF_SPEF=$(HANDOFF_DIR)/photon_compressor_ss_100C_1v60.spef)
+	cp $(LAYOUT_FINAL_DIR)/photon_compressor.gds $(HANDOFF_DIR)/photon_compressor.gds
