@@ -103,3 +103,21 @@ ci-selftests:
 
 ci-early: $(LAYOUT_RESULTS)/3_3_place_gp.def
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) --early $< --out $(CI_OUT)/early
+
+# Hand-off views of the final layout, checked against the ports
+.PHONY: handoff handoff-selftest
+HANDOFF_CHECK = $(PYTHON) flow/handoff_check.py --verilog $(HANDOFF_DIR)/photon_compressor.v --liberty $(HANDOFF_LIBERTY)
+handoff: $(HANDOFF_VIEWS)
+	$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/photon_compressor.lef
+
+# The view check must fail on an abstract with out_valid moved to met2
+HANDOFF_SELFTEST = $(HANDOFF_WORK)/selftest
+handoff-selftest: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_SELFTEST)
+	@awk '/^  PIN out_valid$$/ {pin = 1} pin && /^ +LAYER met3 ;$$/ {sub("met3", "met2"); pin = 0} {print}' \
+	    $(HANDOFF_DIR)/photon_compressor.lef > $(HANDOFF_SELFTEST)/out_valid_met2.lef
+	@echo "handoff-selftest: out_valid sits on met2 in $(HANDOFF_SELFTEST)/out_valid_met2.lef"
+	@out=$$($(HANDOFF_CHECK) --lef $(HANDOFF_SELFTEST)/out_valid_met2.lef 2>&1); status=$$?; echo "$$out"; \
+	if [ $$status -eq 1 ] && echo "$$out" | grep -q 'out_valid is on met2'; then \
+	    echo "handoff-selftest: PASS, the pin off met3 was caught"; \
+	else echo "handoff-selftest: FAIL, exit $$status"; exit 1; fi

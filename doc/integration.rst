@@ -1,0 +1,206 @@
+Photon frame compressor channel: integration notes
+==================================================
+
+``photon_compressor`` is delivered as one flat, hardened block in sky130hd. It
+holds the standard cells and seven SRAM macros, is routed on met1 to met4, and
+takes its supplies from met4 straps that your met5 straps cross. The concentrator
+places four copies side by side. Each copy has neighbours on its north and south
+edges and pins on its west and east edges only.
+
+The ports and their protocols are in the interface specification
+(``doc/interface.rst``), and the outline and macro placement in the specification
+(``doc/specification.rst``, section Floorplan).
+
+Views
+-----
+
+``make handoff`` builds the views from the final layout in ``build/final/`` and
+puts them in ``build/handoff/``. With ``BUILD=DIR`` it reads ``DIR/final/`` and
+writes ``DIR/handoff/``. The target then checks that the abstract has every port
+on met3 on the west or east edge, in the order below, with both supplies on met4,
+and that the netlist and every Liberty view have the same ports as the abstract.
+``make handoff-selftest`` shows that this check fails on an abstract with one pin
+moved to met2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+   * - ``photon_compressor.gds``
+     - routed layout with the SRAMs and cells merged, and the pin shapes also drawn
+       as metal so that your wires join them
+   * - ``photon_compressor.lef``
+     - abstract with the outline, the pins and the obstructions
+   * - ``photon_compressor_ss_100C_1v60.lib``
+     - timing view at the slow corner (cell ``photon_compressor``)
+   * - ``photon_compressor_tt_025C_1v80.lib``
+     - timing view at the typical corner
+   * - ``photon_compressor_ff_n40C_1v95.lib``
+     - timing view at the fast corner
+   * - ``photon_compressor.v``
+     - final netlist, without fill and tap cells
+   * - ``photon_compressor_CORNER.spef``
+     - parasitics of the routed layout, one file for each of the three corners
+   * - ``photon_compressor.sdc``
+     - functional constraints as the layout applies them
+
+Each timing view is written in a session that loads only its own corner. With
+several corners loaded, the fast view would carry slow clock-to-output times. The
+sessions read the functional constraints without their ``set_driving_cell`` line,
+because the model would otherwise count the external driver into every arc. Your
+timer adds the delay of your real driver from the pin capacitance in the view.
+
+The parasitics are extracted with the kit's maximum RC rules at the slow corner,
+its nominal rules at the typical corner and its minimum rules at the fast corner,
+with the kit's nominal via resistance. Use them when you time the block flat with
+its netlist rather than by its timing views.
+
+The SRAMs have a typical timing view only, and it is used at every corner. Every
+port is registered next to its pin, so no arc of the block's timing views passes
+through an SRAM. Figures inside the block at the SRAM pins are estimates.
+
+Pins and edges
+--------------
+
+The outline is the ``SIZE`` of the abstract, with the origin at the lower left
+corner. Every signal pin is a met3 shape on the west or east edge, at a pitch of
+5.44 um. The north and south edges carry no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Order, north to south
+   * - West
+     - 117
+     - register port, test port, ``ctl_clk``, ``ctl_rst_n``, ``clk`` and
+       ``rst_n`` at the middle of the edge, then the pixel input
+   * - East
+     - 35
+     - output stream, centred on the channel between the segment macros
+   * - Supplies
+     - ``VDD``, ``VSS``
+     - met4 straps across the block
+
+The abstract lists the pins in this order: the west edge from north to south, then
+the east edge from north to south, then ``VDD`` and ``VSS``. Buses are in
+ascending bit order. The abstract also carries the antenna areas of each pin, so
+that your antenna check counts the gates and diffusion inside the block.
+
+Routing layers and keep-outs
+----------------------------
+
+The block uses met1 to met4 for signals and its grid, and puts no shape on met5.
+The abstract obstructs li1 and met1 to met4 over the whole outline, and you can
+route over the block on met5 only. Leave room on met3, and on the layers below it
+where you need them, to reach the pins along the west and east edges.
+
+The keep-outs around the SRAMs are inside the outline and are part of the block.
+You need no keep-out of your own at the north and south edges, where the
+neighbouring channels abut.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Scan period
+     - Domain
+   * - ``clk``
+     - 13.333 ns (75 MHz)
+     - 40 ns
+     - everything except the register port
+   * - ``ctl_clk``
+     - 40 ns (25 MHz)
+     - 40 ns
+     - register port and its registers
+
+The two clocks are asynchronous. Each enters on the west edge and is buffered
+inside the block. The core clock runs on a trunk of repeaters along the central
+channel, and its insertion delay is large. In the routed layout the mean arrival
+of ``clk`` at the registers is about 3.3 ns at the slow corner, 1.9 ns at the
+typical corner and 1.3 ns at the fast corner. The mean arrival of ``ctl_clk`` is
+about 1.1 ns at the slow corner. The timing views carry these delays in their
+arcs, and you balance them against the sibling channels and the link framer.
+
+Port budgets count from the mean arrival of the port's clock at the block's
+registers, not from the clock pin. The budgets are given in the interface
+specification (section Ports). The registers on port paths lie within 300 ps of
+the mean at every corner.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ctl_rst_n`` the register port. Each is active low,
+is asserted asynchronously and is released inside the block through a two-flop
+synchronizer on its own clock. You can assert either reset alone. Each reset must
+stay asserted for at least 160 ns (four ``ctl_clk`` cycles), so that a word that
+crosses between the clock domains stays stable while it is captured. The
+specification (section Resets) says what each reset clears.
+
+Test mode and scan
+------------------
+
+Every flop is a scan flop in one of eight chains, from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 6 hold the ``clk`` flops and are balanced to within
+one flop. Chain 7 holds the ``ctl_clk`` flops, and no chain mixes clock domains.
+``make scan-shift`` reports the length of each chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - Functional
+     - 0
+     - 0
+     - 75 MHz and 25 MHz
+   * - Shift
+     - 1
+     - 1
+     - both 25 MHz
+   * - Capture
+     - 1
+     - 0
+     - both 25 MHz
+
+``test_mode`` bypasses both reset synchronizers, which lets each reset pin reach
+every register of its domain directly, and it opens every lane clock gate. You
+must hold ``test_mode`` and ``scan_en`` low in functional operation. In the scan
+modes every port has a budget of 20 ns, and the tester must hold the resets steady
+while it clocks.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the met4 straps of the block's grid, 1.6 um wide at a
+27.14 um pitch. Your met5 straps run east-west every 180 um for each rail and must
+cross them, with vias from met5 down to the met4 straps. The SRAM supply rings
+(``vccd1`` and ``vssd1``) are joined to the block's met4 straps inside the block.
+The SRAMs need no connection of their own on met5.
+
+The block's static drop was computed with its supplies fed only where your straps
+cross its met4 straps, at ``y = 45 + 180 k`` um for ``VDD`` and
+``y = 135 + 180 k`` um for ``VSS`` in the block's coordinates. With that feed it
+is about 1.4% of the supply at the typical corner. The limit of 3% covers the
+block and the chip together, because their drops add. About 1.6% is therefore
+left for your own grid. If your straps cannot run on those rows, run the block's
+drop analysis again with your positions.
+
+Neighbours
+----------
+
+The sibling channels abut on the north and south edges, which carry no pins. The
+calibration block drives the pixel input and the host side drives the register
+port, both on the west edge. The link framer takes the output stream on the east
+edge. The port budgets assume that each input is driven by a
+``sky130_fd_sc_hd__buf_2`` and that each output sees a load of 30 fF. The block
+expects both streams and the register port to keep the handshake rules of the
+interface specification.
