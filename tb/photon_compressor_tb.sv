@@ -941,6 +941,8 @@ module photon_compressor_tb;
   // stripes, where the coder reads each block as soon as it is written.
   task automatic test_gaps();
     int pauses [$];
+    int idle_stripes [$];
+    int idle_stop;
     gap_bursts = 1'b1;
     run_case("gaps");
     gap_bursts = 1'b0;
@@ -955,33 +957,34 @@ module photon_compressor_tb;
     end
     wait_case_done();
     check_counters();
-  endtask
 
-  // Planes cut in mid-stripe in every lane. The counts are the pixel values
-  // (ROUND 0x0080_FFFF), zero up to column 80 and random after it, so each
-  // plane keeps its codeword at sample 256 and is cut later. The model has
-  // no stream for this stimulus, so only the packet format and the counters
-  // are checked.
-  task automatic test_cut_planes();
-    note("planes cut in every lane");
-    case_name = "cut";
-    cut_planes = 0;
-    pix_count = 2 * 2048;
-    for (int i = 0; i < pix_count; i++) begin
-      int column;
-      column = i % 512;
-      pix_mem[i][17] = column == 511;
-      pix_mem[i][16] = i == 0;
-      pix_mem[i][15:0] = (column < 80) ? 16'h0 : 16'(core_rand(256));
+    // Let the coder finish every earlier stripe before row 3 of stripes 2
+    // and 5 starts, then stop again after four row-3 words. The coder now
+    // waits on each row-3 word, and each slot still holds the stripe before,
+    // so a block read before its word is written shows in the output.
+    note("row 3 paused with the coder idle");
+    idle_stripes = '{2, 5};
+    start_case("gaps", 1'b0, idle_stripes[0] * 2048 + 3 * 512);
+    foreach (idle_stripes[k]) begin
+      idle_stop = idle_stripes[k] * 2048 + 3 * 512;
+      while (feed_next < idle_stop || mon_packets < idle_stripes[k]) @(posedge core_strobe);
+      core_cycles(200);
+      feed_stop = idle_stop + 16;
+      while (feed_next < feed_stop) @(posedge core_strobe);
+      core_cycles(400);
+      feed_stop = (k + 1 < idle_stripes.size()) ? idle_stripes[k + 1] * 2048 + 3 * 512 : pix_count;
     end
-    core_reset_pulse(160.0);
-    program_round(32'h0080_ffff);
-    monitor_start(1'b0);
-    mon_format_only = 1'b1;
-    mon_total_packets = 2;
-    feed_start();
     wait_case_done();
     check_counters();
+  endtask
+
+  // Planes cut in mid-stripe in every lane. The counts are zero up to
+  // column 80 and random after it, so each plane keeps its codeword at
+  // sample 256 and ends it later with raw bits behind the flush.
+  task automatic test_cut_planes();
+    note("planes cut in every lane");
+    cut_planes = 0;
+    run_case("cut");
     note($sformatf("%0d of 16 planes cut in mid-stripe", cut_planes));
     if (cut_planes < 16) fail($sformatf("only %0d of 16 planes were cut in mid-stripe", cut_planes));
   endtask
