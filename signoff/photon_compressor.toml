@@ -64,6 +64,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement, so scan_in and scan_out are joined only in the layout"
 
+[[extra_bench]]
+top = "photon_compressor_tb"
+files = ["tb/photon_compressor_tb.sv"]
+defines = ["PHOTON_COMPRESSOR_LANES=8"]
+timescale = "1ns/1ps"
+plusargs = ["+test=r2", "+test=r3", "+test=gaps +seed=4"]
+
 [[goal]]
 figure = "clock_latency_ns"
 max = 3.5
