@@ -105,5 +105,9 @@ Model checks are in ``model/review_checks.py``.
      - medium
      - Holding and capture registers have no reset. Only the request and acknowledge
        flops are reset, and a reset lasts at least 160 ns.
-     - ``resets``: ``ctl_rst_n`` asserted while a configuration word crosses, after
-       which the next frame matches one complete setting.
+     - ``resets``: ``ctl_rst_n`` asserted in mid-traffic with a request held across
+       it, after which the next frame uses the reset values, and the sign-off
+       crossing check, which finds the held words qualified by the synchronised
+       request. Still open in part: a zero-delay simulation cannot show a capture of
+       mixed bits, so no run fails on the old design. That the holding and capture
+       registers have no reset rests on the RTL and the synthesized netlist as read.
