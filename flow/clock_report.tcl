@@ -28,10 +28,16 @@ read_db $results/$stage.odb
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_propagated_clock [all_clocks]
+# Extract a routed stage with the kit's rules for each corner, as sign-off does
+# The flow's own rules read the clock trunk about 10% faster.
+set rc_rules [dict create slow max typical nom fast min]
 if {[string match 5_2_* $stage] || [string match 6_* $stage] || [string match 7_* $stage]} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-  write_spef $reports/${stage}_clock.spef
-  read_spef $reports/${stage}_clock.spef
+  foreach corner $corners {
+    extract_parasitics -ext_model_file \
+      $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rc_rules $corner].calibre
+    write_spef $reports/${stage}_clock_$corner.spef
+    read_spef -corner $corner $reports/${stage}_clock_$corner.spef
+  }
   set parasitics extracted
 } else {
   estimate_parasitics -placement

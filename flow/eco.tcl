@@ -3,7 +3,6 @@
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set platform $::env(FLOW_HOME)/platforms/sky130hd
-set rc_rules $platform/rcx_patterns.rules
 set hold_margin 0.05
 
 # Load the final database at the slow and fast corners
@@ -21,6 +20,17 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# Extract with the kit's rules for each corner, as sign-off does
+proc extract_corners {name} {
+  global reports
+  foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file \
+      $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    write_spef $reports/${name}_$corner.spef
+    read_spef -corner $corner $reports/${name}_$corner.spef
+  }
+}
+
 # Take the sign-off parasitics where a run left them, else extract here
 set spef_corners [dict create slow ss_100C_1v60 fast ff_n40C_1v95]
 set spef_found 1
@@ -34,9 +44,7 @@ if {$::env(ECO_SPEF_DIR) ne "" && $spef_found} {
   }
   puts "ECO: parasitics from $::env(ECO_SPEF_DIR)"
 } else {
-  extract_parasitics -ext_model_file $rc_rules
-  write_spef $reports/7_eco_before.spef
-  read_spef $reports/7_eco_before.spef
+  extract_corners 7_eco_before
   puts "ECO: parasitics extracted from the routed database"
 }
 
@@ -119,9 +127,7 @@ global_connect
 check_placement
 
 # Report the repaired timing on fresh parasitics
-extract_parasitics -ext_model_file $rc_rules
-write_spef $reports/7_eco_after.spef
-read_spef $reports/7_eco_after.spef
+extract_corners 7_eco_after
 timing_line after
 check_antennas -report_file $reports/7_eco_antennas.log
 
