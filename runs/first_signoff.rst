@@ -126,6 +126,12 @@ with sign-off's own parasitics, the second layout's mean is 3.73 ns, against
 3.50 ns when the flow extracts it with the same rules, so part of the gap also
 lies in the extraction.
 
+Two more trees were tried on the second netlist and dropped, both judged with the
+kit's rules after routing. Four taps gave a mean of 3.63 ns with the port
+registers 0.58 ns ahead of it. Feeding the lane gates one stage earlier, from a
+``clkbuf_8`` beside the last repeater of the first edge, gave 3.52 ns with the
+port registers 0.33 ns ahead.
+
 What was not checked
 --------------------
 
