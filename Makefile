@@ -55,7 +55,7 @@ clean:
 	rm -rf $(BUILD)/layout $(BUILD)/place $(BUILD)/scan_shift $(BUILD)/reset_x
 
 # The floorplan check must fail on a pin moved to the north edge
-check-floorplan-selftest:
+check-floorplan-selftest: $(MACRO_LEFS) $(MACRO_LIBERTY)
 	@echo "check-floorplan-selftest: out_valid sits on the north edge of tests/cases/floorplan_pin_north.def"
 	@out=$$($(LAYOUT_CHECK) --only pins --def tests/cases/floorplan_pin_north.def 2>&1); status=$$?; echo "$$out"; \
 	if [ $$status -eq 1 ] && echo "$$out" | grep -q 'out_valid is on the north edge'; then \
