@@ -4,6 +4,11 @@ PYTHON ?= python3
 NUM_CORES ?= 8
 BUILD ?= build
 
+# Kit and flow locations, passed on to every tool that the rules start
+export PDK_ROOT ?= /opt/pdk
+export PDK ?= sky130A
+export FLOW_HOME ?= /opt/orfs/flow
+
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
