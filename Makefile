@@ -41,13 +41,14 @@ picture: $(LAYOUT_PICTURE) $(LAYOUT_FINAL_PICTURE)
 # Sign-off of the final layout, then the project's own checks on it
 # Every check runs, and the target fails if any of them failed.
 SIGNOFF_CONFIG = signoff/photon_compressor.toml
+SIGNOFF_FAILED = $(BUILD)/signoff.failed
 signoff: $(LAYOUT_FINAL) $(CELLS_LISTS)
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) || status=1; \
-	$(MAKE) --no-print-directory clock-report STAGE=7_eco || status=1; \
-	$(PYTHON) flow/offlist_count.py --approved $(CELLS_DIR)/approved.txt \
-	    --clock-cells $(CELLS_DIR)/clock_cells.txt $(LAYOUT_FINAL_DIR)/photon_compressor.def || status=1; \
-	exit $$status
+	@rm -f $(SIGNOFF_FAILED)
+	-signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) || touch $(SIGNOFF_FAILED)
+	-$(MAKE) --no-print-directory clock-report STAGE=7_eco || touch $(SIGNOFF_FAILED)
+	-$(PYTHON) flow/offlist_count.py --approved $(CELLS_DIR)/approved.txt \
+	    --clock-cells $(CELLS_DIR)/clock_cells.txt $(LAYOUT_FINAL_DIR)/photon_compressor.def || touch $(SIGNOFF_FAILED)
+	@test ! -e $(SIGNOFF_FAILED)
 
 check-floorplan: $(LAYOUT_RESULTS)/3_place.def
 	$(LAYOUT_CHECK) --def $<
