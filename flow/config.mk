@@ -40,7 +40,8 @@ export CTS_BUF_LIST = $(filter %clkbuf_1 %clkbuf_2 %clkbuf_4 %clkbuf_8 %clkinv_1
 # Floorplan
 export FLOORPLAN_UTILIZATION = 45
 export FLOORPLAN_ASPECT_RATIO = 3.5
-export FLOORPLAN_CELL_AREA ?=
+# Fix the outline at RTL freeze: the scan netlist's cell area of the frozen RTL
+export FLOORPLAN_CELL_AREA ?= 388809
 export PRE_FLOORPLAN_TCL = $(LAYOUT_FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(LAYOUT_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_FLOW_DIR)/scan_swap.tcl
