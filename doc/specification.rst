@@ -27,14 +27,18 @@ Parameters
      - Value
      - Meaning
    * - ``LANES``
-     - 8 (4 allowed)
+     - 4 (8 allowed)
      - Coder lanes. Lane ``l`` codes planes ``l``, ``l + LANES``, ... so a stripe
-       takes ``8 / LANES`` passes. Values 5 to 7 are not supported.
+       takes ``8 / LANES`` passes. Values 5 to 7 are not supported. The value is
+       the one whose first synthesis came nearest the planned 37,000 cells (32,789
+       cells at 4 lanes, 58,847 at 8). The define ``PHOTON_COMPRESSOR_LANES``
+       selects 8.
    * - Tile
      - 256 rows, 512 columns
      - Fixed. A stripe is four rows, so a frame has 64 stripes.
 
-Throughput is ``LANES / 8`` pixels per core cycle, sustained.
+Throughput is ``LANES / 8`` pixels per core cycle, sustained, so half a pixel
+per cycle at four lanes.
 
 Data flow
 ---------
@@ -436,6 +440,149 @@ At four lanes the second pass of a stripe always knows, so its empty planes are
 gated. The first pass knows only when ingest is ahead of coding, as it is under
 sustained input.
 
+Floorplan
+---------
+
+The outline was derived from the scan netlist's cell area at 45% utilisation,
+counted as standard cells and macros over the core, at an aspect ratio of about
+3.5:1. The cell area of 388,809 um2 (50,684 of it added by scan flops, for 32,580
+cells and 8,095 flops) and the macro area of 1,522,640 um2 need a core of
+4,247,664 um2, or 3,856 by 1,102 um.
+Snapped to whole sites and rows this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - Die
+     - 3,875.96
+     - 1,128.80
+     - 4.375
+   * - Core
+     - 3,855.72
+     - 1,096.16
+     - 4.226
+
+The core starts at (10.12, 16.32) and holds 403 rows of 8,382 sites. These
+figures are frozen with the RTL (see `RTL freeze`_), and the flow takes the cell
+area from its settings rather than from a new netlist.
+
+The macros sit in two rows, flush with the north and south core edges, with
+port 0 facing the central channel (R0 in the north row, MX in the south row).
+Every top edge lies 0.80 um above a multiple of 6.9 um, which moves some
+macros up to 2.64 um off the core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+     - Upper right (um)
+   * - ``u_stripe_row0``
+     - R0
+     - 210.22, 714.20
+     - 690.00, 1111.70
+   * - ``u_stripe_row1``
+     - R0
+     - 750.26, 714.20
+     - 1230.04, 1111.70
+   * - ``u_stripe_row2``
+     - R0
+     - 1290.30, 714.20
+     - 1770.08, 1111.70
+   * - ``u_segment0``
+     - R0
+     - 3182.74, 695.16
+     - 3865.84, 1111.70
+   * - ``u_stripe_row3``
+     - MX
+     - 210.22, 17.30
+     - 690.00, 414.80
+   * - ``u_stripe_north``
+     - MX
+     - 750.26, 17.30
+     - 1230.04, 414.80
+   * - ``u_segment1``
+     - MX
+     - 3182.74, 18.96
+     - 3865.84, 435.50
+
+A 200 um column at the west end holds the pixel input, the rounding and the
+register port next to their pins. The stripe macros stand 60.26 um apart (60 um
+on the site grid), and those channels carry soft blockages so that logic does not
+crowd their mouths. The keep-out on each macro edge is 10 um plus 0.34 um for each
+connected pin on that edge, which gives 25.2 um on the channel side of a stripe
+macro and 24.5 um for a segment macro. The central channel between the rows is
+about 300 um high at the stripe macros, so the context window and the lanes sit
+between the macro pin clusters. The segment macros and the packer fill the east
+end.
+
+Pins are on met3 only, at a 5.44 um pitch. The west edge carries 117 pins, north
+to south: the register port, the test port, ``ctl_clk`` and ``ctl_rst_n``,
+``clk`` and ``rst_n`` at the middle of the edge, then the pixel input. The east
+edge carries the 35 output-stream pins, centred on the channel between the
+segment macros. The north and south edges carry no pins.
+
+Power grid
+----------
+
+The grid has met1 rails and met4 straps (1.6 um wide, 27.14 um pitch), and the
+met4 straps are the block's supply pins. The block puts no shape on met5, where
+the chip's straps run east-west every 180 um for each rail. The IR-drop analysis
+feeds each rail only where those straps cross the block's met4 straps, at
+``y = 45 + 180 k`` um for VDD and ``y = 135 + 180 k`` um for VSS.
+
+Note that the SRAM abstracts seal the supply rings (met3 and met4 bars just inside
+each macro edge) with 0.14 um obstruction strips, so only met5 could reach them.
+The macro layouts hold no metal in those strips. The flow's run-time copies of the
+abstracts cut the strips where the ring bars meet the channel-facing edge, and
+a met4 stub joins each bar to the nearest strap of its net. The SRAMs are then
+fed from the block grid with nothing on met5, and the DRC and LVS of the merged
+layout check the joint.
+
+Clock tree
+----------
+
+The core clock must reach every register within 3.5 ns at the slow corner across
+about 3.8 mm. A chain of ``clkbuf_8`` stages costs about 0.4 ns a stage there, so
+the tree starts with a trunk of ``clkinv_8`` repeaters on met3 from the west pin
+along the central channel, and the tree builder works below its taps. Only
+``clkbuf_1`` to ``clkbuf_8``, ``clkinv_1`` to ``clkinv_8`` and the lane clock
+gates are used.
+
+The trunk runs from the pin to the centre of the core and then splits as a
+balanced binary tree along x, so that every tap is reached over the same length of
+wire and the same number of ``clkinv_8`` stages, an even count in all
+(``CLOCK_TAP_LEVELS`` and ``CLOCK_REPEATER_SPACING`` in the flow settings). Each
+register goes to the tap nearest it in x. The four lane clock gates, which feed
+most of the registers, take their clock from the centre of the trunk, ahead of the
+taps, because their own trees are deeper. The trunk is routed at normal width and
+triple spacing, since its stages are slowed by the wire's capacitance rather than
+its resistance.
+
+The plan's budget of 1.6 ns from the pin to the farthest tap cannot be met along a
+3.8 mm outline, since each 585 um stage costs about 0.29 ns at the slow corner.
+The limit is therefore applied as a whole: at most 3.5 ns from the pin to every
+register at the slow corner. Port registers on both edges must lie within 300 ps
+of the mean arrival. ``flow/clock_report.tcl`` reports the insertion delay and the
+port-register spread per clock and corner and fails above either limit.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers
+(``at_mean_arrival`` in the constraints), because the chip balances the block's
+insertion delay against its siblings. In functional mode the pixel input and
+output stream have 5.3 ns on inputs and 6.0 ns on outputs, which leaves 8.0 ns
+and 7.3 ns of the 13.333 ns period inside the block, less 0.4 ns of uncertainty.
+Every port is registered next to its pin, so those paths are one wire and one
+flop. The register port has 20 ns each way on the 40 ns ``ctl_clk``. In the scan
+modes every port has 20 ns on the 40 ns clock.
+
 Approved cell list
 ------------------
 
@@ -444,7 +591,9 @@ sky130_fd_sc_hd. ``flow/cell_list.py`` derives the list from the installed kit a
 build time, by removal only:
 
 * every cell of drive 12 or 16 (the number after the last underscore);
-* every AOI or OAI cell with five or more inputs, counted from Liberty;
+* every AOI or OAI cell with five or more inputs, counted from Liberty (the
+  inverting ``a...oi`` and ``o...ai`` cells; the non-inverting AND-OR and OR-AND
+  cells such as ``a2111o`` are not AOI or OAI cells and stay on the list);
 * every latch except the integrated clock gates;
 * for the clock tree, everything except ``clkbuf_1`` to ``clkbuf_8``,
   ``clkinv_1`` to ``clkinv_8`` and the integrated clock gates.
@@ -463,3 +612,10 @@ stimulus and expected streams into ``tests/cases/``. The self-checking testbench
 workload run sends 16 stripes with ``pix_valid`` and ``out_ready`` held high and
 prints ``FIGURE pixels_per_cycle``, the accepted pixels divided by the cycles from
 the first to the last accepted pixel inclusive, and ``FIGURE lanes``.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. The outline in
+`Floorplan`_ is fixed from then on. A later change to the RTL needs a reason from
+a sign-off report, a review finding or a failing test, named in its commit.
