@@ -58,7 +58,7 @@ class Case:
         self.checks = []
 
 
-# Stream helpers
+# Stream utilities
 
 def plane_headers(words):
     """Per packet: header word 0 and (L, r, empty) of planes 0 to 7."""
