@@ -48,6 +48,9 @@ signoff: $(LAYOUT_FINAL) $(CELLS_LISTS)
 	-$(MAKE) --no-print-directory clock-report STAGE=7_eco || touch $(SIGNOFF_FAILED)
 	-$(PYTHON) flow/offlist_count.py --approved $(CELLS_DIR)/approved.txt \
 	    --clock-cells $(CELLS_DIR)/clock_cells.txt $(LAYOUT_FINAL_DIR)/photon_compressor.def || touch $(SIGNOFF_FAILED)
+	-$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_FINAL_DIR)/photon_compressor.v || touch $(SIGNOFF_FAILED)
+	-$(MAKE) --no-print-directory reset-x || touch $(SIGNOFF_FAILED)
+	-$(MAKE) --no-print-directory reset-x-netlist RESET_X_NETLIST=$(LAYOUT_FINAL_DIR)/photon_compressor.v || touch $(SIGNOFF_FAILED)
 	@test ! -e $(SIGNOFF_FAILED)
 
 check-floorplan: $(LAYOUT_RESULTS)/3_place.def
@@ -127,3 +130,10 @@ handoff-selftest: $(HANDOFF_VIEWS)
 	if [ $$status -eq 1 ] && echo "$$out" | grep -q 'out_valid is on met2'; then \
 	    echo "handoff-selftest: PASS, the pin off met3 was caught"; \
 	else echo "handoff-selftest: FAIL, exit $$status"; exit 1; fi
+
+# Picture of the routed layout for the README, scaled down from the final picture
+doc/layout.png: $(LAYOUT_FINAL_PICTURE)
+	convert $< -resize 1000x -strip $@
+
+.PHONY: doc-picture
+doc-picture: doc/layout.png

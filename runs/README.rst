@@ -1,0 +1,81 @@
+Runs
+====
+
+Each row is one run that decided something. Setup slack is at the slow corner
+and hold slack at the fast corner, both in ns. Area is the standard-cell area in
+um2 without the SRAMs. Figures before routing rest on estimates, and every figure
+near an SRAM rests on its typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - Synthesis, 8 lanes
+     - ``bd328b3``
+     - synthesis
+     - -2.06 (ideal)
+     - -587
+     -
+     -
+     -
+     - 586,646
+     - ``lane_count.rst``
+   * - Synthesis, 4 lanes
+     - ``bd328b3``
+     - synthesis
+     - -2.29 (ideal)
+     - -681
+     -
+     -
+     -
+     - 339,750
+     - ``lane_count.rst``
+   * - First placement, 8 lanes
+     - ``fb82954``
+     - detailed placement
+     - +1.363
+     - 0
+     -
+     -
+     -
+     - 663,923
+     - ``first_placement.rst``
+   * - First routed layout
+     - ``1300ab1``
+     - full sign-off
+     - +1.840
+     - 0
+     - +0.137
+     - 10 tracks at global route
+     - 1
+     - 415,076
+     - ``first_signoff.rst``
+   * - Second routed layout
+     - ``d93c50f``
+     - full sign-off
+     - +1.701
+     - 0
+     - +0.097
+     - not recorded
+     - 0
+     - 414,305
+     - ``first_signoff.rst``
+   * - Frozen RTL, recorded
+     - ``d93c50f``
+     - full sign-off
+     - +1.701
+     - 0
+     - +0.097
+     - not recorded
+     - 0
+     - 414,305
+     - ``final_signoff.rst``
