@@ -23,9 +23,11 @@ all three modes and at all three corners. One failed:
    N/A   record       18 figures were written to runs/signoff.csv, not compared
 
 The goal is the specification's insertion-delay limit, which the locked limits
-lack. It is listed in ``signoff/pending`` with its cause, so later runs end in
-``SIGNOFF OPEN``. The pending list was written while this run was going, after it
-had read its inputs, so this run still printed ``SIGNOFF FAIL``.
+lack. It is listed in ``signoff/pending`` with its cause. The pending list was
+written while this run was going, after it had read its inputs, so this run still
+printed ``SIGNOFF FAIL``. A run of the ``clocks`` and ``goals`` checks alone on the
+same layout then printed the item as ``[open: ...]``, so a full run ends in
+``SIGNOFF OPEN``.
 
 .. list-table::
    :header-rows: 1
