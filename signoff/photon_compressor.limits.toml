@@ -84,3 +84,8 @@ against = "mean"
 figure = "sustained_throughput_ratio"
 value = "bench_pixels_per_cycle * 8 / bench_lanes"
 min = 1.0
+
+# outline frozen with the RTL: die of 3875.96 by 1128.80 um, from 45% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4375200
