@@ -427,11 +427,17 @@ domains. No chain ends on the first stage of a synchroniser. In shift mode
 ``test_mode`` is 1. ``test_mode`` bypasses both reset synchronisers and opens
 every lane clock gate (the gate's test enable).
 
-Each lane clock goes through one ``clock_gate`` wrapper around
-``sky130_fd_sc_hd__sdlclkp``. The gate is enabled while the lane's plane is not
-empty for the current pass, or while its back stages, word packer or output FIFO
-still hold data of an earlier pass, so the flush of an earlier stripe always
-completes.
+Each lane has four clock gates, each a ``clock_gate`` wrapper around
+``sky130_fd_sc_hd__sdlclkp``, one for each register group: the context table
+(``context_clk``), the MQ coder with its coding stage and budget rule
+(``coder_clk``), the raw store and word packer (``packer_clk``), and the spare
+word, output FIFO and pass result (``fifo_clk``). The four gates share one
+enable, so the groups always run together. A gate per group keeps the tree below
+it to a few levels near its registers. The enable is high while the lane's plane
+is not empty for the current pass, or while its back stages, word packer or
+output FIFO still hold data of an earlier pass, so the flush of an earlier stripe
+always completes. The lane's input stage and its ``hold`` register run on the
+free-running clock.
 
 A plane is known to be empty only once its stripe is complete. A pass that starts
 while its stripe is still being written codes every plane, and the packer still

@@ -76,18 +76,44 @@ module coder_lane (
     end
   end
 
-  // lane clock
-  logic lane_clk;
+  // lane clocks
+  // Each register group has a gate of its own with the same enable, so that the
+  // tree below a gate stays small and close to its registers.
+  logic context_clk;
+  logic coder_clk;
+  logic packer_clk;
+  logic fifo_clk;
   logic lane_busy;
   logic gate_enable;
 
   assign gate_enable = in_live | lane_busy;
 
-  clock_gate u_clock_gate (
+  clock_gate u_context_gate (
     .clk         (clk),
     .enable      (gate_enable),
     .test_enable (test_mode),
-    .gated_clk   (lane_clk)
+    .gated_clk   (context_clk)
+  );
+
+  clock_gate u_coder_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_mode),
+    .gated_clk   (coder_clk)
+  );
+
+  clock_gate u_packer_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_mode),
+    .gated_clk   (packer_clk)
+  );
+
+  clock_gate u_fifo_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_mode),
+    .gated_clk   (fifo_clk)
   );
 
   // coding stage tags
@@ -101,7 +127,7 @@ module coder_lane (
   // ceil((2046 - i) / 8): raw bytes after decision i + 1 if that one ends the codeword
   assign input_tail = (12'd2053 - {1'b0, in_index}) >> 3;
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  always_ff @(posedge coder_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_valid <= 1'b0;
     end else begin
@@ -109,7 +135,7 @@ module coder_lane (
     end
   end
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge coder_clk) begin
     if (in_live) begin
       code_first <= in_first;
       code_bit <= in_bit;
@@ -132,7 +158,8 @@ module coder_lane (
   logic        coder_busy;
 
   mq_coder u_mq_coder (
-    .clk         (lane_clk),
+    .clk         (coder_clk),
+    .context_clk (context_clk),
     .rst_n       (rst_n),
     .next_valid  (in_live),
     .next_first  (in_first),
@@ -212,7 +239,7 @@ module coder_lane (
   assign restart = raw_first & (code_index == 11'd256);
   assign pass_end = code_index == 11'd2047;
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  always_ff @(posedge coder_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_coded <= 1'b0;
       prev_coded <= 1'b0;
@@ -245,7 +272,7 @@ module coder_lane (
   assign store_entry = {1'b0, front_slot, front_plane, 3'b111, code_index[7:5],
                         store_word[7:0], store_word[15:8], store_word[23:16], store_word[31:24]};
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge packer_clk) begin
     if (code_valid && code_index < 11'd256) begin
       store_bits <= store_word[30:0];
     end
@@ -261,7 +288,7 @@ module coder_lane (
   logic reg_end;
   logic reg_bit;
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  always_ff @(posedge packer_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_valid <= 1'b0;
     end else begin
@@ -269,7 +296,7 @@ module coder_lane (
     end
   end
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge packer_clk) begin
     if (code_valid) begin
       reg_first <= code_first;
       reg_coded <= coded;
@@ -291,7 +318,7 @@ module coder_lane (
   logic byte_end;
   logic byte_bit;
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  always_ff @(posedge packer_clk or negedge rst_n) begin
     if (!rst_n) begin
       byte_valid <= 1'b0;
     end else begin
@@ -299,7 +326,7 @@ module coder_lane (
     end
   end
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge packer_clk) begin
     if (reg_valid) begin
       byte_first <= reg_first;
       byte_coded <= reg_coded;
@@ -326,7 +353,7 @@ module coder_lane (
   assign raw_byte = raw_base | ({byte_bit, 7'd0} >> raw_position);
   assign raw_done = raw_take & ((raw_position == 3'd7) | byte_end);
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  always_ff @(posedge packer_clk or negedge rst_n) begin
     if (!rst_n) begin
       raw_bits <= 8'd0;
       raw_count <= 3'd0;
@@ -347,7 +374,7 @@ module coder_lane (
   logic [1:0]  pack_count;
   logic [15:0] pack_data;
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  always_ff @(posedge packer_clk or negedge rst_n) begin
     if (!rst_n) begin
       pack_valid <= 1'b0;
       pack_count <= 2'd0;
@@ -361,7 +388,7 @@ module coder_lane (
     end
   end
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge packer_clk) begin
     if (byte_valid) begin
       pack_first <= byte_first;
       pack_coded <= byte_coded;
@@ -444,7 +471,7 @@ module coder_lane (
   assign close = (flush_valid & packer_close_pending) | (pack_valid & pack_raw & pack_end);
   assign open = pack_valid & pack_first;
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  always_ff @(posedge packer_clk or negedge rst_n) begin
     if (!rst_n) begin
       packer_position <= 3'd0;
       packer_bytes <= 32'd0;
@@ -496,7 +523,7 @@ module coder_lane (
 
   assign displaced = push_packer & store_done;
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  always_ff @(posedge fifo_clk or negedge rst_n) begin
     if (!rst_n) begin
       spare_valid <= 1'b0;
     end else begin
@@ -504,7 +531,7 @@ module coder_lane (
     end
   end
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge fifo_clk) begin
     if (close) begin
       spare_entry <= {1'b1, packer_slot, packer_plane, word_after, bytes_after};
     end else if (displaced) begin
@@ -541,13 +568,13 @@ module coder_lane (
   assign wr_data = head[31:0];
   assign pop = wr_req & wr_grant;
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge fifo_clk) begin
     if (push) begin
       fifo_entry[fifo_write] <= push_entry;
     end
   end
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  always_ff @(posedge fifo_clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_write <= 3'd0;
       fifo_read <= 3'd0;
@@ -566,7 +593,7 @@ module coder_lane (
   // result of the pass, reported once its closing word is granted
   logic result_waiting;
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  always_ff @(posedge fifo_clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
       result_waiting <= 1'b0;
@@ -598,7 +625,7 @@ module coder_lane (
   logic       close_soon;
   logic [6:0] hold_bytes;
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  always_ff @(posedge packer_clk or negedge rst_n) begin
     if (!rst_n) begin
       closing <= 1'b0;
     end else if (close) begin
@@ -638,7 +665,7 @@ module coder_lane (
 
   // Checks: no word is lost, no segment exceeds 256 bytes, and passes do not overlap
   // in the packer.
-  always @(posedge lane_clk) begin
+  always @(posedge fifo_clk) begin
     if (rst_n) begin
       assert (!(push && fifo_count == 4'd8 && !pop));
       assert (!(spare_valid && (push_packer || store_done)));

@@ -2,6 +2,7 @@
 
 module mq_coder (
   input  logic        clk,
+  input  logic        context_clk,
   input  logic        rst_n,
 
   // decision for the coding stage, one cycle ahead
@@ -279,7 +280,7 @@ module mq_coder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge context_clk) begin
     if (next_valid && next_first) begin
       for (int k = 0; k < 64; k++) begin
         context_state[k] <= 6'd0;
