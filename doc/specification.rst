@@ -625,3 +625,123 @@ RTL freeze
 The RTL is frozen from the commit that adds this section. The outline in
 `Floorplan`_ is fixed from then on. A later change to the RTL needs a reason from
 a sign-off report, a review finding or a failing test, named in its commit.
+
+Known limitations
+-----------------
+
+The budget rule costs compression on planes that are dense but not noise. The
+keep test counts seven shifts for every byte and reserves 30 shifts ahead, so a
+plane is kept at sample 256 only while ``S(255)`` is at most 186, about 0.73
+shifts a sample. A denser plane is sent raw in 256 bytes even where its whole
+codeword would fit in fewer.
+
+The table gives the segment bytes that the channel sends over 16 stripes of the
+model's workload (Poisson counts at a constant mean, with a multi-photon spot in
+about four stripes of ten) against the bytes of the same MQ coder without a
+segment budget, so that no plane falls back to raw. Headers and word padding are
+not counted. Planes that are missing from the table are empty in every stripe
+and send nothing. The loss is the extra bytes sent as a percentage of the
+unbounded bytes. You get the table with ``python3 model/budget_loss.py``, and
+``--check`` fails when it no longer matches the one below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Photons per pixel
+     - Plane
+     - Channel bytes
+     - Unbounded bytes
+     - Loss (%)
+   * - 0.1
+     - 0
+     - 1,961
+     - 1,961
+     - 0.0
+   * - 0.1
+     - 1
+     - 228
+     - 228
+     - 0.0
+   * - 0.1
+     - 2
+     - 11
+     - 11
+     - 0.0
+   * - 0.1
+     - 3
+     - 8
+     - 8
+     - 0.0
+   * - 0.1
+     - 4
+     - 7
+     - 7
+     - 0.0
+   * - 0.1
+     - all
+     - 2,215
+     - 2,215
+     - 0.0
+   * - 0.2
+     - 0
+     - 3,694
+     - 2,872
+     - 28.6
+   * - 0.2
+     - 1
+     - 598
+     - 598
+     - 0.0
+   * - 0.2
+     - 2
+     - 35
+     - 35
+     - 0.0
+   * - 0.2
+     - 3
+     - 17
+     - 17
+     - 0.0
+   * - 0.2
+     - all
+     - 4,344
+     - 3,522
+     - 23.3
+   * - 0.3
+     - 0
+     - 4,096
+     - 3,381
+     - 21.1
+   * - 0.3
+     - 1
+     - 1,068
+     - 1,068
+     - 0.0
+   * - 0.3
+     - 2
+     - 59
+     - 59
+     - 0.0
+   * - 0.3
+     - 3
+     - 12
+     - 12
+     - 0.0
+   * - 0.3
+     - 4
+     - 3
+     - 3
+     - 0.0
+   * - 0.3
+     - all
+     - 5,238
+     - 4,523
+     - 15.8
+
+The model check R6 (``python3 model/review_checks.py r6``) finds the planes that
+are sent raw or cut although their whole codeword fits in 256 bytes: 11 planes at
+0.2 photons per pixel (10 sent raw, one cut at sample 274) and 16 at 0.3 (all sent
+raw). All of them are plane 0, with unbounded codewords of 173 to 185 bytes at
+0.2 and 202 to 218 bytes at 0.3. These planes make up the whole loss (822 of 822
+bytes at 0.2 and 715 of 715 at 0.3), because every other plane is coded whole and
+sends exactly the unbounded codeword. At 0.1 photons per pixel no plane is cut.
