@@ -131,6 +131,13 @@ handoff-selftest: $(HANDOFF_VIEWS)
 	    echo "handoff-selftest: PASS, the pin off met3 was caught"; \
 	else echo "handoff-selftest: FAIL, exit $$status"; exit 1; fi
 
+# Instances of the final layout by class, with cell area, then damaged copies that must be refused
+# The kit's own LEFs give the sizes, so the target builds nothing and reads a finished layout as it is.
+.PHONY: instance-classes
+instance-classes:
+	$(PYTHON) flow/instance_classes.py $(LAYOUT_FINAL_DIR)/photon_compressor.def --selftest \
+	    --lef $(CELLS_LEF) $(foreach name,$(MACRO_NAMES),$(KIT)/sky130_sram_macros/lef/$(name).lef)
+
 # Picture of the routed layout for the README, scaled down from the final picture
 doc/layout.png: $(LAYOUT_FINAL_PICTURE)
 	convert $< -resize 1000x -strip $@
