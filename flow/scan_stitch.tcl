@@ -109,23 +109,89 @@ for {set k 0} {$k < $core_chains} {incr k} {
 }
 lappend chains [serpentine [dict get $groups $control_clock]]
 
-# Move a synchroniser's first stage away from the end of its chain
-set fixed {}
-foreach chain $chains {
-  set last [expr {[llength $chain] - 1}]
-  if {[dict exists $first_stage [lindex $chain $last]]} {
-    for {set j [expr {$last - 1}]} {$j >= 0} {incr j -1} {
-      if {![dict exists $first_stage [lindex $chain $j]]} {
-        set end [lindex $chain $last]
-        lset chain $last [lindex $chain $j]
-        lset chain $j $end
-        break
-      }
+# Mark the flops that reset sets or clears
+set resettable [dict create]
+dict for {inst clock} $domain {
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    lassign [net_source [$iterm getNet]] kind source
+    if {$kind eq "port" || ($kind eq "cell" && ![regexp {__conb} [[$source getMaster] getName]])} {
+      dict set resettable $inst 1
     }
   }
-  lappend fixed $chain
 }
-set chains $fixed
+puts "Scan stitch: [dict size $resettable] flops with reset"
+
+# Measure the scan wire between two flops or ports
+proc hop {from to} {
+  set points {}
+  foreach object [list $from $to] {
+    if {[string match *dbBTerm $object]} {
+      set box [$object getBBox]
+      lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lappend points {*}[location $object]
+    }
+  }
+  lassign $points x0 y0 x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+# End every chain on a flop with reset
+# A flop without reset keeps its unknown state in functional mode, and the last flop
+# drives scan_out directly. The end is the flop of the same domain that adds the least
+# scan wire, taken out of its own chain or swapped with the end of another so that the
+# lengths stay as cut. A synchroniser's first stage never ends a chain.
+set units [$block getDbUnitsPerMicron]
+for {set k 0} {$k < [llength $chains]} {incr k} {
+  set chain [lindex $chains $k]
+  set end [lindex $chain end]
+  if {[dict exists $resettable $end] && ![dict exists $first_stage $end]} continue
+  set scan_out [$block findBTerm "scan_out\[$k\]"]
+  if {$scan_out eq "NULL"} {
+    utl::error FLW 942 "scan port of chain $k is missing"
+  }
+  set before_end [expr {[llength $chain] > 1 ? [lindex $chain end-1] : [$block findBTerm "scan_in\[$k\]"]}]
+
+  set best ""
+  for {set m 0} {$m < [llength $chains]} {incr m} {
+    set other [lindex $chains $m]
+    if {[dict get $domain [lindex $other 0]] ne [dict get $domain $end]} continue
+    set previous [$block findBTerm "scan_in\[$m\]"]
+    for {set j 0} {$j < [llength $other] - 1} {incr j} {
+      set inst [lindex $other $j]
+      set next [lindex $other [expr {$j + 1}]]
+      if {[dict exists $resettable $inst] && ![dict exists $first_stage $inst]} {
+        if {$m == $k} {
+          set added [expr {[hop $previous $next] - [hop $previous $inst] - [hop $inst $next]
+            + [hop $end $inst] + [hop $inst $scan_out] - [hop $end $scan_out]}]
+        } else {
+          set added [expr {[hop $before_end $inst] + [hop $inst $scan_out] - [hop $before_end $end] - [hop $end $scan_out]
+            + [hop $previous $end] + [hop $end $next] - [hop $previous $inst] - [hop $inst $next]}]
+        }
+        if {$best eq "" || $added < [lindex $best 2]} {
+          set best [list $m $j $added]
+        }
+      }
+      set previous $inst
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 943 "no flop with reset in [dict get $domain $end] can end chain $k"
+  }
+
+  lassign $best m j added
+  set inst [lindex $chains $m $j]
+  if {$m == $k} {
+    lset chains $k [concat [lreplace $chain $j $j] [list $inst]]
+  } else {
+    lset chains $m $j $end
+    lset chains $k end $inst
+  }
+  puts [format "Scan stitch: chain %d ends on %s from chain %d, %.1f um more scan wire" $k [$inst getName] $m \
+    [expr {$added / double($units)}]]
+}
 
 # Give an output pin a net of its own if it has none
 proc output_net {iterm} {
