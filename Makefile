@@ -113,23 +113,54 @@ ci-selftests:
 ci-early: $(LAYOUT_RESULTS)/3_3_place_gp.def
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) --early $< --out $(CI_OUT)/early
 
-# Hand-off views of the final layout, checked against the ports
-.PHONY: handoff handoff-selftest
-HANDOFF_CHECK = $(PYTHON) flow/handoff_check.py --verilog $(HANDOFF_DIR)/photon_compressor.v --liberty $(HANDOFF_LIBERTY)
-handoff: $(HANDOFF_VIEWS)
-	$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/photon_compressor.lef
+# Hand-off views of the final layout, checked against the port table and the routed clock tree
+.PHONY: handoff handoff-selftest handoff-latency-selftest handoff-order-selftest
+HANDOFF_CHECK = $(PYTHON) flow/handoff_check.py --interface doc/interface.rst --verilog $(HANDOFF_DIR)/photon_compressor.v \
+  --clock-report $(HANDOFF_CLOCK_REPORT) --sdc $(HANDOFF_VIEW_SDC) \
+  --kit-liberty $(LAYOUT_SLOW_LIB) $(LAYOUT_TYPICAL_LIB) $(LAYOUT_FAST_LIB)
+HANDOFF_LEF = $(HANDOFF_DIR)/photon_compressor.lef
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CLOCK_REPORT)
+	$(HANDOFF_CHECK) --lef $(HANDOFF_LEF) --liberty $(HANDOFF_LIBERTY) --stamped $(HANDOFF_STAMPED)
+
+# Run the view check on a damaged copy, which it must refuse with the given message
+HANDOFF_SELFTEST = $(HANDOFF_WORK)/selftest
+define handoff_refused
+	@out=$$($(HANDOFF_CHECK) $(2) 2>&1); status=$$?; echo "$$out"; \
+	if [ $$status -eq 1 ] && echo "$$out" | grep -q '$(3)'; then \
+	    echo "$(1): PASS, $(4) was caught"; \
+	else echo "$(1): FAIL, exit $$status"; exit 1; fi
+endef
 
 # The view check must fail on an abstract with out_valid moved to met2
-HANDOFF_SELFTEST = $(HANDOFF_WORK)/selftest
-handoff-selftest: $(HANDOFF_VIEWS)
+handoff-selftest: $(HANDOFF_VIEWS) $(HANDOFF_CLOCK_REPORT)
 	@mkdir -p $(HANDOFF_SELFTEST)
 	@awk '/^  PIN out_valid$$/ {pin = 1} pin && /^ +LAYER met3 ;$$/ {sub("met3", "met2"); pin = 0} {print}' \
-	    $(HANDOFF_DIR)/photon_compressor.lef > $(HANDOFF_SELFTEST)/out_valid_met2.lef
+	    $(HANDOFF_LEF) > $(HANDOFF_SELFTEST)/out_valid_met2.lef
 	@echo "handoff-selftest: out_valid sits on met2 in $(HANDOFF_SELFTEST)/out_valid_met2.lef"
-	@out=$$($(HANDOFF_CHECK) --lef $(HANDOFF_SELFTEST)/out_valid_met2.lef 2>&1); status=$$?; echo "$$out"; \
-	if [ $$status -eq 1 ] && echo "$$out" | grep -q 'out_valid is on met2'; then \
-	    echo "handoff-selftest: PASS, the pin off met3 was caught"; \
-	else echo "handoff-selftest: FAIL, exit $$status"; exit 1; fi
+	$(call handoff_refused,handoff-selftest,--lef $(HANDOFF_SELFTEST)/out_valid_met2.lef --liberty $(HANDOFF_LIBERTY),out_valid is on met2,the pin off met3)
+
+# The view check must fail on a slow view whose clk tree paths are 50 ps late
+HANDOFF_LATE_VIEW = $(HANDOFF_SELFTEST)/clk_late_ss_100C_1v60.lib
+HANDOFF_LATE_MESSAGE = clk_late_ss_100C_1v60.lib: clk m.. latency .* differs from the routed
+handoff-latency-selftest: $(HANDOFF_VIEWS) $(HANDOFF_CLOCK_REPORT)
+	@mkdir -p $(HANDOFF_SELFTEST)
+	@awk '/pin\("clk"\)/ {clock = 1} clock && /timing_type : (min|max)_clock_tree_path;/ {tree = 1} \
+	    tree && /values\("/ {split($$0, quoted, "\""); count = split(quoted[2], delays, ","); late = ""; \
+	        for (i = 1; i <= count; i++) late = late (i > 1 ? "," : "") sprintf("%.5f", delays[i] + 0.05); \
+	        sub(/"[^"]*"/, "\"" late "\""); changed++; if (changed % 2 == 0) tree = 0} \
+	    changed == 4 {clock = 0} {print}' \
+	    $(HANDOFF_DIR)/photon_compressor_ss_100C_1v60.lib > $(HANDOFF_LATE_VIEW)
+	@echo "handoff-latency-selftest: clk tree paths 50 ps late in $(HANDOFF_LATE_VIEW)"
+	$(call handoff_refused,handoff-latency-selftest,--lef $(HANDOFF_LEF) --liberty $(HANDOFF_LATE_VIEW),$(HANDOFF_LATE_MESSAGE),the late clock)
+
+# The view check must fail on an abstract with out_valid listed after out_ready
+HANDOFF_ORDER_MESSAGE = pin order: place [0-9]* of the abstract holds out_ready
+handoff-order-selftest: $(HANDOFF_VIEWS) $(HANDOFF_CLOCK_REPORT)
+	@mkdir -p $(HANDOFF_SELFTEST)
+	@awk '/^  PIN out_valid$$/ {hold = 1} hold {moved = moved $$0 "\n"; if (/^  END out_valid$$/) hold = 0; next} \
+	    {print} /^  END out_ready$$/ {printf "%s", moved}' $(HANDOFF_LEF) > $(HANDOFF_SELFTEST)/out_valid_late.lef
+	@echo "handoff-order-selftest: out_valid follows out_ready in $(HANDOFF_SELFTEST)/out_valid_late.lef"
+	$(call handoff_refused,handoff-order-selftest,--lef $(HANDOFF_SELFTEST)/out_valid_late.lef --liberty $(HANDOFF_LIBERTY),$(HANDOFF_ORDER_MESSAGE),the pin out of order)
 
 # Instances of the final layout by class, with cell area, then damaged copies that must be refused
 # The kit's own LEFs give the sizes, so the target builds nothing and reads a finished layout as it is.
