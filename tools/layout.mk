@@ -205,34 +205,61 @@ $(LAYOUT_FINAL_PICTURE): $(LAYOUT_FINAL) flow/picture.tcl
 LAYOUT_CHECK = $(PYTHON) flow/check_floorplan.py \
   --lef $(LAYOUT_PLATFORM_LEFS) $(LAYOUT_SRAM_LEFS) --config $(LAYOUT_CONFIG)
 
-# Hand-off views of the final layout, one laypnr session for the layout views
-# and one for each corner's parasitics and timing view
+# Hand-off views of the final layout, in laypnr sessions that each load one
+# corner: parasitics and timing view by corner, constraints by mode, then the
+# abstract, netlist, GDS and sign-off configuration
 HANDOFF_DIR = $(abspath $(BUILD))/handoff
 HANDOFF_WORK = $(LAYOUT_DIR)/handoff
+HANDOFF_FINAL_DIR = $(LAYOUT_FINAL_DIR)
+HANDOFF_FINAL = $(addprefix $(abspath $(HANDOFF_FINAL_DIR))/photon_compressor,.def .gds)
+HANDOFF_CLOCK_REPORT = $(LAYOUT_REPORTS)/7_eco_clock.rpt
+HANDOFF_COMMIT := $(shell git describe --always --dirty 2>/dev/null)
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES = func shift capture
 HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/photon_compressor_$(corner).lib)
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/photon_compressor_$(corner).spef)
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/photon_compressor,.gds .lef .v .sdc) $(HANDOFF_LIBERTY) $(HANDOFF_SPEF)
-HANDOFF_INPUTS = flow/handoff.tcl $(LAYOUT_SDC)
-HANDOFF_SCRIPT = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) PDK_ROOT=$(PDK_ROOT) \
-  LEF_FILES="$(LAYOUT_PLATFORM_LEFS) $(LAYOUT_SRAM_LEFS)" DEF_FILE=$(LAYOUT_FINAL_DIR)/photon_compressor.def \
-  SDC_FILE=$(LAYOUT_SDC) PHYSICAL_CELLS="$(LAYOUT_FILL_CELLS) sky130_fd_sc_hd__tapvpwrvgnd_1" \
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/photon_compressor_$(mode).sdc)
+HANDOFF_SIGNOFF = signoff/photon_compressor.toml signoff/photon_compressor.limits.toml
+HANDOFF_STAMPED = $(addprefix $(HANDOFF_DIR)/photon_compressor,.gds .lef .v) $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) \
+  $(HANDOFF_SDC) $(HANDOFF_DIR)/signoff/photon_compressor.toml
+HANDOFF_VIEWS = $(HANDOFF_STAMPED) $(HANDOFF_DIR)/signoff/photon_compressor.limits.toml $(HANDOFF_DIR)/README.rst
+HANDOFF_VIEW_SDC = $(abspath constraints/func.sdc)
+HANDOFF_INPUTS = flow/handoff.tcl flow/handoff_check.py doc/interface.rst $(HANDOFF_SIGNOFF) \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
+HANDOFF_PORT_ORDER = $(HANDOFF_WORK)/port_order.txt
+HANDOFF_SCRIPT = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_COMMIT=$(HANDOFF_COMMIT) PDK_ROOT=$(PDK_ROOT) \
+  LEF_FILES="$(LAYOUT_PLATFORM_LEFS) $(LAYOUT_SRAM_LEFS)" DEF_FILE=$(word 1,$(HANDOFF_FINAL)) \
   $(LAYOUT_SCRIPT) $(CURDIR)/flow/handoff.tcl
 
 $(LAYOUT_STAMPS)/handoff.sha: layout-force
 	$(call layout_stamp,$(HANDOFF_INPUTS))
 
-# One session by name (layout or a corner) with its cell library
+# One session by log name, session kind and cell library, with its own settings
 define handoff_session
-	cd $(HANDOFF_WORK) && HANDOFF_CORNER=$(1) LIB_FILES="$(2) $(LAYOUT_SRAM_LIBS)" $(3) $(HANDOFF_SCRIPT) \
+	@echo "handoff: $(1) session, log in $(LAYOUT_LOGS)/8_handoff_$(1).log"
+	@cd $(HANDOFF_WORK) && HANDOFF_SESSION=$(2) LIB_FILES="$(3) $(LAYOUT_SRAM_LIBS)" $(4) $(HANDOFF_SCRIPT) \
 	  > $(LAYOUT_LOGS)/8_handoff_$(1).log 2>&1 || (tail -20 $(LAYOUT_LOGS)/8_handoff_$(1).log; exit 1)
 	@grep -E '^Handoff: (wrote|.* wns)' $(LAYOUT_LOGS)/8_handoff_$(1).log
 endef
 
-$(HANDOFF_VIEWS) &: $(LAYOUT_FINAL) $(LAYOUT_STAMPS)/handoff.sha
+# A mode's constraints, timed on the slow corner's parasitics
+handoff_mode_sdc = SDC_FILE=$(abspath constraints/$(1).sdc) HANDOFF_SPEF=$(HANDOFF_DIR)/photon_compressor_ss_100C_1v60.spef
+
+$(HANDOFF_VIEWS) &: $(HANDOFF_FINAL) $(MACRO_LEFS) $(MACRO_LIBERTY) $(LAYOUT_STAMPS)/handoff.sha
+	@test -n "$(HANDOFF_COMMIT)" || (echo "handoff: no commit from git describe"; exit 1)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK) $(LAYOUT_LOGS)
-	$(call handoff_session,ss_100C_1v60,$(LAYOUT_SLOW_LIB))
-	$(call handoff_session,tt_025C_1v80,$(LAYOUT_TYPICAL_LIB))
-	$(call handoff_session,ff_n40C_1v95,$(LAYOUT_FAST_LIB))
-	$(call handoff_session,layout,$(LAYOUT_SLOW_LIB),HANDOFF_SPEF=$(HANDOFF_DIR)/photon_compressor_ss_100C_1v60.spef)
-	cp $(LAYOUT_FINAL_DIR)/photon_compressor.gds $(HANDOFF_DIR)/photon_compressor.gds
+	$(PYTHON) flow/handoff_check.py --interface doc/interface.rst --port-order > $(HANDOFF_PORT_ORDER)
+	$(call handoff_session,ss_100C_1v60,corner,$(LAYOUT_SLOW_LIB),HANDOFF_CORNER=ss_100C_1v60 SDC_FILE=$(HANDOFF_VIEW_SDC))
+	$(call handoff_session,tt_025C_1v80,corner,$(LAYOUT_TYPICAL_LIB),HANDOFF_CORNER=tt_025C_1v80 SDC_FILE=$(HANDOFF_VIEW_SDC))
+	$(call handoff_session,ff_n40C_1v95,corner,$(LAYOUT_FAST_LIB),HANDOFF_CORNER=ff_n40C_1v95 SDC_FILE=$(HANDOFF_VIEW_SDC))
+	$(call handoff_session,func,mode,$(LAYOUT_SLOW_LIB),HANDOFF_MODE=func $(call handoff_mode_sdc,func))
+	$(call handoff_session,shift,mode,$(LAYOUT_SLOW_LIB),HANDOFF_MODE=shift $(call handoff_mode_sdc,shift))
+	$(call handoff_session,capture,mode,$(LAYOUT_SLOW_LIB),HANDOFF_MODE=capture $(call handoff_mode_sdc,capture))
+	$(call handoff_session,layout,layout,$(LAYOUT_SLOW_LIB),PORT_ORDER=$(HANDOFF_PORT_ORDER) \
+	  GDS_FILE=$(word 2,$(HANDOFF_FINAL)) PHYSICAL_CELLS="$(LAYOUT_FILL_CELLS) sky130_fd_sc_hd__tapvpwrvgnd_1" \
+	  SIGNOFF_FILES="$(abspath $(HANDOFF_SIGNOFF))" HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)")
+
+# Clock report of the routed layout, which the view check compares with
+$(LAYOUT_REPORTS)/7_eco_clock.rpt: $(LAYOUT_RESULTS)/7_eco.odb
+	-$(MAKE) --no-print-directory clock-report STAGE=7_eco
+	test -s $@
