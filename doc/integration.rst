@@ -11,16 +11,15 @@ The ports and their protocols are in the interface specification
 (``doc/interface.rst``), and the outline and macro placement in the specification
 (``doc/specification.rst``, section Floorplan).
 
-Views
------
+Hand-off views
+--------------
 
 ``make handoff`` builds the views from the final layout in ``build/final/`` and
-puts them in ``build/handoff/``. With ``BUILD=DIR`` it reads ``DIR/final/`` and
-writes ``DIR/handoff/``. The target then checks that the abstract has every port
-on met3 on the west or east edge, in the order below, with both supplies on met4,
-and that the netlist and every Liberty view have the same ports as the abstract.
-``make handoff-selftest`` shows that this check fails on an abstract with one pin
-moved to met2.
+puts them in ``build/handoff/``, then checks them. With ``BUILD=DIR`` it reads
+``DIR/final/`` and writes ``DIR/handoff/``. To take the views of a finished layout
+in another folder, give ``HANDOFF_FINAL_DIR`` (its GDS and DEF) and
+``HANDOFF_CLOCK_REPORT`` (the clock report of its routed stage), and make builds
+nothing else.
 
 .. list-table::
    :header-rows: 1
@@ -42,23 +41,69 @@ moved to met2.
      - final netlist, without fill and tap cells
    * - ``photon_compressor_CORNER.spef``
      - parasitics of the routed layout, one file for each of the three corners
-   * - ``photon_compressor.sdc``
-     - functional constraints as the layout applies them
+   * - ``photon_compressor_MODE.sdc``
+     - constraints of the functional, shift and capture modes (``func``,
+       ``shift``, ``capture``) as they apply to the routed layout
+   * - ``signoff/``
+     - sign-off configuration and its limits
+   * - ``README.rst``
+     - the commit that the views were built from, and where each view carries it
+
+Every view carries the commit of the repository that it was built from, as
+``git describe --always --dirty`` gives it. It stands in a comment on the first
+line of the abstract, the netlist, the timing views, the constraints and the
+sign-off configuration, and on the second line of each SPEF, after its header. The
+GDS carries it in its library name, after the ``@``. The limits file is copied
+unchanged, because sign-off holds it to its lock.
 
 Each timing view is written in a session that loads only its own corner. With
 several corners loaded, the fast view would carry slow clock-to-output times. The
-sessions read the functional constraints without their ``set_driving_cell`` line,
-because the model would otherwise count the external driver into every arc. Your
-timer adds the delay of your real driver from the pin capacitance in the view.
+sessions read a copy of the functional constraints without their
+``set_driving_cell`` line, which is made under the build folder, because the model
+would otherwise count the external driver into every arc. Your timer adds the
+delay of your real driver from the pin capacitance in the view. The mode
+constraints are written with the slow corner's parasitics loaded, so that their
+port delays refer to a register at the routed mean clock arrival.
 
 The parasitics are extracted with the kit's maximum RC rules at the slow corner,
 its nominal rules at the typical corner and its minimum rules at the fast corner,
 with the kit's nominal via resistance. Use them when you time the block flat with
-its netlist rather than by its timing views.
+its netlist rather than by its timing views. The SRAMs have a typical timing view
+only, and it is used at every corner. Every port is registered next to its pin,
+so no arc of the timing views passes through an SRAM.
 
-The SRAMs have a typical timing view only, and it is used at every corner. Every
-port is registered next to its pin, so no arc of the block's timing views passes
-through an SRAM. Figures inside the block at the SRAM pins are estimates.
+The check that ``make handoff`` runs compares the views with the port table of
+the interface specification (section Ports). Every port must be a pin on the
+table's layer and edge, and the abstract must list the pins in the table's order,
+west edge first, each edge from north to south. Every port must also be in the
+netlist and in every timing view, with the table's direction.
+
+The check also compares the clock insertion delay in each timing view with the
+routed clock tree. A view gives the earliest and latest arrival of ``clk`` and
+``ctl_clk`` at the registers as its minimum and maximum clock tree paths, without
+derates and without the boundary driver. The check reads the tree paths at the
+slew that a ``sky130_fd_sc_hd__buf_2`` gives at the clock pin, adds the delay that
+the pin's load adds to that driver (the timer leaves out its delay into no load),
+and applies the 5% derates of the functional constraints. The result must agree with the minimum
+and maximum arrival in the clock report of the routed stage within 15 ps. The
+report is rounded to 1 ps, and reading the view's table linearly between its
+sample transitions departs from the timer by about 1 ps. The check loads the
+driver with the clock pin's whole capacitance, while the timer's delay calculator
+may see less of the 1.5 fF of wire on ``clk``, which is worth up to 13 ps at the
+registers at the slow corner. On the signed-off layout the views agree within 3 ps
+at every corner.
+
+.. list-table:: Self-tests, each of which must be refused by the check
+   :header-rows: 1
+
+   * - Target
+     - Damaged copy
+   * - ``handoff-selftest``
+     - abstract with ``out_valid`` on met2
+   * - ``handoff-latency-selftest``
+     - slow timing view with the ``clk`` tree paths 50 ps late
+   * - ``handoff-order-selftest``
+     - abstract with ``out_valid`` listed after ``out_ready``
 
 Pins and edges
 --------------
