@@ -194,8 +194,9 @@ def write_faulty(design, chains, netlist, path, tied_chain, enable_chain):
     enable_net = design.resolve(design.pin(target, "SCE"))
     source = design.driver.get(enable_net)
     if source and THROUGH.search(design.master(source[0])):
+        # Hold an inverter's input high, so that its output holds the enable low
         cut = source[0]
-        text = rewire(text, cut, "A", "1'b0")
+        text = rewire(text, cut, "A", "1'b1" if INVERTER.search(design.master(cut)) else "1'b0")
     else:
         cut = target
         text = rewire(text, target, "SCE", "1'b0")
