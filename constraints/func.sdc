@@ -84,17 +84,30 @@ if {[llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[0]}]]]} {
 }
 
 # Asynchronous resets
+# End the reset bounds at the synchronisers. Without -to they also end at the two test-mode bypass
+# inputs, which case analysis cuts off, and bound pins that never pass a reset in this mode.
+set reset_synchronisers [get_cells {u_core_reset.stage* u_port_reset.stage*}]
 # Bound the raw resets, which are asserted asynchronously and reach only the reset synchronisers here.
-set_max_delay 13.333 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
+set_max_delay 13.333 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}] -to $reset_synchronisers
 # Drop the hold check of the raw resets, which have no clock relation to either domain.
-set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ctl_rst_n}] -to $reset_synchronisers
 
 # Clock domain crossings
-# Bound the configuration word and the request into the core domain to one core period, so that the word settles before the synchronised request captures it.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks clk]
-# Bound the counters and the acknowledge into the register port domain to one core period for the same reason.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctl_clk]
-# Drop hold between the asynchronous clocks, where the synchronisers carry the timing.
-set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks clk]
-# Drop hold in the other direction as well.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
+# Name the two handshakes of the register block, so that the crossing bounds reach only their
+# holding words, requests and acknowledges and leave every other register of both clocks timed.
+set into_core_from [get_cells {u_control.u_config_crossing.src_hold* u_control.u_config_crossing.src_req*
+    u_control.u_counter_crossing.dst_ack*}]
+set into_core_to [get_cells {u_control.u_config_crossing.dst_data* u_control.u_config_crossing.u_req_sync.stage1*
+    u_control.u_counter_crossing.u_ack_sync.stage1*}]
+set into_port_from [get_cells {u_control.u_counter_crossing.src_hold* u_control.u_counter_crossing.src_req*
+    u_control.u_config_crossing.dst_ack*}]
+set into_port_to [get_cells {u_control.u_counter_crossing.dst_data* u_control.u_counter_crossing.u_req_sync.stage1*
+    u_control.u_config_crossing.u_ack_sync.stage1*}]
+# Bound the configuration word, its request and the counter acknowledge into the core domain to one core period, so that the word settles before the synchronised request captures it.
+set_max_delay 13.333 -ignore_clock_latency -from $into_core_from -to $into_core_to
+# Bound the counter word, its request and the configuration acknowledge into the register port domain to one core period for the same reason.
+set_max_delay 13.333 -ignore_clock_latency -from $into_port_from -to $into_port_to
+# Drop hold on the crossings into the core domain, where the synchronisers carry the timing.
+set_false_path -hold -from $into_core_from -to $into_core_to
+# Drop hold on the crossings into the register port domain as well.
+set_false_path -hold -from $into_port_from -to $into_port_to

@@ -60,11 +60,21 @@ set_max_delay 13.333 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]
 
 # Clock domain crossings
-# Bound the configuration word and the request into the core domain to one functional core period, as in functional mode.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks clk]
-# Bound the counters and the acknowledge into the register port domain in the same way.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctl_clk]
-# Drop hold between the asynchronous clocks, where the synchronisers carry the timing.
-set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks clk]
-# Drop hold in the other direction as well.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
+# Name the two handshakes of the register block, so that the crossing bounds reach only their
+# holding words, requests and acknowledges and leave every other register of both clocks timed.
+set into_core_from [get_cells {u_control.u_config_crossing.src_hold* u_control.u_config_crossing.src_req*
+    u_control.u_counter_crossing.dst_ack*}]
+set into_core_to [get_cells {u_control.u_config_crossing.dst_data* u_control.u_config_crossing.u_req_sync.stage1*
+    u_control.u_counter_crossing.u_ack_sync.stage1*}]
+set into_port_from [get_cells {u_control.u_counter_crossing.src_hold* u_control.u_counter_crossing.src_req*
+    u_control.u_config_crossing.dst_ack*}]
+set into_port_to [get_cells {u_control.u_counter_crossing.dst_data* u_control.u_counter_crossing.u_req_sync.stage1*
+    u_control.u_config_crossing.u_ack_sync.stage1*}]
+# Bound the configuration word, its request and the counter acknowledge into the core domain to one functional core period, as in functional mode.
+set_max_delay 13.333 -ignore_clock_latency -from $into_core_from -to $into_core_to
+# Bound the counter word, its request and the configuration acknowledge into the register port domain in the same way.
+set_max_delay 13.333 -ignore_clock_latency -from $into_port_from -to $into_port_to
+# Drop hold on the crossings into the core domain, where the synchronisers carry the timing.
+set_false_path -hold -from $into_core_from -to $into_core_to
+# Drop hold on the crossings into the register port domain as well.
+set_false_path -hold -from $into_port_from -to $into_port_to
