@@ -28,15 +28,15 @@ read_db $results/$stage.odb
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_propagated_clock [all_clocks]
-# Extract a routed stage with the kit's rules for each corner, as sign-off does
-# The flow's own rules read the clock trunk about 10% faster.
-set rc_rules [dict create slow max typical nom fast min]
+# Read the parasitics of a routed stage, extracted for each corner as sign-off
+# extracts them
 if {[string match 5_2_* $stage] || [string match 6_* $stage] || [string match 7_* $stage]} {
   foreach corner $corners {
-    extract_parasitics -ext_model_file \
-      $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rc_rules $corner].calibre
-    write_spef $reports/${stage}_clock_$corner.spef
-    read_spef -corner $corner $reports/${stage}_clock_$corner.spef
+    set spef $reports/${stage}_clock_$corner.spef
+    if {![file exists $spef]} {
+      utl::error FLW 972 "no parasitics for $stage at $corner: $spef"
+    }
+    read_spef -corner $corner $spef
   }
   set parasitics extracted
 } else {
@@ -94,8 +94,42 @@ proc register_arrivals {clock corner} {
   return $found
 }
 
+# Count the tree levels between each register and its lane clock gate or tap
+# The spine, its taps and feeds and the port pads are named clock_* and
+# port_pad_*; every other buffer or inverter on the way is the tree builder's.
+proc tree_levels {iterm} {
+  set levels 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {set driver [$pin getInst]}
+    }
+    if {$driver eq ""} break
+    set name [$driver getName]
+    set master [[$driver getMaster] getName]
+    if {[string match *dlclkp* $master] || [regexp {^(clock_|port_pad_)} $name]} break
+    incr levels
+    set net [[$driver findITerm A] getNet]
+  }
+  return $levels
+}
+set level_counts [dict create]
+foreach pin [all_registers -clock $latency_clock -rise_clock $latency_clock -edge_triggered -clock_pins] {
+  set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+  if {$iterm ne "NULL"} {
+    dict incr level_counts [tree_levels $iterm]
+  }
+}
+
 set failures {}
 set summary [open $reports/${stage}_clock.rpt w]
+set line "Clock report: $latency_clock tree levels below the gates and taps, registers by depth:"
+foreach depth [lsort -integer [dict keys $level_counts]] {
+  append line " $depth:[dict get $level_counts $depth]"
+}
+puts $line
+puts $summary $line
 foreach clock [lmap clock [all_clocks] {get_name $clock}] {
   foreach corner $corners {
     set arrivals [register_arrivals $clock $corner]

@@ -1,195 +1,221 @@
-# Core clock trunk
+# Core clock spine and taps
 
 source [file join [file dirname [info script]] padding.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
 
-set repeater_master [$db findMaster sky130_fd_sc_hd__clkinv_8]
-set tap_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
-set tap_levels $::env(CLOCK_TAP_LEVELS)
-set repeater_spacing $::env(CLOCK_REPEATER_SPACING)
-
-# Run the trunk along the central channel at the height of the clk pin
-set clock_port [$block findBTerm clk]
-set root_net [$clock_port getNet]
-set pin_box [$clock_port getBBox]
-set y_trunk [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set x_pin [expr {[$pin_box xMax] + int(5 * $dbu)}]
-set core_width [expr {[$core xMax] - [$core xMin]}]
-set x_center [expr {[$core xMin] + $core_width / 2}]
-
-# Lay out the taps as a balanced binary tree along x
-# Every tap is reached over the same length of wire and the same number of
-# stages, so the ends of the block get their clock together.
-set tap_count [expr {1 << $tap_levels}]
-set edges [list [list 0 $x_pin $x_center]]
-set nodes [list $x_center]
-for {set level 1} {$level <= $tap_levels} {incr level} {
-  set step [expr {$core_width / (1 << ($level + 1))}]
-  set next {}
-  foreach x $nodes {
-    foreach child [list [expr {$x - $step}] [expr {$x + $step}]] {
-      lappend edges [list $level $x $child]
-      lappend next $child
-    }
-  }
-  set nodes $next
-}
-set taps $nodes
-
-# Give each level the same number of repeaters, an even count in all
-set stages {}
-set total 0
-for {set level 0} {$level <= $tap_levels} {incr level} {
-  foreach edge $edges {
-    lassign $edge edge_level x0 x1
-    if {$edge_level == $level} break
-  }
-  set count [expr {max(1, int(ceil(abs($x1 - $x0) / double($dbu) / $repeater_spacing)))}]
-  lappend stages $count
-  incr total $count
-}
-if {$total % 2} {
-  lset stages 0 [expr {[lindex $stages 0] + 1}]
-  incr total
-}
-puts [format "Clock trunk: %d taps, %d clkinv_8 stages from the pin to each tap, per level %s" \
-  $tap_count $total [join $stages " "]]
-
-# Detach the core sinks from the port
-set sinks [$root_net getITerms]
-foreach iterm $sinks {
-  $iterm disconnect
-}
+set inverter [$db findMaster sky130_fd_sc_hd__clkinv_8]
+set buffer [$db findMaster sky130_fd_sc_hd__clkbuf_8]
+set repeater_spacing [expr {$::env(CLOCK_REPEATER_SPACING) * $dbu}]
 
 proc place_cell {master name x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setLocation [expr {int($x) - [$master getWidth] / 2}] [expr {int($y) - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
   return $inst
 }
 
-# Build each edge as a chain of repeaters from its start
-set trunk_nets [list $root_net]
-set trunk_cells {}
-set node_net [dict create]
-set index 0
-foreach edge $edges {
-  lassign $edge level x0 x1
-  set net [expr {$level == 0 ? $root_net : [dict get $node_net [format %.0f $x0]]}]
-  set count [lindex $stages $level]
-  set pitch [expr {($x1 - $x0) / double($count)}]
-  for {set k 0} {$k < $count} {incr k} {
-    set x [expr {int($x0 + $k * $pitch)}]
-    set repeater [place_cell $repeater_master "clock_repeater_$index" $x $y_trunk]
-    set output [odb::dbNet_create $block "clock_trunk_$index"]
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Sort the core sinks into lane clock gates, port registers and the rest
+# Port registers are those on the paths of the stream ports. They get taps of
+# their own, so that they can be held to the mean arrival of the whole tree.
+set clock_port [$block findBTerm clk]
+set root_net [$clock_port getNet]
+set port_cells [dict create]
+foreach port [get_ports {pix_* out_*}] {
+  set direction [get_property $port direction]
+  if {$direction eq "input"} {
+    set cells [get_fanout -from $port -endpoints_only -only_cells]
+  } else {
+    set cells [get_fanin -to $port -startpoints_only -only_cells]
+  }
+  foreach cell $cells {
+    dict set port_cells [string map {\\ ""} [get_full_name $cell]] 1
+  }
+}
+set sinks [$root_net getITerms]
+set gate_pins {}
+set port_pins {}
+set core_pins {}
+set x_end 0
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  lassign [pin_center $iterm] x y
+  set x_end [expr {max($x_end, $x)}]
+  if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+    lappend gate_pins $iterm
+  } elseif {[dict exists $port_cells [string map {\\ ""} [$inst getName]]]} {
+    lappend port_pins $iterm
+  } else {
+    lappend core_pins $iterm
+  }
+}
+foreach iterm $sinks {
+  $iterm disconnect
+}
+puts [format "Clock spine: %d lane clock gates, %d port registers, %d other sinks" \
+  [llength $gate_pins] [llength $port_pins] [llength $core_pins]]
+
+# Run the spine east from the clk pin along the central channel
+# The data flows west to east, as the clock does, so each register takes the
+# clock as the spine brings it and only the port registers are balanced. Each
+# stage but the first is two clkinv_8 in parallel, which halves the delay of
+# the long segment behind it. The first is single, since the clk port's
+# driver would be slowed by twice the input load.
+set pin_box [$clock_port getBBox]
+set y_spine [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set x_start [expr {[$pin_box xMax] + int(5 * $dbu)}]
+set count [expr {max(2, int(ceil(($x_end - $x_start) / double($repeater_spacing))))}]
+set pitch [expr {($x_end - $x_start) / double($count)}]
+set spine_width $::env(CLOCK_SPINE_WIDTH)
+set row_height [$inverter getHeight]
+set spine_nets {}
+set spine_cells {}
+set segments {}
+set net $root_net
+for {set k 1} {$k <= $count} {incr k} {
+  set x0 [expr {$x_start + ($k - 1) * $pitch}]
+  set output [odb::dbNet_create $block "clock_spine_$k"]
+  for {set j 0} {$j < ($k == 1 ? 1 : $spine_width)} {incr j} {
+    set repeater [place_cell $inverter "clock_spine_${k}_$j" $x0 [expr {$y_spine + $j * $row_height}]]
     [$repeater findITerm A] connect $net
     [$repeater findITerm Y] connect $output
-    lappend trunk_cells $repeater
-    lappend trunk_nets $output
-    set net $output
-    incr index
+    lappend spine_cells $repeater
   }
-  dict set node_net [format %.0f $x1] $net
+  lappend spine_nets $output
+  lappend segments [list $k $output $x0 [expr {$x0 + $pitch}]]
+  set net $output
 }
 
-# Drive the lane clock gates straight from the centre of the trunk
-# The gates feed most of the registers, and their own trees are deep, so they
-# take their clock well before the taps to end level with the rest.
-set gate_pins {}
-set gate_x 0
-set gate_y 0
-foreach iterm $sinks {
-  if {[string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
-    lappend gate_pins $iterm
-    set box [$iterm getBBox]
-    incr gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
+# Branch off the spine through one inverter on an inverted segment
+# Each branch inverter sits on the spine, so the spine carries no branch wire.
+proc segment_at {segments x} {
+  foreach segment $segments {
+    if {$x < [lindex $segment 3]} {return $segment}
   }
+  return [lindex $segments end]
 }
-if {[llength $gate_pins]} {
-  set gate_master [expr {[lindex $stages 0] % 2 ? $repeater_master : $tap_master}]
-  set gate_driver [place_cell $gate_master clock_gate_driver \
-    [expr {$gate_x / [llength $gate_pins]}] [expr {$gate_y / [llength $gate_pins]}]]
-  set gate_net [odb::dbNet_create $block clock_gate_feed]
-  [$gate_driver findITerm A] connect [dict get $node_net [format %.0f $x_center]]
-  [$gate_driver findITerm [lindex {X Y} [expr {[lindex $stages 0] % 2}]]] connect $gate_net
-  foreach iterm $gate_pins {
-    $iterm connect $gate_net
+proc branch {name segments x y master} {
+  set block [ord::get_db_block]
+  lassign [segment_at $segments $x] k net x0 x1
+  if {$k % 2 == 0} {
+    lassign [lindex $segments [expr {$k - 2}]] k net x0 x1
   }
-  lappend trunk_cells $gate_driver
-  lappend trunk_nets $gate_net
-  set sinks [lmap iterm $sinks {expr {$iterm in $gate_pins ? [continue] : $iterm}}]
-  puts "Clock trunk: [llength $gate_pins] lane clock gates on [$gate_master getName] at the centre"
+  set x [expr {min(max($x, $x0), $x1)}]
+  set cell [place_cell $master $name $x $y]
+  set output [odb::dbNet_create $block ${name}_out]
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $output
+  return [list $output $k $cell]
+}
+set y_branch [expr {$y_spine - $row_height}]
+
+# Give each segment's stretch of the core a tap
+set taps {}
+set tree_nets {}
+foreach segment $segments {
+  lassign $segment k net x0 x1
+  lassign [branch "clock_tap_$k" $segments [expr {$k % 2 ? ($x0 + $x1) / 2 : $x0}] $y_branch $inverter] \
+    tap_net source cell
+  lappend spine_cells $cell
+  lappend taps [list $k $tap_net $x0 $x1]
 }
 
-# Make each leaf a tap, with a buffer there where CLOCK_TAP_BUFFERS asks for one
-set tap_nets {}
-set tap_sinks [dict create]
-foreach x $taps {
-  set net [dict get $node_net [format %.0f $x]]
-  if {$::env(CLOCK_TAP_BUFFERS)} {
-    set tap [place_cell $tap_master "clock_tap_buffer_[llength $tap_nets]" [expr {int($x)}] $y_trunk]
-    [$tap findITerm A] connect $net
-    set net [odb::dbNet_create $block "clock_tap_[llength $tap_nets]"]
-    [$tap findITerm X] connect $net
-    lappend trunk_cells $tap
-  } else {
-    set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $net]
+# Hand each other sink to the tap of its stretch
+set tap_loads [dict create]
+foreach iterm $core_pins {
+  lassign [pin_center $iterm] x y
+  lassign [segment_at $taps $x] k tap_net
+  $iterm connect $tap_net
+  dict incr tap_loads $k
+}
+foreach tap $taps {
+  lassign $tap k tap_net x0 x1
+  if {![dict exists $tap_loads $k]} {
+    utl::error FLW 961 "clock tap $k from x [expr {$x0 / $dbu}] um has no sinks"
   }
+  lappend tree_nets [$tap_net getName]
+  puts [format "Clock spine: tap %d, x %4.0f to %4.0f um, %4d sinks" $k [expr {$x0 / $dbu}] \
+    [expr {$x1 / $dbu}] [dict get $tap_loads $k]]
+}
+
+# Feed each lane's clock gates from one branch inverter
+set lanes [dict create]
+foreach iterm $gate_pins {
+  set name [[$iterm getInst] getName]
+  set lane [expr {[regexp {g_lane\\?\[(\d+)\\?\]} $name -> index] ? $index : 0}]
+  dict lappend lanes $lane $iterm
+}
+dict for {lane pins} $lanes {
+  set x_sum 0
+  foreach iterm $pins {
+    incr x_sum [lindex [pin_center $iterm] 0]
+  }
+  lassign [branch "clock_lane_feed_$lane" $segments [expr {$x_sum / [llength $pins]}] $y_branch $inverter] \
+    lane_net source cell
+  lappend spine_cells $cell
+  foreach iterm $pins {
+    $iterm connect $lane_net
+  }
+  lappend spine_nets $lane_net
+  puts [format "Clock spine: lane %d, %d clock gates fed from segment %d" $lane [llength $pins] $source]
+}
+
+# Give the port registers of each edge a tap of their own
+# Each port tap starts early, and the timing repair stage delays it to the
+# mean arrival.
+set edges [dict create]
+set core [$block getCoreArea]
+set x_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+foreach iterm $port_pins {
+  lassign [pin_center $iterm] x y
+  dict lappend edges [expr {$x < $x_middle ? "west" : "east"}] $iterm
+}
+dict for {edge pins} $edges {
+  set x_sum 0
+  foreach iterm $pins {
+    incr x_sum [lindex [pin_center $iterm] 0]
+  }
+  set x_port [expr {$x_sum / [llength $pins]}]
+  lassign [branch "clock_port_tap_$edge" $segments $x_port $y_branch $inverter] tap_net source cell
+  lappend spine_cells $cell
+  foreach iterm $pins {
+    $iterm connect $tap_net
+  }
+  lappend tree_nets [$tap_net getName]
+  puts [format "Clock spine: %s port tap from segment %d, %d registers around x %.0f um" $edge $source \
+    [llength $pins] [expr {$x_port / $dbu}]]
+}
+
+# Route the spine on met3 and met4 at triple spacing
+create_ndr -name clock_spine -spacing {met3 *3 met4 *3}
+foreach net $spine_nets {
   $net setSigType CLOCK
-  lappend tap_nets $net
-}
-
-# Hand each sink to the tap nearest in x
-foreach iterm $sinks {
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set nearest 0
-  for {set k 1} {$k < $tap_count} {incr k} {
-    if {abs($x - [lindex $taps $k]) < abs($x - [lindex $taps $nearest])} {set nearest $k}
-  }
-  $iterm connect [lindex $tap_nets $nearest]
-  dict incr tap_sinks $nearest
-}
-for {set k 0} {$k < $tap_count} {incr k} {
-  puts [format "Clock trunk: tap %d at x %.0f um drives %d sinks" $k [expr {[lindex $taps $k] / double($dbu)}] \
-    [dict get $tap_sinks $k]]
-}
-foreach net $trunk_nets {
-  $net setSigType CLOCK
-}
-
-# Route the trunk on met3 and met4 at triple spacing
-# Its stages are slowed by their load more than by wire resistance, so the
-# wider gap to other wires pays and a wider wire would not (the routed mean
-# arrival fell by 0.1 ns against double width and spacing).
-create_ndr -name clock_trunk -spacing {met3 *3 met4 *3}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+  assign_ndr -ndr clock_spine -net [$net getName]
   set_net_routing -layers met3-met4 [get_nets [$net getName]]
 }
+$root_net setSigType CLOCK
 
-# Keep the trunk out of the tree builder and the repairs
-foreach inst $trunk_cells {
+# Keep the spine out of the tree builder and the repairs
+foreach inst $spine_cells {
   set_dont_touch [get_cells [$inst getName]]
 }
-foreach net [lrange $trunk_nets 1 end] {
+foreach net $spine_nets {
   set_dont_touch [get_nets [$net getName]]
 }
 
 # Build trees below the taps, behind the lane clock gates and on the control clock
-set tree_nets [lmap net $tap_nets {$net getName}]
-foreach inst [$block getInsts] {
-  if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
+foreach iterm $gate_pins {
+  lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }
 lappend tree_nets [[[$block findBTerm ctl_clk] getNet] getName]
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $::env(CTS_BUF_LIST) -max_skew $::env(CTS_MAX_SKEW) \
   {*}$::env(CTS_TREE_ARGS)]
-puts "Clock trunk: trees on [llength $tree_nets] nets, [join $tree_nets { }]"
+puts "Clock spine: trees on [llength $tree_nets] nets"

@@ -33,10 +33,6 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDI
 # Approved cells
 CELL_LIST_DIR ?= $(BUILD_DIR)/cells
 export DONT_USE_CELLS = $(shell cat $(CELL_LIST_DIR)/dont_use.txt)
-# The clock tree takes the approved clock buffers and inverters
-export CTS_BUF_LIST = $(filter %clkbuf_1 %clkbuf_2 %clkbuf_4 %clkbuf_8 %clkinv_1 %clkinv_2 %clkinv_4 %clkinv_8,\
-  $(shell cat $(CELL_LIST_DIR)/clock_cells.txt))
-
 # Floorplan
 export FLOORPLAN_UTILIZATION = 45
 export FLOORPLAN_ASPECT_RATIO = 3.5
@@ -66,15 +62,18 @@ export POST_GLOBAL_PLACE_TCL = $(LAYOUT_FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(LAYOUT_FLOW_DIR)/padding.tcl
 
 # Clock tree
-# The trunk reaches two taps over four clkinv_8 stages of up to 1000 um, and
-# the lane clock gates from the trunk's centre over three. The tree builder
-# builds only below those. No tree waits for a later one, since the gated
-# lane trees are the deepest and set the insertion delay.
-export CLOCK_TAP_LEVELS = 1
-export CLOCK_REPEATER_SPACING = 1000
-export CLOCK_TAP_BUFFERS = 1
+# A spine of clkinv_8 stages about 950 um apart runs east from the clk pin,
+# with a tap on each segment. The lane clock gates are fed from the spine
+# over two inverters, and the port registers of each edge hang on a tap of
+# their own. The tree builder builds only below those, from drive 4 and 8
+# cells, since a drive 1 or 2 stage with one load takes 0.27 to 0.30 ns at the
+# slow corner.
+export CLOCK_REPEATER_SPACING = 950
+export CLOCK_SPINE_WIDTH = 2
+export CTS_BUF_LIST = $(filter %clkbuf_4 %clkbuf_8 %clkinv_4 %clkinv_8,$(shell cat $(CELL_LIST_DIR)/clock_cells.txt))
 export CTS_MAX_SKEW = 0.2
-export CTS_TREE_ARGS = -no_tree_balance
+export CTS_MAX_SLEW = 0.21
+export CTS_TREE_ARGS = -no_tree_balance -max_slew $(CTS_MAX_SLEW)
 export PRE_CTS_TCL = $(LAYOUT_FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LAYOUT_FLOW_DIR)/post_cts.tcl

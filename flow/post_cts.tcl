@@ -37,6 +37,69 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 
+# Delay each port tap to the mean clock arrival at the slow corner
+# Sign-off counts the port budgets from the mean arrival and holds the port
+# registers within 300 ps of it. The taps start early, so clkbuf_2 stages are
+# added ahead of the tap inverter, where they drive only its input, until its
+# registers sit within half a stage of the mean.
+proc tap_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__clk(buf|inv)_} $master]} {
+      set output [$inst findITerm [expr {[string match *clkinv* $master] ? "Y" : "X"}]]
+      lappend pins {*}[tap_registers [$output getNet]]
+    } else {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 [get_pins $pin]}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      utl::error FLW 981 "no clk arrival at $pin"
+    }
+    set sum [expr {$sum + ($early + $late) / 2}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set pad_master sky130_fd_sc_hd__clkbuf_2
+foreach edge {west east} {
+  set net [$block findNet clock_port_tap_${edge}_out]
+  if {$net eq "NULL"} continue
+  set pins [tap_registers $net]
+  for {set stage 1} {$stage <= 12} {incr stage} {
+    set target [mean_clock_arrival clk slow]
+    set arrival [mean_arrival $pins slow]
+    puts [format "Port tap: %s, %d registers at %.3f ns, mean of the tree %.3f ns" $edge [llength $pins] $arrival $target]
+    if {$arrival > $target - 0.12} break
+    set tap [$block findInst clock_port_tap_$edge]
+    set tap_input [$tap findITerm A]
+    set source [$tap_input getNet]
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_master] port_pad_${edge}_$stage]
+    set pad_net [odb::dbNet_create $block port_pad_${edge}_${stage}_out]
+    $tap setDoNotTouch 0
+    $source setDoNotTouch 0
+    $tap_input disconnect
+    [$pad findITerm A] connect $source
+    [$pad findITerm X] connect $pad_net
+    $tap_input connect $pad_net
+    $pad setLocation {*}[$tap getLocation]
+    $pad setPlacementStatus PLACED
+    $pad_net setSigType CLOCK
+    foreach cell [list $pad $tap] {
+      set_dont_touch [get_cells [$cell getName]]
+    }
+    set_dont_touch [get_nets [$source getName]]
+    estimate_parasitics -placement
+  }
+}
+
 # Repair setup and hold at both corners
 repair_timing_helper
 
