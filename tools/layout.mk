@@ -154,9 +154,33 @@ $(LAYOUT_FINAL) &: $(LAYOUT_RESULTS)/7_eco.odb $(LAYOUT_STAMPS)/gds.sha
 	cp $(LAYOUT_RESULTS)/7_eco.v $(LAYOUT_FINAL_DIR)/photon_compressor.v
 	cp $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_FINAL_DIR)/photon_compressor_synth.v
 
+# Parasitics of a routed stage for the clock report, by the open extractor
+# laypnr's own extraction read the mean clk arrival 0.16 ns (4%) below
+# sign-off's on the same layout and rules, so the report takes OpenROAD's.
+LAYOUT_EXTRACTOR ?= openroad
+LAYOUT_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+LAYOUT_EXTRACT = LEF_FILES="$(LAYOUT_PLATFORM_LEFS) $(LAYOUT_SRAM_LEFS)" \
+  $(LAYOUT_EXTRACTOR) -threads $(NUM_CORES) -no_init -no_splash -exit $(CURDIR)/flow/extract.tcl
+
+# Each corner's extraction runs beside the others, from the stage's own DEF
+# as it stands, so that a report never remakes a stage.
+LAYOUT_RC_CORNERS = slow:max typical:nom fast:min
+.PHONY: clock-parasitics
+clock-parasitics:
+	@test -s $(LAYOUT_RESULTS)/$(STAGE).def || { echo "clock-parasitics: no $(LAYOUT_RESULTS)/$(STAGE).def"; exit 1; }
+	@mkdir -p $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
+	@for pair in $(LAYOUT_RC_CORNERS); do corner=$${pair%%:*}; rules=$${pair##*:}; \
+	  DEF_FILE=$(LAYOUT_RESULTS)/$(STAGE).def SPEF_FILE=$(LAYOUT_REPORTS)/$(STAGE)_clock_$$corner.spef \
+	  RC_RULES=$(LAYOUT_RC_RULES).$$rules.calibre $(LAYOUT_EXTRACT) > $(LAYOUT_LOGS)/$(STAGE)_extract_$$corner.log 2>&1 & \
+	  done; wait; status=0; \
+	  for pair in $(LAYOUT_RC_CORNERS); do corner=$${pair%%:*}; \
+	    grep -q '^Extract: wrote' $(LAYOUT_LOGS)/$(STAGE)_extract_$$corner.log || { tail -5 $(LAYOUT_LOGS)/$(STAGE)_extract_$$corner.log; status=1; }; \
+	  done; exit $$status
+
 # Insertion delay and port register spread of a stage, by STAGE
 .PHONY: clock-report
 clock-report:
+	$(if $(filter 5_2% 6_% 7_%,$(STAGE)),$(MAKE) --no-print-directory clock-parasitics STAGE=$(STAGE) NUM_CORES=2)
 	cd $(LAYOUT_DIR) && STAGE=$(STAGE) RESULTS_DIR=$(LAYOUT_RESULTS) REPORTS_DIR=$(LAYOUT_REPORTS) SDC_FILE=$(LAYOUT_SDC) PDK_ROOT=$(PDK_ROOT) \
 	  $(if $(CLOCK_LATENCY_LIMIT),CLOCK_LATENCY_LIMIT=$(CLOCK_LATENCY_LIMIT)) $(if $(PORT_SPREAD_LIMIT),PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT)) \
 	  $(LAYOUT_CORNER_LIBS) $(LAYOUT_SCRIPT) $(CURDIR)/flow/clock_report.tcl > $(LAYOUT_LOGS)/$(STAGE)_clock.log 2>&1; \
