@@ -340,6 +340,23 @@ throughput figure is exactly 1 pixel per cycle (see `Verification`_).
 The context window starts a pass over stripe ``k`` only once the segment macro
 for stripe ``k`` is free, that is, once the packer has sent stripe ``k - 2``.
 
+Only the coders fill the lane FIFOs. The packer reads the other segment macro,
+so a long stop of ``out_ready`` holds the context window before its next pass
+and never keeps a lane word waiting. The lanes of a pass write in step, so a
+requesting lane waits up to ``LANES - 1`` cycles for each grant. The window hold
+is raised when a lane's count of queued and coming bytes exceeds 32. The count
+takes 4 bytes for each FIFO word, for the spare word and ahead of a raw-store
+word, 3 near the end of a pass, the bytes in the accumulator and the pipeline
+stages, 2 for each decision in the input and coding stages, and a margin of 13,
+so a coding lane starts at 17. A large burst needs contexts in states of small
+Qe, which a context reaches only through runs of its MPS, each LPS lowers its
+context's state, and all contexts restart in every pass. The test case ``fifo``
+makes seven lanes burst together just before their flush, where the closing
+words of all lanes meet. At eight lanes this raises the hold for one cycle. At
+four lanes it brings the count to 30, and no stimulus is known that raises the
+hold or fills a FIFO there, so the assertions in ``coder_lane`` that no word is
+pushed into a full FIFO stand for a case that simulation does not show.
+
 Packer and output stream
 ------------------------
 

@@ -1313,6 +1313,21 @@ module photon_compressor_tb;
     if (!ingest_stopped) fail("pix_ready never fell while the output was held for 5000 cycles");
     wait_case_done();
     check_counters();
+
+    // Seven lanes code the same decisions and burst together just before their
+    // flush, so each lane's words wait behind the others' for the arbiter. At
+    // eight lanes the queue raises the window hold. Hold the output while the
+    // stripe is coded, so that its packet leaves only afterwards.
+    note("lanes bursting in step before the flush, output held");
+    start_case("fifo");
+    out_hold = 1'b1;
+    while (feed_next < pix_count) @(posedge core_strobe);
+    core_cycles(4000);
+    if (mon_words != 0) fail($sformatf("%0d words sent while the output was held", mon_words));
+    out_hold = 1'b0;
+    note("output released");
+    wait_case_done();
+    check_counters();
   endtask
 
   // Rounding at both clamps, on the pixels of the short case. With the
