@@ -39,12 +39,13 @@ gds: $(LAYOUT_FINAL)
 picture: $(LAYOUT_PICTURE) $(LAYOUT_FINAL_PICTURE)
 
 # Sign-off of the final layout, then the project's own checks on it
-# Every check runs, and the target fails if any of them failed.
+# Every check runs, and the target fails if any of them failed. SIGNOFF_ARGS
+# passes options such as --record or --release to the sign-off command.
 SIGNOFF_CONFIG = signoff/photon_compressor.toml
 SIGNOFF_FAILED = $(BUILD)/signoff.failed
 signoff: $(LAYOUT_FINAL) $(CELLS_LISTS)
 	@rm -f $(SIGNOFF_FAILED)
-	-signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) || touch $(SIGNOFF_FAILED)
+	-signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
 	-$(MAKE) --no-print-directory clock-report STAGE=7_eco || touch $(SIGNOFF_FAILED)
 	-$(PYTHON) flow/offlist_count.py --approved $(CELLS_DIR)/approved.txt \
 	    --clock-cells $(CELLS_DIR)/clock_cells.txt $(LAYOUT_FINAL_DIR)/photon_compressor.def || touch $(SIGNOFF_FAILED)

@@ -69,18 +69,14 @@ set_output_delay {*}$core -max 20.0 $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
 set_output_delay {*}$control -max 20.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$control -min 0.0 [get_ports {scan_out[7]}]
-# Relax the core chains only once layout has stitched them to scan_in and scan_out.
+# Relax the core chains only once layout has stitched them to scan_in. scan_out needs no
+# exception, since its AND gate with scan_en holds it low in this mode.
 if {[llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[0]}]]]} {
     # Give the chains two cycles from scan_in: their 20 ns budget exceeds the functional period, and nothing shifts here.
     # The placed netlist is proved equal to the RTL with scan_en held at 0, where scan_in drives nothing, so no functional path starts here.
     set_multicycle_path 2 -setup -from $core_scan_in
     # Keep the hold check of the chain inputs at the launch edge.
     set_multicycle_path 1 -hold -from $core_scan_in
-    # Give the chains two cycles to scan_out, which nothing samples in functional operation.
-    # scan_out carries a chain's last register, and the interface gives it no function outside shift mode.
-    set_multicycle_path 2 -setup -to $core_scan_out
-    # Keep the hold check of the chain outputs at the launch edge.
-    set_multicycle_path 1 -hold -to $core_scan_out
 }
 
 # Asynchronous resets

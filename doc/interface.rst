@@ -162,7 +162,9 @@ south, then east-edge pins north to south. Buses run in ascending bit order.
 
 In the scan modes every port has a budget of 20 ns. ``scan_in`` and ``scan_out``
 are unconnected in the RTL (``scan_out`` is low) and are joined to the chains
-in the layout.
+in the layout. Each chain reaches its ``scan_out`` through an AND gate with
+``scan_en``, so ``scan_out`` is low whenever ``scan_en`` is low, in functional
+operation and in capture mode alike.
 
 Pixel input stream
 ------------------

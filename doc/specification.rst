@@ -439,7 +439,9 @@ Clocks, scan and modes
 The sign-off modes are ``func``, ``shift`` and ``capture``. Every flop is a scan
 flop in one of eight chains. Chains 0 to 6 hold the core flops, balanced to within
 one flop, and chain 7 holds the ``ctl_clk`` flops, so no chain mixes clock
-domains. No chain ends on the first stage of a synchroniser. In shift mode
+domains. Each chain ends on a register that reset sets or clears, and never on
+the first stage of a synchroniser, so no output port is unknown after reset.
+Each chain reaches its ``scan_out`` through an AND gate with ``scan_en``. In shift mode
 ``scan_en`` and ``test_mode`` are 1, in capture mode ``scan_en`` is 0 and
 ``test_mode`` is 1. ``test_mode`` bypasses both reset synchronisers and opens
 every lane clock gate (the gate's test enable).
@@ -577,20 +579,39 @@ along the central channel, and the tree builder works below its taps. Only
 ``clkbuf_1`` to ``clkbuf_8``, ``clkinv_1`` to ``clkinv_8`` and the lane clock
 gates are used.
 
-The trunk runs from the pin to the centre of the core and then splits as a
-balanced binary tree along x, so that every tap is reached over the same length of
-wire and the same number of ``clkinv_8`` stages, an even count in all
-(``CLOCK_TAP_LEVELS`` and ``CLOCK_REPEATER_SPACING`` in the flow settings). Each
-register goes to the tap nearest it in x. The four lane clock gates, which feed
-most of the registers, take their clock from the centre of the trunk, ahead of the
-taps, because their own trees are deeper. The trunk is routed at normal width and
-triple spacing, since its stages are slowed by the wire's capacitance rather than
-its resistance.
+The trunk is a spine that runs east from the pin along the central channel, in
+about four segments of equal length (``CLOCK_REPEATER_SPACING``, 950 um at most).
+Each stage after the first is two ``clkinv_8`` in parallel
+(``CLOCK_SPINE_WIDTH``), which nearly halves the delay of the long segment behind
+it. The first stage is single, so the clk port's driver sees one input load. The
+data flows west to east, as the clock does, so a register takes the clock as the
+spine brings it and the tree is not balanced across the core. Branches leave the
+spine through one ``clkinv_8`` that sits on the spine at an inverted segment, so
+every register sees the rising edge and the spine carries no branch wire:
 
-The plan's budget of 1.6 ns from the pin to the farthest tap cannot be met along a
-3.8 mm outline, since each 585 um stage costs about 0.29 ns at the slow corner.
-The limit is therefore applied as a whole: at most 3.5 ns from the pin to every
-register at the slow corner. Port registers on both edges must lie within 300 ps
+* four taps, one for each segment's stretch of the core, each register going to
+  the tap of the stretch that holds it;
+* one feed for each lane, which drives that lane's four clock gates;
+* one port tap for each third of the core that holds port registers, which
+  drives them. Port registers start or end a timed path at a data port in
+  functional mode: those of ``pix_*`` on the west edge, of ``out_*`` on the east
+  edge, the reset synchroniser of ``rst_n``, and the first flop of each scan
+  chain. The stitch starts every chain on a flop of the free-running clock near
+  its ``scan_in``, because a flop behind a lane clock gate takes its clock well
+  after the mean arrival.
+
+The tree builder builds only below the taps, the lane clock gates and the port
+taps, from drive 4 and drive 8 cells with a slew aim of 0.21 ns at the slow
+corner. The port taps start early. The timing repair stage then adds
+``clkbuf_2`` stages ahead of each port tap's inverter until its registers lie
+within about half a stage (0.12 ns) of the mean arrival of the whole tree. The
+spine and its branches are routed on met3 and met4 at triple spacing, since
+their stages are slowed by the wire's capacitance rather than its resistance.
+
+The plan's budget of 1.6 ns from the pin to the farthest tap is met by the spine
+(about 1.5 ns to the last segment at the slow corner), and the limit is applied
+as a whole: at most 3.5 ns from the pin to every register at the slow corner, and
+the mean arrival at most 3.5 ns. Port registers on both edges must lie within 300 ps
 of the mean arrival. ``flow/clock_report.tcl`` reports the insertion delay and the
 port-register spread per clock and corner and fails above either limit.
 

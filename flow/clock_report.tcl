@@ -1,13 +1,16 @@
 # Clock insertion delay and port register spread
 
 # Limits come from the environment, so that a run can be tightened on the
-# command line: CLOCK_LATENCY_LIMIT (ns, the core clock at the slow corner)
-# and PORT_SPREAD_LIMIT (ns, port registers around the mean, every corner).
+# command line: CLOCK_LATENCY_LIMIT (ns, the core clock at the slow corner),
+# PORT_SPREAD_LIMIT (ns, registers of the stream and register ports around the
+# mean, every corner) and TEST_SPREAD_LIMIT (ns, those of the scan and reset
+# ports, which sign-off holds to 500 ps beside macros).
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set stage $::env(STAGE)
 set latency_limit [expr {[info exists ::env(CLOCK_LATENCY_LIMIT)] ? $::env(CLOCK_LATENCY_LIMIT) : 3.5}]
 set spread_limit [expr {[info exists ::env(PORT_SPREAD_LIMIT)] ? $::env(PORT_SPREAD_LIMIT) : 0.3}]
+set test_limit [expr {[info exists ::env(TEST_SPREAD_LIMIT)] ? $::env(TEST_SPREAD_LIMIT) : 0.5}]
 set latency_clock clk
 set latency_corner slow
 file mkdir $reports
@@ -45,34 +48,25 @@ if {[string match 5_2_* $stage] || [string match 6_* $stage] || [string match 7_
 }
 puts "Clock report: $stage, $parasitics, corners [join $corners {, }]"
 
-# Walk the netlist with whichever fan-out command the timer has
-proc fanout_cells {port} {
-  if {[info commands all_fanout] ne ""} {
-    return [all_fanout -from $port -endpoints_only -only_cells]
-  }
-  return [get_fanout -from $port -endpoints_only -only_cells]
-}
-proc fanin_cells {port} {
-  if {[info commands all_fanin] ne ""} {
-    return [all_fanin -to $port -startpoints_only -only_cells]
-  }
-  return [get_fanin -to $port -startpoints_only -only_cells]
-}
-
-# Find the registers on port paths, leaving out scan, test and reset ports
-set port_registers [dict create]
+# Find the registers that start or end a timed path at a data port
+set data_inputs {}
 foreach port [all_inputs] {
-  set name [get_full_name $port]
-  if {[regexp {^(scan_|test_mode|.*rst_n|.*clk$)} $name]} continue
-  foreach cell [fanout_cells $port] {
-    dict set port_registers [get_full_name $cell] $name
+  if {[get_full_name $port] ni {clk ctl_clk}} {
+    lappend data_inputs $port
   }
 }
-foreach port [all_outputs] {
-  set name [get_full_name $port]
-  if {[regexp {^scan_} $name]} continue
-  foreach cell [fanin_cells $port] {
-    dict set port_registers [get_full_name $cell] $name
+set port_registers [dict create]
+set path_options {-path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint}
+foreach path [find_timing_paths -from $data_inputs {*}$path_options] {
+  set pin [get_property $path endpoint]
+  if {![get_property $pin is_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] [get_full_name [get_property $path startpoint]]
+  }
+}
+foreach path [find_timing_paths -to [all_outputs] {*}$path_options] {
+  set pin [get_property $path startpoint]
+  if {![get_property $pin is_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] [get_full_name [get_property $path endpoint]]
   }
 }
 
@@ -150,31 +144,41 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     set minimum [tcl::mathfunc::min {*}$earlies]
     set maximum [tcl::mathfunc::max {*}$lates]
 
-    # Measure the port registers against the mean
-    set worst 0.0
-    set worst_cell ""
-    set port_count 0
+    # Measure the port registers against the mean, stream and test ports apart
+    set worst [dict create stream 0.0 test 0.0]
+    set worst_cell [dict create stream "" test ""]
+    set port_count [dict create stream 0 test 0]
     dict for {cell port} $port_registers {
       if {![dict exists $arrivals $cell]} continue
       lassign [dict get $arrivals $cell] early late
       set gap [expr {($early + $late) / 2 - $mean}]
-      incr port_count
-      if {abs($gap) > abs($worst)} {
-        set worst $gap
-        set worst_cell "$cell ($port)"
+      set kind [expr {[regexp {^(scan_|.*rst_n)} $port] ? "test" : "stream"}]
+      dict incr port_count $kind
+      if {abs($gap) > abs([dict get $worst $kind])} {
+        dict set worst $kind $gap
+        dict set worst_cell $kind "$cell ($port)"
       }
     }
     set line [format "Clock report: %-8s %-8s registers %5d  min %.3f  mean %.3f  max %.3f ns  port registers %3d, worst %+.3f ns at %s" \
-      $clock $corner [dict size $arrivals] $minimum $mean $maximum $port_count $worst $worst_cell]
+      $clock $corner [dict size $arrivals] $minimum $mean $maximum [dict get $port_count stream] \
+      [dict get $worst stream] [dict get $worst_cell stream]]
     puts $line
     puts $summary $line
+    if {[dict get $port_count test]} {
+      set line [format "Clock report: %-8s %-8s scan and reset port registers %3d, worst %+.3f ns at %s" $clock $corner \
+        [dict get $port_count test] [dict get $worst test] [dict get $worst_cell test]]
+      puts $line
+      puts $summary $line
+    }
 
     if {$clock eq $latency_clock && $corner eq $latency_corner && $maximum > $latency_limit} {
       lappend failures [format "%s insertion delay %.3f ns at %s is over %.3f ns" $clock $maximum $corner $latency_limit]
     }
-    if {abs($worst) > $spread_limit} {
-      lappend failures [format "%s port register %s lies %+.3f ns from the mean at %s, over %.3f ns" \
-        $clock $worst_cell $worst $corner $spread_limit]
+    foreach {kind limit} [list stream $spread_limit test $test_limit] {
+      if {abs([dict get $worst $kind]) > $limit} {
+        lappend failures [format "%s port register %s lies %+.3f ns from the mean at %s, over %.3f ns" \
+          $clock [dict get $worst_cell $kind] [dict get $worst $kind] $corner $limit]
+      }
     }
   }
 }
@@ -186,4 +190,5 @@ foreach failure $failures {
 if {[llength $failures]} {
   utl::error FLW 971 "[llength $failures] clock limits missed, see $reports/${stage}_clock.rpt"
 }
-puts "Clock report: PASS, insertion delay within $latency_limit ns and port registers within $spread_limit ns"
+puts "Clock report: PASS, insertion delay within $latency_limit ns, port registers within $spread_limit ns\
+  and scan and reset port registers within $test_limit ns"

@@ -24,20 +24,29 @@ proc pin_center {iterm} {
 }
 
 # Sort the core sinks into lane clock gates, port registers and the rest
-# Port registers are those on the paths of the stream ports. They get taps of
-# their own, so that they can be held to the mean arrival of the whole tree.
+# Port registers start or end a timed path at a data port, as the constraints
+# of the functional mode leave them. They get taps of their own, so that they
+# can be held to the mean arrival of the whole tree.
 set clock_port [$block findBTerm clk]
 set root_net [$clock_port getNet]
-set port_cells [dict create]
-foreach port [get_ports {pix_* out_*}] {
-  set direction [get_property $port direction]
-  if {$direction eq "input"} {
-    set cells [get_fanout -from $port -endpoints_only -only_cells]
-  } else {
-    set cells [get_fanin -to $port -startpoints_only -only_cells]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk ctl_clk}} {
+    lappend data_inputs $port
   }
-  foreach cell $cells {
-    dict set port_cells [string map {\\ ""} [get_full_name $cell]] 1
+}
+set port_cells [dict create]
+set path_options {-path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint}
+foreach path [find_timing_paths -from $data_inputs {*}$path_options] {
+  set pin [get_property $path endpoint]
+  if {![get_property $pin is_port]} {
+    dict set port_cells [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]] 1
+  }
+}
+foreach path [find_timing_paths -to [all_outputs] {*}$path_options] {
+  set pin [get_property $path startpoint]
+  if {![get_property $pin is_port]} {
+    dict set port_cells [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]] 1
   }
 }
 set sinks [$root_net getITerms]
@@ -168,15 +177,17 @@ dict for {lane pins} $lanes {
   puts [format "Clock spine: lane %d, %d clock gates fed from segment %d" $lane [llength $pins] $source]
 }
 
-# Give the port registers of each edge a tap of their own
-# Each port tap starts early, and the timing repair stage delays it to the
-# mean arrival.
+# Give the port registers of each third of the core a tap of their own
+# Most sit by the stream ports on the west and east edges, and the scan chain
+# heads lie anywhere. Each port tap starts early, and the timing repair stage
+# delays it to the mean arrival.
 set edges [dict create]
 set core [$block getCoreArea]
-set x_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set third [expr {([$core xMax] - [$core xMin]) / 3}]
 foreach iterm $port_pins {
   lassign [pin_center $iterm] x y
-  dict lappend edges [expr {$x < $x_middle ? "west" : "east"}] $iterm
+  set part [expr {min(2, ($x - [$core xMin]) / $third)}]
+  dict lappend edges [lindex {west middle east} $part] $iterm
 }
 dict for {edge pins} $edges {
   set x_sum 0

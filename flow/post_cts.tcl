@@ -69,7 +69,7 @@ proc mean_arrival {pins corner} {
   return [expr {$sum / [llength $pins]}]
 }
 set pad_master sky130_fd_sc_hd__clkbuf_2
-foreach edge {west east} {
+foreach edge {west middle east} {
   set net [$block findNet clock_port_tap_${edge}_out]
   if {$net eq "NULL"} continue
   set pins [tap_registers $net]

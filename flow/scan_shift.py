@@ -13,6 +13,7 @@ CHAINS = 8
 SCAN_FLOP = re.compile(r"__se?df")
 THROUGH = re.compile(r"__(clk)?(buf|inv|bufinv|bufbuf|dlygate|dlymetal|clkdlybuf)")
 INVERTER = re.compile(r"__(clk)?inv|__bufinv")
+SCAN_OUT_GATE = re.compile(r"__and2_")
 
 STATEMENT = re.compile(r"(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?=,|$)", re.S)
@@ -102,7 +103,25 @@ class Design:
         return self.instances[name][1].get(pin)
 
 
-# Walk back from scan_out[k] to scan_in[k] through the SCD and Q pins
+# Follow a net back through buffers and inverter pairs to the port that drives
+# it, if any
+def source_port(design, net):
+    inverted = False
+    for _ in range(64):
+        net = design.resolve(net)
+        if net not in design.driver:
+            return None if inverted else net
+        name, pin = design.driver[net]
+        master = design.master(name)
+        if not THROUGH.search(master):
+            return None
+        inverted ^= bool(INVERTER.search(master))
+        net = design.pin(name, "A")
+    return None
+
+
+# Walk back from scan_out[k] to scan_in[k] through the SCD and Q pins, and
+# through the AND gate with scan_en ahead of each scan_out
 def trace_chain(design, chain):
     flops = []
     inverted = False
@@ -130,6 +149,10 @@ def trace_chain(design, chain):
         elif THROUGH.search(master):
             inverted ^= bool(INVERTER.search(master))
             net = design.resolve(design.pin(name, "A"))
+        elif SCAN_OUT_GATE.search(master) and source_port(design, design.pin(name, "B")) == "scan_en":
+            net = design.resolve(design.pin(name, "A"))
+        elif SCAN_OUT_GATE.search(master) and source_port(design, design.pin(name, "A")) == "scan_en":
+            net = design.resolve(design.pin(name, "B"))
         else:
             return flops[::-1], inverted, f"the scan data comes from {name} ({master})"
 

@@ -193,6 +193,48 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
     [expr {$added / double($units)}]]
 }
 
+# Start every chain on a flop that the free-running clock reaches directly
+# The first flop is a port register of scan_in in functional mode, and the
+# flops behind the lane clock gates take their clock well after the mean
+# arrival that the port budgets count from. The nearest such flop of the domain
+# to scan_in becomes the first, swapped with the old first flop where it comes
+# from another chain, so that the lengths stay as cut.
+set heads [dict create]
+for {set k 0} {$k < [llength $chains]} {incr k} {
+  set scan_in [$block findBTerm "scan_in\[$k\]"]
+  set clock [dict get $domain [lindex $chains $k 0]]
+  set best ""
+  for {set m 0} {$m < [llength $chains]} {incr m} {
+    set other [lindex $chains $m]
+    if {[dict get $domain [lindex $other 0]] ne $clock} continue
+    for {set j 0} {$j < [llength $other] - 1} {incr j} {
+      set inst [lindex $other $j]
+      if {[dict exists $heads $inst] || [dict exists $first_stage $inst]} continue
+      set clock_net [[$inst findITerm CLK] getNet]
+      if {$clock_net eq "NULL" || [llength [$clock_net getBTerms]] == 0} continue
+      set distance [hop $scan_in $inst]
+      if {$best eq "" || $distance < [lindex $best 2]} {
+        set best [list $m $j $distance]
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 944 "no flop on the free-running clock can start chain $k"
+  }
+  lassign $best m j distance
+  set inst [lindex $chains $m $j]
+  if {$m == $k} {
+    set chain [lindex $chains $k]
+    lset chains $k [concat [list $inst] [lreplace $chain $j $j]]
+  } else {
+    lset chains $m $j [lindex $chains $k 0]
+    lset chains $k 0 $inst
+  }
+  dict set heads $inst 1
+  puts [format "Scan stitch: chain %d starts on %s from chain %d, %.0f um from scan_in" $k [$inst getName] $m \
+    [expr {$distance / double($units)}]]
+}
+
 # Give an output pin a net of its own if it has none
 proc output_net {iterm} {
   set net [$iterm getNet]
@@ -218,6 +260,18 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
     set net [odb::dbNet_create $block "scan_in_$k"]
     $scan_in connect $net
   }
+
+  # Buffer scan_in at its pin, so that no port meets a flop directly
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] "scan_in_buffer_$k"]
+  set buffered [odb::dbNet_create $block "scan_in_buffer_${k}_out"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  set pin [$scan_in getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  $buffer setLocation $x [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set net $buffered
   foreach inst $chain {
     set scan_data [$inst findITerm SCD]
     $scan_data disconnect
@@ -239,8 +293,38 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
     set sink [$driver_inst findITerm A]
     set tied [$sink getNet]
   }
+  # Gate the chain's end with scan_en, so that scan_out holds low and carries no
+  # functional path outside shift mode, and buffer it at the pin
+  # A delay gate goes between the two, because the functional constraints hold
+  # scan_en low and so never repair the hold of this path in shift mode. The
+  # three cells are kept from the repairs, which would drop the delay gate.
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__and2_2] "scan_out_gate_$k"]
+  set gate_net [odb::dbNet_create $block "scan_out_gate_${k}_out"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  [$gate findITerm X] connect $gate_net
+  set pin [$scan_out getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$gate getMaster] getWidth])}]
+  $gate setLocation $x [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  $gate setPlacementStatus PLACED
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd1_1] "scan_out_delay_$k"]
+  set delayed [odb::dbNet_create $block "scan_out_delay_${k}_out"]
+  [$delay findITerm A] connect $gate_net
+  [$delay findITerm X] connect $delayed
+  $delay setLocation $x [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  $delay setPlacementStatus PLACED
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] "scan_out_buffer_$k"]
+  set buffered [odb::dbNet_create $block "scan_out_buffer_${k}_out"]
+  [$buffer findITerm A] connect $delayed
+  [$buffer findITerm X] connect $buffered
+  $buffer setLocation $x [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
   $sink disconnect
-  $sink connect $net
+  $sink connect $buffered
+  foreach cell [list $gate $delay $buffer] {
+    $cell setDoNotTouch 1
+  }
   if {$tied ne "NULL"} {
     set users [llength [$tied getBTerms]]
     foreach iterm [$tied getITerms] {
