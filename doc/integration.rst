@@ -65,9 +65,10 @@ delay of your real driver from the pin capacitance in the view. The mode
 constraints are written with the slow corner's parasitics loaded, so that their
 port delays refer to a register at the routed mean clock arrival.
 
-The parasitics are extracted with the kit's maximum RC rules at the slow corner,
-its nominal rules at the typical corner and its minimum rules at the fast corner,
-with the kit's nominal via resistance. Use them when you time the block flat with
+The parasitics are extracted by OpenROAD, as sign-off extracts them, with the
+kit's maximum RC rules at the slow corner, its nominal rules at the typical
+corner and its minimum rules at the fast corner, and the cut resistances of the
+kit's resistor models. Use them when you time the block flat with
 its netlist rather than by its timing views. The SRAMs have a typical timing view
 only, and it is used at every corner. Every port is registered next to its pin,
 so no arc of the timing views passes through an SRAM.
@@ -90,8 +91,8 @@ report is rounded to 1 ps, and reading the view's table linearly between its
 sample transitions departs from the timer by about 1 ps. The check loads the
 driver with the clock pin's whole capacitance, while the timer's delay calculator
 may see less of the 1.5 fF of wire on ``clk``, which is worth up to 13 ps at the
-registers at the slow corner. On the signed-off layout the views agree within 3 ps
-at every corner.
+registers at the slow corner. The earliest ``clk`` sinks are SRAM clock pins,
+which the clock report counts for this reason.
 
 .. list-table:: Self-tests, each of which must be refused by the check
    :header-rows: 1

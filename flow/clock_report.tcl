@@ -71,14 +71,15 @@ foreach path [find_timing_paths -to [all_outputs] {*}$path_options] {
 }
 
 # Collect the rising-edge arrival at each register, as early and late average
-# Clock gates and macros are no registers of the tree and are left out.
+# Clock gates are no sinks of the tree and are left out. The SRAM clock pins
+# count, as in sign-off's mean arrival and in the timing views' tree paths.
 proc register_arrivals {clock corner} {
   set head "($clock ^) r "
   set found [dict create]
-  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+  foreach pin [all_registers -clock $clock -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
-    if {[string match *sram* $master] || [string match *dlclkp* $master]} continue
+    if {[string match *dlclkp* $master]} continue
     with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
     set at [string first $head $text]
     if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {

@@ -36,34 +36,12 @@ puts "Handoff: $session session on $::env(DEF_FILE), [llength [$block getInsts]]
 if {$session eq "corner"} {
   set corner $::env(HANDOFF_CORNER)
 
-  # Give the cut layers the kit's nominal via resistance
-  # The flow's technology LEF has none, and the extraction would guess it from the cut size.
-  set tech [ord::get_db_tech]
-  set handle [open $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
-  set layer_name ""
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^LAYER\s+(\S+)} $line -> layer_name]} continue
-    if {[regexp {^END\s} $line]} {
-      set layer_name ""
-    } elseif {$layer_name ne "" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-      set layer [$tech findLayer $layer_name]
-      if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
-        $layer setResistance $ohms
-        puts "Handoff: $layer_name $ohms ohm a cut"
-      }
-    }
-  }
-  close $handle
-
-  # Extract with the kit's rules of this corner
-  # The slow corner takes the maximum RC and the fast one the minimum, as sign-off does.
-  set rc_models [dict create ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min]
-  set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rc_models $corner].calibre
-  extract_parasitics -ext_model_file $rc_rules
+  # Take the parasitics extracted for this corner as sign-off extracts them
+  # The slow corner has the kit's maximum RC rules and the fast one the minimum.
   set spef $views/${design}_$corner.spef
-  write_spef $spef
+  file copy -force $::env(HANDOFF_PARASITICS) $spef
   stamp $spef "// commit $commit" 1
-  puts "Handoff: wrote $spef ([dict get $rc_models $corner] RC)"
+  puts "Handoff: wrote $spef from $::env(HANDOFF_PARASITICS)"
 
   # Copy the functional constraints without the boundary driver
   # The timing model would count the clock port's driver into every arc, and the
