@@ -266,6 +266,9 @@ define handoff_session
 	@grep -E '^Handoff: (wrote|.* wns)' $(LAYOUT_LOGS)/8_handoff_$(1).log
 endef
 
+# A corner's timing view, from the parasitics that OpenROAD extracted for it
+handoff_corner = HANDOFF_CORNER=$(1) SDC_FILE=$(HANDOFF_VIEW_SDC) HANDOFF_PARASITICS=$(HANDOFF_WORK)/photon_compressor_$(1).spef
+
 # A mode's constraints, timed on the slow corner's parasitics
 handoff_mode_sdc = SDC_FILE=$(abspath constraints/$(1).sdc) HANDOFF_SPEF=$(HANDOFF_DIR)/photon_compressor_ss_100C_1v60.spef
 
@@ -273,9 +276,15 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_FINAL) $(MACRO_LEFS) $(MACRO_LIBERTY) $(LAYOUT_STA
 	@test -n "$(HANDOFF_COMMIT)" || (echo "handoff: no commit from git describe"; exit 1)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK) $(LAYOUT_LOGS)
 	$(PYTHON) flow/handoff_check.py --interface doc/interface.rst --port-order > $(HANDOFF_PORT_ORDER)
-	$(call handoff_session,ss_100C_1v60,corner,$(LAYOUT_SLOW_LIB),HANDOFF_CORNER=ss_100C_1v60 SDC_FILE=$(HANDOFF_VIEW_SDC))
-	$(call handoff_session,tt_025C_1v80,corner,$(LAYOUT_TYPICAL_LIB),HANDOFF_CORNER=tt_025C_1v80 SDC_FILE=$(HANDOFF_VIEW_SDC))
-	$(call handoff_session,ff_n40C_1v95,corner,$(LAYOUT_FAST_LIB),HANDOFF_CORNER=ff_n40C_1v95 SDC_FILE=$(HANDOFF_VIEW_SDC))
+	@for pair in ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min; do corner=$${pair%%:*}; rules=$${pair##*:}; \
+	  DEF_FILE=$(word 1,$(HANDOFF_FINAL)) SPEF_FILE=$(HANDOFF_WORK)/photon_compressor_$$corner.spef \
+	  RC_RULES=$(LAYOUT_RC_RULES).$$rules.calibre $(LAYOUT_EXTRACT) > $(LAYOUT_LOGS)/8_handoff_extract_$$corner.log 2>&1 & \
+	  done; wait; status=0; for corner in $(HANDOFF_CORNERS); do \
+	    grep -q '^Extract: wrote' $(LAYOUT_LOGS)/8_handoff_extract_$$corner.log || { tail -5 $(LAYOUT_LOGS)/8_handoff_extract_$$corner.log; status=1; }; \
+	  done; exit $$status
+	$(call handoff_session,ss_100C_1v60,corner,$(LAYOUT_SLOW_LIB),$(call handoff_corner,ss_100C_1v60))
+	$(call handoff_session,tt_025C_1v80,corner,$(LAYOUT_TYPICAL_LIB),$(call handoff_corner,tt_025C_1v80))
+	$(call handoff_session,ff_n40C_1v95,corner,$(LAYOUT_FAST_LIB),$(call handoff_corner,ff_n40C_1v95))
 	$(call handoff_session,func,mode,$(LAYOUT_SLOW_LIB),HANDOFF_MODE=func $(call handoff_mode_sdc,func))
 	$(call handoff_session,shift,mode,$(LAYOUT_SLOW_LIB),HANDOFF_MODE=shift $(call handoff_mode_sdc,shift))
 	$(call handoff_session,capture,mode,$(LAYOUT_SLOW_LIB),HANDOFF_MODE=capture $(call handoff_mode_sdc,capture))
