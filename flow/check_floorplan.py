@@ -465,12 +465,23 @@ def check_scan(design):
                 found += next_scan(output_of(inst), inverted ^ bool(INVERTER.search(master(inst))))
         return found
 
-    def reaches_port(net, port, inverted=False):
+    def gated_by_enable(inst, pin):
+        other = {"A": "B", "B": "A"}.get(pin)
+        return (other is not None and "__and2_" in master(inst)
+                and source(net_of.get((inst, other)), THROUGH_BUFFER) == ("port", "scan_en", False))
+
+    # A chain reaches its scan_out through buffers and the AND gate with scan_en
+    def reaches_port(net, port, inverted=False, gated=False):
         if port_net.get(port) == net:
-            return not inverted
-        return any(pin == "A" and THROUGH_BUFFER.search(master(inst))
-                   and reaches_port(output_of(inst), port, inverted ^ bool(INVERTER.search(master(inst))))
-                   for inst, pin in loads.get(net, []))
+            return gated and not inverted
+        for inst, pin in loads.get(net, []):
+            if pin == "A" and THROUGH_BUFFER.search(master(inst)):
+                if reaches_port(output_of(inst), port, inverted ^ bool(INVERTER.search(master(inst))), gated):
+                    return True
+            elif not gated and gated_by_enable(inst, pin):
+                if reaches_port(net_of.get((inst, "X")), port, inverted, True):
+                    return True
+        return False
 
     chains = []
     on_chain = set()
@@ -495,7 +506,7 @@ def check_scan(design):
             chains.append(chain)
             continue
         if not reaches_port(net, f"scan_out[{k}]"):
-            fail("scan", f"chain {k} ends at {chain[-1]}, which does not drive scan_out[{k}]")
+            fail("scan", f"chain {k} ends at {chain[-1]}, which does not drive scan_out[{k}] through an AND gate with scan_en")
         clocks = sorted({str(domain[inst]) for inst in chain})
         wanted = CONTROL_CLOCK if k == CORE_CHAINS else CORE_CLOCK
         if clocks != [wanted]:

@@ -76,6 +76,46 @@ if {[sta::worst_slack -min] < 0} {
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
 
+# Put a diode beside each pin that the antenna check of an earlier round named
+# The router's own check passes these pins, which the open check that sign-off
+# runs finds on the routed wires.
+if {[info exists ::env(ECO_ANTENNA_PINS)] && $::env(ECO_ANTENNA_PINS) ne ""} {
+  set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set gap [expr {int(4 * [$block getDbUnitsPerMicron])}]
+  set handle [open $::env(ECO_ANTENNA_PINS)]
+  set diodes 0
+  foreach line [split [read $handle] "\n"] {
+    if {[llength $line] != 2} continue
+    lassign $line inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      utl::error FLW 991 "antenna pin $inst_name/$pin_name is not in the layout"
+    }
+    set iterm [$inst findITerm $pin_name]
+    set pin [$iterm getBBox]
+    set cell [$inst getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+
+    # Step out of the cell across the edge nearest the pin
+    set edges [list [list [expr {$x - [$cell xMin]}] [expr {[$cell xMin] - $gap}] $y] \
+      [list [expr {[$cell xMax] - $x}] [expr {[$cell xMax] + $gap}] $y] \
+      [list [expr {$y - [$cell yMin]}] $x [expr {[$cell yMin] - $gap}]] \
+      [list [expr {[$cell yMax] - $y}] $x [expr {[$cell yMax] + $gap}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+    set diode [odb::dbInst_create $block $diode_master "antenna_eco_$diodes"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect [$iterm getNet]
+    incr diodes
+  }
+  close $handle
+  puts "ECO: $diodes antenna diodes beside the pins in $::env(ECO_ANTENNA_PINS)"
+}
+
 # Legalize only the new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
