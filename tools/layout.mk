@@ -48,7 +48,7 @@ LAYOUT_DETAIL_PLACE_INPUTS = flow/padding.tcl
 LAYOUT_REPORT_INPUTS = flow/place_report.tcl flow/clock_trunk.tcl
 LAYOUT_CTS_INPUTS = flow/clock_tree.tcl flow/post_cts.tcl flow/padding.tcl
 LAYOUT_GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/antennas.tcl
-LAYOUT_ECO_INPUTS = flow/eco.tcl
+LAYOUT_ECO_INPUTS = flow/eco.tcl flow/antenna_check.tcl
 LAYOUT_GDS_INPUTS = flow/gds_pins.py
 
 # Rewrite a stamp only when the sums of its inputs change
@@ -122,13 +122,33 @@ $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb
 LAYOUT_CORNER_LIBS = SLOW_LIB_FILES="$(LAYOUT_SLOW_LIB) $(LAYOUT_SRAM_LIBS)" \
   TYPICAL_LIB_FILES="$(LAYOUT_TYPICAL_LIB) $(LAYOUT_SRAM_LIBS)" \
   FAST_LIB_FILES="$(LAYOUT_FAST_LIB) $(LAYOUT_SRAM_LIBS)"
+LAYOUT_ANTENNA_PINS = $(LAYOUT_REPORTS)/7_eco_antenna_pins.txt
+layout_eco = cd $(LAYOUT_DIR) && $(1) RESULTS_DIR=$(LAYOUT_RESULTS) REPORTS_DIR=$(LAYOUT_REPORTS) SDC_FILE=$(LAYOUT_SDC) PDK_ROOT=$(PDK_ROOT) \
+  ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR))) $(LAYOUT_CORNER_LIBS) \
+  DONT_USE_CELLS="$$(cat $(LAYOUT_CELL_DIR)/dont_use.txt)" FILL_CELLS="$(LAYOUT_FILL_CELLS)" \
+  $(LAYOUT_SCRIPT) $(CURDIR)/flow/eco.tcl
+# The antenna check of the routed wires runs in OpenROAD, as sign-off's does,
+# since laypnr's own check passed a pin that sign-off's found.
+LAYOUT_ANTENNA_CHECK = LEF_FILES="$(LAYOUT_PLATFORM_LEFS) $(LAYOUT_SRAM_LEFS)" DEF_FILE=$(LAYOUT_RESULTS)/7_eco.def \
+  REPORT_FILE=$(LAYOUT_REPORTS)/7_eco_antenna.rpt PINS_FILE=$(LAYOUT_ANTENNA_PINS) \
+  $(LAYOUT_EXTRACTOR) -threads $(NUM_CORES) -no_init -no_splash -exit $(CURDIR)/flow/antenna_check.tcl
+
+# One round of repair, then a second with a diode beside each pin that the
+# antenna check names, which must leave none
 $(LAYOUT_RESULTS)/7_eco.odb: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_STAMPS)/eco.sha
-	cd $(LAYOUT_DIR) && RESULTS_DIR=$(LAYOUT_RESULTS) REPORTS_DIR=$(LAYOUT_REPORTS) SDC_FILE=$(LAYOUT_SDC) PDK_ROOT=$(PDK_ROOT) \
-	  ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR))) $(LAYOUT_CORNER_LIBS) \
-	  DONT_USE_CELLS="$$(cat $(LAYOUT_CELL_DIR)/dont_use.txt)" FILL_CELLS="$(LAYOUT_FILL_CELLS)" \
-	  $(LAYOUT_SCRIPT) $(CURDIR)/flow/eco.tcl > $(LAYOUT_LOGS)/7_eco.log 2>&1 \
-	  || (tail -20 $(LAYOUT_LOGS)/7_eco.log; exit 1)
+	$(call layout_eco) > $(LAYOUT_LOGS)/7_eco.log 2>&1 || (tail -20 $(LAYOUT_LOGS)/7_eco.log; exit 1)
 	@grep -E '^ECO:' $(LAYOUT_LOGS)/7_eco.log
+	$(LAYOUT_ANTENNA_CHECK) > $(LAYOUT_LOGS)/7_eco_antenna.log 2>&1 || (tail -20 $(LAYOUT_LOGS)/7_eco_antenna.log; exit 1)
+	@grep -E '^Antenna check:' $(LAYOUT_LOGS)/7_eco_antenna.log
+	@if [ -s $(LAYOUT_ANTENNA_PINS) ]; then \
+	  cp $(LAYOUT_ANTENNA_PINS) $(LAYOUT_REPORTS)/7_eco_antenna_first.txt; \
+	  $(call layout_eco,ECO_ANTENNA_PINS=$(LAYOUT_REPORTS)/7_eco_antenna_first.txt) > $(LAYOUT_LOGS)/7_eco_diodes.log 2>&1 \
+	    || (tail -20 $(LAYOUT_LOGS)/7_eco_diodes.log; exit 1); \
+	  grep -E '^ECO:' $(LAYOUT_LOGS)/7_eco_diodes.log; \
+	  $(LAYOUT_ANTENNA_CHECK) > $(LAYOUT_LOGS)/7_eco_antenna.log 2>&1 || (tail -20 $(LAYOUT_LOGS)/7_eco_antenna.log; exit 1); \
+	  grep -E '^Antenna check:' $(LAYOUT_LOGS)/7_eco_antenna.log; \
+	  if [ -s $(LAYOUT_ANTENNA_PINS) ]; then rm -f $@; exit 1; fi; \
+	fi
 	-$(MAKE) --no-print-directory clock-report STAGE=7_eco
 
 # Hand-off views: GDS with drawn pin shapes, DEF, netlists
