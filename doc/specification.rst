@@ -327,15 +327,15 @@ Two ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros (``u_segment0``,
 ``u_segment1``) hold the segments of two stripes, used alternately. Plane ``p``
 owns words ``64p`` to ``64p + 63``, at every value of ``LANES``. Lane words go
 through a round-robin arbiter, one word per cycle. A lane holds up to eight words
-in its output FIFO. When any lane FIFO is full, all lanes and the context window
-stall together, so no data is lost.
+in its output FIFO. The window hold described below stops the context window
+before any lane FIFO can fill, so no data is lost, and assertions in
+``coder_lane`` check that no word is pushed into a full FIFO.
 
 A full stripe writes at most 512 words (plus eight raw-store words a plane) in
-2048 cycles. Each lane is granted at least one word in eight cycles, and the
-budget rule limits a segment to one word per 32 decisions on average, so a FIFO
-fills only in a burst of more than eight words within a few dozen decisions at the
-start of a noisy pass. The sustained workload does not stall on the FIFOs: its
-throughput figure is exactly 1 pixel per cycle (see `Verification`_).
+2048 cycles. Each lane is granted at least one word in ``LANES`` cycles, and the
+budget rule limits a segment to one word per 32 decisions on average. The
+sustained workload does not stall on the FIFOs: its throughput figure is exactly
+1 pixel per cycle (see `Verification`_).
 
 The context window starts a pass over stripe ``k`` only once the segment macro
 for stripe ``k`` is free, that is, once the packer has sent stripe ``k - 2``.
