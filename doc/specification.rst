@@ -783,3 +783,11 @@ raw). All of them are plane 0, with unbounded codewords of 173 to 185 bytes at
 0.2 and 202 to 218 bytes at 0.3. These planes make up the whole loss (822 of 822
 bytes at 0.2 and 715 of 715 at 0.3), because every other plane is coded whole and
 sends exactly the unbounded codeword. At 0.1 photons per pixel no plane is cut.
+
+At four lanes no test raises the window hold or fills a lane FIFO. The ``fifo``
+case at the end of the back-pressure run ``r2`` brings the hold count of a lane
+to 30 bytes, against the 33 that raise the hold, and at eight lanes, in the extra
+bench, it raises the hold for one cycle. No proof shows that the hold can never
+be raised at four lanes. The mutant run exercises the four-lane design only, so
+the mutant that holds the window's registered hold (``hold_q`` in
+``context_window``) at 0 survives it.
