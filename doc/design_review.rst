@@ -75,10 +75,14 @@ Model checks are in ``model/review_checks.py``.
      - A ``clkbuf_8`` trunk costs about 0.4 ns a stage at the slow corner, so the
        tree reaches 3.7 to 4.3 ns against the 3.5 ns limit.
      - high
-     - A ``clkinv_8`` trunk on met3 with budgets of 1.6 ns pin to tap and 1.6 ns tap
-       to flop at the slow corner.
-     - Trunk estimate at placement (``flow/clock_trunk.tcl``), and the insertion
-       delay report after the tree.
+     - A spine of ``clkinv_8`` stages, two in parallel after the first, on met3 and
+       met4 from the west pin, with taps, lane gate feeds and port taps branching
+       off it, and four clock gates a lane so that the trees below them stay at
+       three or four levels.
+     - Trunk estimate at placement (``flow/clock_trunk.tcl``), the clock report of
+       the tree stage and of the routed layout (``flow/clock_report.tcl``, which
+       fails over 3.5 ns), and sign-off's ``clock_latency_ns`` goal. The record is
+       ``runs/clock_tree.rst``.
    * - R8
      - Reciprocal and offset written as two registers cross about 15 core cycles
        apart, so a start of frame between them rounds a frame with a pair that was
