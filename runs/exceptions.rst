@@ -267,3 +267,62 @@ last register, which toggles in functional operation.
 Not checked: the counts at the typical and fast corners, since both sign-off's
 audit and the script count at the slow corner. Synthesis and the layout flow were
 not run again with the narrowed constraints.
+
+After the scan output gate
+--------------------------
+
+Each ``scan_out`` now passes an AND gate with ``scan_en``, so in functional mode
+no path reaches the chain outputs and the two multicycles to ``scan_out[6:0]``
+were removed. That leaves 26 exceptions. The first full sign-off run of the
+layout with the spine counted 6,028 excepted endpoints of 53,609 timed ones. The
+multicycles from ``scan_in[6:0]`` rest on the equivalence proof with ``scan_en``
+held at 0, where the chain inputs drive nothing.
+
+The counts below are from ``flow/exception_count.tcl`` on that layout's
+successor with the antenna round (``BUILD=build/v4``, the same netlist and clock
+tree as the release build). The case analyses reach eight more endpoints than
+before, the AND gates, and 12 more through ``test_mode``.
+
+.. list-table:: Endpoints by exception on the layout with the spine
+   :header-rows: 1
+
+   * - Mode
+     - Line
+     - Exception
+     - Endpoints
+   * - func
+     - 11, 13
+     - case analysis ``test_mode`` = 0, ``scan_en`` = 0
+     - 1,314*, 8,103*
+   * - func
+     - 77, 79
+     - multicycle 2 setup and 1 hold from ``scan_in[6:0]``
+     - 7, 7
+   * - func
+     - 87, 89
+     - max delay and false hold path from ``rst_n``, ``ctl_rst_n``
+     - 4, 4
+   * - func
+     - 103, 107
+     - max delay and false hold path into ``clk``
+     - 35, 35
+   * - func
+     - 105, 109
+     - max delay and false hold path into ``ctl_clk``
+     - 98, 98
+   * - shift, capture
+     - 11, 13
+     - case analysis ``test_mode`` = 1, ``scan_en`` = 1 or 0
+     - 1,314*, 8,103*
+   * - shift, capture
+     - 58, 60
+     - max delay and false hold path from ``rst_n``, ``ctl_rst_n``
+     - 1,302, 1,302
+   * - shift, capture
+     - 74, 78
+     - max delay and false hold path into ``clk``
+     - 35, 35
+   * - shift, capture
+     - 76, 80
+     - max delay and false hold path into ``ctl_clk``
+     - 98, 98
