@@ -167,17 +167,71 @@ Clocks
      - register port and its registers
 
 The two clocks are asynchronous. Each enters on the west edge and is buffered
-inside the block. The core clock runs on a trunk of repeaters along the central
-channel, and its insertion delay is large. In the routed layout the mean arrival
-of ``clk`` at the registers is about 3.3 ns at the slow corner, 1.9 ns at the
-typical corner and 1.3 ns at the fast corner. The mean arrival of ``ctl_clk`` is
-about 1.1 ns at the slow corner. The timing views carry these delays in their
-arcs, and you balance them against the sibling channels and the link framer.
+inside the block. The core clock runs on a spine of inverter stages east along
+the central channel (specification, section Clock tree), so the registers in the
+west take it earlier than those in the east. The registers on port paths hang on
+port taps that are delayed to the mean arrival, so port budgets hold as if every
+register were clocked at the mean.
+
+.. list-table:: Clock arrival at the registers and SRAM clock pins of the routed
+   layout, with parasitics extracted as sign-off extracts them (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Minimum
+     - Mean
+     - Maximum
+     - Port registers, worst from the mean
+   * - ``clk``
+     - slow
+     - 1.657
+     - 2.756
+     - 3.267
+     - -0.200
+   * - ``clk``
+     - typical
+     - 0.928
+     - 1.554
+     - 1.847
+     - -0.166
+   * - ``clk``
+     - fast
+     - 0.629
+     - 1.068
+     - 1.276
+     - -0.148
+   * - ``ctl_clk``
+     - slow
+     - 1.043
+     - 1.111
+     - 1.181
+     - +0.014
+   * - ``ctl_clk``
+     - typical
+     - 0.587
+     - 0.628
+     - 0.668
+     - +0.007
+   * - ``ctl_clk``
+     - fast
+     - 0.400
+     - 0.429
+     - 0.456
+     - +0.004
+
+The figures are those of the clock report (``flow/clock_report.tcl``) of the
+release build. The minimum is the earliest clock pin and the maximum the latest,
+each with the 5% derates of the constraints; the mean is midway between early and
+late. Balance the mean against the sibling channels and the link framer. The
+timing views carry the same delays as their minimum and maximum clock tree paths,
+without derates and without a driver on the clock pin.
 
 Port budgets count from the mean arrival of the port's clock at the block's
 registers, not from the clock pin. The budgets are given in the interface
-specification (section Ports). The registers on port paths lie within 300 ps of
-the mean at every corner.
+specification (section Ports). The registers of the stream and register ports lie
+within 300 ps of the mean at every corner, and those of the scan inputs and the
+resets within 500 ps.
 
 Resets
 ------
@@ -186,16 +240,50 @@ Resets
 is asserted asynchronously and is released inside the block through a two-flop
 synchronizer on its own clock. You can assert either reset alone. Each reset must
 stay asserted for at least 160 ns (four ``ctl_clk`` cycles), so that a word that
-crosses between the clock domains stays stable while it is captured. The
-specification (section Resets) says what each reset clears.
+crosses between the clock domains stays stable while it is captured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What the ports do while it is asserted
+   * - ``rst_n``
+     - ``pix_ready`` and ``out_valid`` are low. A packet half sent stops without
+       ``out_last``. The register port keeps working.
+   * - ``ctl_rst_n``
+     - ``ctl_ack`` is low. The streams keep running, and the core applies the
+       reset values of the configuration at the next start of frame.
+
+With ``scan_en`` low, every ``scan_out`` is low, in reset and out of it. The
+specification (section Resets) says what each reset clears and how the first
+packet after a core reset is marked.
 
 Test mode and scan
 ------------------
 
 Every flop is a scan flop in one of eight chains, from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 6 hold the ``clk`` flops and are balanced to within
-one flop. Chain 7 holds the ``ctl_clk`` flops, and no chain mixes clock domains.
-``make scan-shift`` reports the length of each chain.
+``scan_out[i]``. No chain mixes clock domains. Each chain starts on a flop of the
+free-running clock near its ``scan_in``, ends on a flop that reset sets or clears,
+and reaches ``scan_out`` through an AND gate with ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 2
+     - ``clk``
+     - 1,116
+   * - 3 to 6
+     - ``clk``
+     - 1,115
+   * - 7
+     - ``ctl_clk``
+     - 287
+
+``make scan-shift`` shifts 1,024 bits through every chain of a netlist at the
+shift clock and reports the length of each chain.
 
 .. list-table::
    :header-rows: 1
@@ -219,9 +307,26 @@ one flop. Chain 7 holds the ``ctl_clk`` flops, and no chain mixes clock domains.
 
 ``test_mode`` bypasses both reset synchronizers, which lets each reset pin reach
 every register of its domain directly, and it opens every lane clock gate. You
-must hold ``test_mode`` and ``scan_en`` low in functional operation. In the scan
-modes every port has a budget of 20 ns, and the tester must hold the resets steady
-while it clocks.
+must hold ``test_mode`` and ``scan_en`` low in functional operation. Shift runs at
+25 MHz on both clocks (40 ns). In the scan modes every port has a budget of 20 ns,
+and the tester must hold the resets steady while it clocks.
+
+Registers
+---------
+
+The register map, with the address, access and reset value of every register,
+is in the interface specification (section Register port).
+
+Figures that rest on the typical SRAM views
+-------------------------------------------
+
+The SRAM macros have a typical timing view only. It is used at every corner with
+a derate of 10%, so the timing of every path into or out of an SRAM at the slow
+and fast corners, and the power of the SRAMs (5.0 mW for each 256-word macro and
+7.0 mW for each 512-word macro, from the sign-off limits), are estimates. No
+timing view of the block has an arc through an SRAM, since every port is
+registered next to its pin.
+
 
 Power
 -----
@@ -234,9 +339,11 @@ The SRAMs need no connection of their own on met5.
 
 The block's static drop was computed with its supplies fed only where your straps
 cross its met4 straps, at ``y = 45 + 180 k`` um for ``VDD`` and
-``y = 135 + 180 k`` um for ``VSS`` in the block's coordinates. With that feed it
-is about 1.4% of the supply at the typical corner. The limit of 3% covers the
-block and the chip together, because their drops add. About 1.6% is therefore
+``y = 135 + 180 k`` um for ``VSS`` in the block's coordinates. With that feed the
+sign-off run of the release build reads 1.25% of the supply (22.5 mV) at the
+typical corner, for a power of 74.8 mW at 75 MHz on the testbench's workload,
+50.4 mW of it in the SRAMs by the estimates of the sign-off limits. The limit of
+3% covers the block and the chip together, because their drops add, so 1.75% is
 left for your own grid. If your straps cannot run on those rows, run the block's
 drop analysis again with your positions.
 

@@ -78,4 +78,24 @@ near an SRAM rests on its typical-only view.
      - not recorded
      - 0
      - 414,305
+     - ``frozen_rtl_signoff.rst``
+   * - Clock spine, four gates a lane
+     - ``da640e5``
+     - full sign-off
+     - +1.840
+     - 0
+     - +0.057
+     - not recorded
+     - 0
+     - 413,529
+     - ``clock_tree.rst``
+   * - Release build, clean checkout
+     - ``30bca16``
+     - full sign-off
+     - +1.567
+     - 0
+     - +0.097
+     - 1 track at global route, on met3
+     - 0
+     - 412,350
      - ``final_signoff.rst``

@@ -133,7 +133,11 @@ Each attempt kept what the one before had gained.
 
 Attempt 4 is the layout of commit ``da640e5``. Its setup and hold slacks are
 those of sign-off's timing checks on that layout (``--only timing,structure``),
-which all passed. The full sign-off of a clean checkout is recorded in
+which all passed. A full sign-off of the same layout then passed every check but
+two: ``antenna``, on one SRAM data pin with a met4 ratio of 4,025 against 400,
+which the router's own check had passed, and ``record``, whose figures had moved.
+The ECO stage now runs the open antenna check and puts a diode beside each pin
+that it names. The full sign-off of a clean checkout is recorded in
 ``final_signoff.rst``.
 
 In attempt 2 one port tap's first delay stage, a ``clkbuf_2`` behind the tap,

@@ -1,77 +1,96 @@
-Full sign-off of the frozen RTL
-===============================
+Sign-off of the release build
+=============================
 
-This run judged the second routed layout (RTL and layout scripts of commit
-``d93c50f``) with the sign-off configuration of commit ``6cf73dd``, which adds the
-eight-lane extra bench and the better mutant tests, and wrote
-``runs/signoff.csv`` with ``--record``::
+This run judged the layout of commit ``30bca16``, built from a new clone with an
+empty build folder by one command::
 
-    signoff run signoff/photon_compressor.toml -j 8 -D build=build/pnr --record --out build/pnr/signoff/final
+    make signoff SIGNOFF_ARGS=--record
 
-It took 38 minutes on eight cores, 2,282 seconds of it in DRC. 28 checks passed in
-all three modes and at all three corners. One failed:
+``make`` synthesized the design and took it through the layout flow to GDS in
+four and a half minutes, ran the full sign-off on eight cores in 34 and a half
+minutes, nearly all of it the DRC deck (2,069 s), which runs beside the other
+checks, and then the project's own checks in three. It wrote
+``runs/signoff.csv``, which is committed from that clone.
+
+Sign-off
+--------
 
 .. code-block:: text
 
-   PASS  slack        66 of 66 items passed
-   PASS  drc          3 of 3 items passed
-   PASS  lvs          11 of 11 items passed
-   PASS  ir           2 of 2 items passed
-   PASS  mutants      2 of 2 items passed
-   FAIL  goals        1 of 2 items passed
-           fail clock_latency_ns: 3.7335 (at most 3.5)
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  antenna      1 of 1 items passed, 381 s
+   PASS  slack        66 of 66 items passed, 663 s
+   PASS  clocks       24 of 24 items passed, 838 s
+   PASS  exceptions   3 of 3 items passed, 838 s
+   PASS  ir           2 of 2 items passed, 1012 s
+   PASS  mutants      2 of 2 items passed, 1095 s
+   PASS  lvs          11 of 11 items passed, 1260 s
+   PASS  drc          3 of 3 items passed, 2069 s
+           note: density was not checked
+   PASS  goals        3 of 3 items passed, 0 s
    N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS photon_compressor: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The goal is the specification's insertion-delay limit, which the locked limits
-lack. It is listed in ``signoff/pending`` with its cause. The pending list was
-written while this run was going, after it had read its inputs, so this run still
-printed ``SIGNOFF FAIL``. A run of the ``clocks`` and ``goals`` checks alone on the
-same layout then printed the item as ``[open: ...]``, so a full run ends in
-``SIGNOFF OPEN``.
+No check failed. The lock check had nothing to compare, because the clone stood
+in a folder without the locked limits beside it. The same limits are committed
+in ``signoff/photon_compressor.limits.toml``, and the lock check passes in the
+work tree. The kit's density rules were not run, since the block carries no
+metal fill. The mutant run left five survivors, listed in its notes, among them
+``hold_q`` stuck at 0 in ``context_window``, which no four-lane test reaches (see
+the specification, section Known limitations).
 
-.. list-table::
+The project's checks that ``make signoff`` runs after sign-off all passed:
+
+.. code-block:: text
+
+   Clock report: PASS, insertion delay within 3.5 ns, port registers within 0.3 ns and scan and reset port registers within 0.5 ns
+   offlist_count: PASS, no instance off the list
+   scan-shift: PASS, 8 of 8 chains shift, 111 s in all
+   reset-x: PASS
+
+.. list-table:: Main figures, with those of the frozen RTL's recorded run
    :header-rows: 1
 
    * - Figure
-     - Second routed layout
+     - Frozen RTL, ``d93c50f``
      - This run
    * - Setup slack, slow corner (ns)
      - +1.701
-     - +1.701
-   * - Hold slack, fast corner (ns)
-     - +0.097
-     - +0.097
+     - +1.567
+   * - Hold slack, slow and fast corner (ns)
+     - not read, +0.097
+     - +0.447, +0.097
    * - Setup slack, scan modes, slow corner (ns)
-     - +3.656
      - +3.004
+     - +4.525
    * - Mean clock arrival, slow corner (ns)
      - 3.734
-     - 3.734
-   * - Control mutants caught (%)
-     - 70
-     - 75
+     - 2.756
+   * - Latest ``clk`` register, slow corner (ns, clock report)
+     - 4.174
+     - 3.267
+   * - Port registers from the mean, functional mode (ns)
+     - 0.211
+     - 0.201
+   * - Clock pin slew, typical corner (ps)
+     - not read
+     - 118.9
    * - Static IR drop (%)
      - 1.25
      - 1.25
+   * - Placed standard cells without taps and fill
+     - not read
+     - 35,795
+   * - Lines and branches covered (%)
+     - 99.1, 97.5
+     - 99.3, 98.4
+   * - Mutants caught, all and control (%)
+     - 93.3, 75.0
+     - 96.7, 80.0
    * - DRC markers
      - 0
      - 0
 
-The scan-mode slack moved although the layout did not. The only change on the
-timing side was a comment in the functional constraints, so the cause was not
-found.
-
-The project's own scripts on the same layout:
-
-.. code-block:: text
-
-   scan-shift: PASS, 8 of 8 chains shift (7 of 1,115 or 1,116 flops, 287)
-   clock_report: FAIL clk insertion delay 3.957 ns at slow is over 3.500 ns
-   offlist_count: 0 of 344,813 instances off the list
-   reset-x (RTL): PASS
-   reset-x (routed netlist): scan_out: FAIL, 437 samples unknown, the first at 210.0 ns
-
-Not checked: the kit's density rules, and a rebuild of the layout at this commit.
-The later changes to the layout scripts (the ECO stage's and the clock report's
-extraction rules, and the outline's cell area fixed at its measured value) were
-not rebuilt.
+In shift mode sign-off also counts the chain ends as port registers of
+``scan_out``. The farthest of them lies 0.973 ns from the mean, within the 1.2 ns
+that the 40 ns period allows there.

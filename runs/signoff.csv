@@ -2,18 +2,18 @@ name,figure,value
 photon_compressor,bench_cycles,68081
 photon_compressor,bench_lanes,4
 photon_compressor,bench_pixels_per_cycle,0.537956
-photon_compressor,cell_area_um2,414305
+photon_compressor,cell_area_um2,412350
 photon_compressor,core_area_um2,4.22649e+06
 photon_compressor,die_area_um2,4.37518e+06
-photon_compressor,excepted_endpoints,6046
-photon_compressor,exceptions,28
-photon_compressor,hold_slack_ns,0.096947
+photon_compressor,excepted_endpoints,6028
+photon_compressor,exceptions,26
+photon_compressor,hold_slack_ns,0.096756
 photon_compressor,max_delays_ns,13.333
 photon_compressor,multicycles,3
 photon_compressor,period_ns,13.333
-photon_compressor,power_mw,74.9914
-photon_compressor,setup_slack_ns,1.70092
+photon_compressor,power_mw,74.7618
+photon_compressor,setup_slack_ns,1.56672
 photon_compressor,sustained_throughput_ratio,1.07591
-photon_compressor,synth_cells,32580
-photon_compressor,timed_endpoints,53591
-photon_compressor,wire_length_um,1.84549e+06
+photon_compressor,synth_cells,32361
+photon_compressor,timed_endpoints,53609
+photon_compressor,wire_length_um,1.84005e+06
