@@ -664,6 +664,12 @@ The RTL is frozen from the commit that adds this section. The outline in
 `Floorplan`_ is fixed from then on. A later change to the RTL needs a reason from
 a sign-off report, a review finding or a failing test, named in its commit.
 
+One such change followed. The clock report of the routed layout found the trees
+below the lane clock gates six levels deep and the latest register at 4.17 ns, so
+each lane's one gate became four with the same enable (commit ``ee75b9d``). The
+behaviour is unchanged, the testbench passes and the netlist is proved equal to
+the RTL.
+
 Known limitations
 -----------------
 
