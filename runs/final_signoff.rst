@@ -94,3 +94,27 @@ The project's checks that ``make signoff`` runs after sign-off all passed:
 In shift mode sign-off also counts the chain ends as port registers of
 ``scan_out``. The farthest of them lies 0.973 ns from the mean, within the 1.2 ns
 that the 40 ns period allows there.
+
+Release run
+-----------
+
+The release bars were then applied to the same build, in the same clone, with
+the recorded figures in place::
+
+    signoff run signoff/photon_compressor.toml --release -j 8 -D build=build --out build/signoff/release
+
+It took 37 minutes and ended as follows. Nothing was open, and the record check
+compared the run's 20 figures with ``runs/signoff.csv`` and passed.
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  coverage     3 of 3 items passed, 592 s
+   PASS  lvs          11 of 11 items passed, 1230 s
+   PASS  drc          3 of 3 items passed, 2152 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS photon_compressor: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+On the same clone ``make handoff`` built the views and its check passed, and
+``make ci`` passed in 14 minutes on four cores while the release run went on.
