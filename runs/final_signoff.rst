@@ -17,7 +17,6 @@ Sign-off
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  antenna      1 of 1 items passed, 381 s
    PASS  slack        66 of 66 items passed, 663 s
    PASS  clocks       24 of 24 items passed, 838 s
@@ -31,10 +30,10 @@ Sign-off
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS photon_compressor: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-No check failed. The lock check had nothing to compare, because the clone stood
-in a folder without the locked limits beside it. The same limits are committed
-in ``signoff/photon_compressor.limits.toml``, and the lock check passes in the
-work tree. The kit's density rules were not run, since the block carries no
+No check failed. The lock check (not quoted) had nothing to compare, because the
+clone stood in a folder without the lock beside it. The same limits are
+committed in ``signoff/photon_compressor.limits.toml``, and the lock check passed
+in the work tree's full run of the layout before it (``runs/clock_tree.rst``). The kit's density rules were not run, since the block carries no
 metal fill. The mutant run left five survivors, listed in its notes, among them
 ``hold_q`` stuck at 0 in ``context_window``, which no four-lane test reaches (see
 the specification, section Known limitations).
@@ -108,7 +107,6 @@ compared the run's 20 figures with ``runs/signoff.csv`` and passed.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  coverage     3 of 3 items passed, 592 s
    PASS  lvs          11 of 11 items passed, 1230 s
    PASS  drc          3 of 3 items passed, 2152 s
