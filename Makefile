@@ -93,6 +93,44 @@ scan-shift-selftest: $(SCAN_NETLIST)
 	    echo "scan-shift-selftest: PASS, the tied scan data and the cut enable were caught"; \
 	else echo "scan-shift-selftest: FAIL, exit $$status"; exit 1; fi
 
+# Functional ECO budget: a patched copy of the RTL, model, cases and testbench
+# The copy and its design description live in the build folder, so rtl/, model/,
+# tb/ and tests/cases/ stay those of release 1.0.
+BUDGET = $(BUILD)/budget
+BUDGET_SRC = $(BUDGET)/src
+BUDGET_PATCH = eco/budget/budget.patch
+BUDGET_TREES = rtl model tb tests/cases doc
+BUDGET_BASE = design.json $(sort $(wildcard $(addsuffix /*,$(BUDGET_TREES))))
+BUDGET_DESIGN = $(BUDGET_SRC)/design.json
+BUDGET_CONFIG = signoff/photon_compressor_budget.toml
+
+$(BUDGET)/src.sha256: $(BUDGET_PATCH) flow/patched_design.py $(BUDGET_BASE) FORCE
+	$(call content_stamp,budget copy)
+
+$(BUDGET_DESIGN): $(BUDGET)/src.sha256
+	rm -rf $(BUDGET_SRC)
+	mkdir -p $(BUDGET_SRC)
+	cp -r --parents design.json $(BUDGET_TREES) $(BUDGET_SRC)/
+	patch -d $(BUDGET_SRC) -p1 -s --no-backup-if-mismatch < $(BUDGET_PATCH)
+	$(PYTHON) flow/patched_design.py $(BUDGET_SRC)/design.json --prefix $(BUDGET_SRC)
+	@echo "budget: $(BUDGET_PATCH) applied to a copy in $(BUDGET_SRC)"
+
+BUDGET_SOURCES = $(addprefix $(BUDGET_SRC)/,$(SYNTH_DESIGN_FILES))
+
+.PHONY: budget-copy budget-model budget-synth budget-function
+budget-copy: $(BUDGET_DESIGN)
+
+# Model checks of the patched copy, with its own cases and loss table
+budget-model: $(BUDGET_DESIGN)
+	cd $(BUDGET_SRC) && $(PYTHON) model/gen_cases.py --check
+	cd $(BUDGET_SRC) && $(PYTHON) -m unittest discover -s model
+	cd $(BUDGET_SRC) && $(PYTHON) model/review_checks.py
+	cd $(BUDGET_SRC) && $(PYTHON) model/budget_loss.py --check
+
+# Synthesis of the patched RTL, in the ECO's own build folder
+budget-synth: $(BUDGET_DESIGN)
+	$(MAKE) --no-print-directory synth BUILD=$(BUDGET) SYNTH_SOURCES="$(BUDGET_SOURCES)"
+
 # Continuous integration, the test command of the README
 CI_OUT = $(BUILD)/signoff/ci
 .PHONY: ci ci-model ci-function ci-selftests ci-early

@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+# Design description of a patched copy
+
+import argparse
+import json
+import os
+import sys
+
+
+def prefixed(path, prefix):
+    return path if os.path.isabs(path) else os.path.join(prefix, path)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Point the paths of a copied design.json at the copy.")
+    parser.add_argument("design")
+    parser.add_argument("--prefix", required=True, help="the copy's folder, as seen from the project's root")
+    arguments = parser.parse_args()
+
+    with open(arguments.design, encoding="utf-8") as handle:
+        design = json.load(handle)
+
+    # Rewrite every file of the design, the bench, the model and the documents
+    for key in ("files", "inc"):
+        design[key] = [prefixed(path, arguments.prefix) for path in design.get(key, [])]
+    bench = design.get("bench", {})
+    for key in ("files", "inc", "data"):
+        bench[key] = [prefixed(path, arguments.prefix) for path in bench.get(key, [])]
+    for key in ("spec", "model"):
+        if key in design:
+            design[key] = prefixed(design[key], arguments.prefix)
+
+    missing = [path for path in design["files"] + bench.get("files", []) + bench.get("data", [])
+               if not os.path.exists(path)]
+    if missing:
+        print(f"patched design: {len(missing)} paths not found, the first {missing[0]}")
+        return 1
+
+    with open(arguments.design, "w", encoding="utf-8") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+    print(f"patched design: {arguments.design} points at {arguments.prefix}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
