@@ -43,6 +43,7 @@ picture: $(LAYOUT_PICTURE) $(LAYOUT_FINAL_PICTURE)
 # passes options such as --record or --release to the sign-off command.
 SIGNOFF_CONFIG = signoff/photon_compressor.toml
 SIGNOFF_FAILED = $(BUILD)/signoff.failed
+# Release 1.0 and the ECO budget are each built and signed off in turn.
 signoff: $(LAYOUT_FINAL) $(CELLS_LISTS)
 	@rm -f $(SIGNOFF_FAILED)
 	-signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
@@ -52,6 +53,11 @@ signoff: $(LAYOUT_FINAL) $(CELLS_LISTS)
 	-$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_FINAL_DIR)/photon_compressor.v || touch $(SIGNOFF_FAILED)
 	-$(MAKE) --no-print-directory reset-x || touch $(SIGNOFF_FAILED)
 	-$(MAKE) --no-print-directory reset-x-netlist RESET_X_NETLIST=$(LAYOUT_FINAL_DIR)/photon_compressor.v || touch $(SIGNOFF_FAILED)
+	-$(MAKE) --no-print-directory budget-gds || touch $(SIGNOFF_FAILED)
+	-signoff run $(BUDGET_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
+	-$(MAKE) --no-print-directory budget-checks || touch $(SIGNOFF_FAILED)
+	-$(PYTHON) flow/offlist_count.py --approved $(CELLS_DIR)/approved.txt \
+	    --clock-cells $(CELLS_DIR)/clock_cells.txt $(BUDGET)/final/photon_compressor.def || touch $(SIGNOFF_FAILED)
 	@test ! -e $(SIGNOFF_FAILED)
 
 check-floorplan: $(LAYOUT_RESULTS)/3_place.def
@@ -134,7 +140,7 @@ budget-synth: $(BUDGET_DESIGN)
 # Continuous integration, the test command of the README
 CI_OUT = $(BUILD)/signoff/ci
 .PHONY: ci ci-model ci-function ci-selftests ci-early
-ci: ci-model ci-function ci-selftests ci-flow offlist equiv-placed ci-early
+ci: ci-model ci-function ci-selftests ci-flow offlist equiv-placed ci-early ci-budget
 	@echo "ci: PASS"
 
 ci-model:
@@ -148,6 +154,12 @@ ci-function:
 
 ci-selftests:
 	$(MAKE) --no-print-directory offlist-selftest check-floorplan-selftest reset-x reset-x-selftest
+
+# The ECO's model checks and its bench on the patched copy
+.PHONY: ci-budget
+ci-budget: budget-model
+	signoff run $(BUDGET_CONFIG) --only lock,design,bench -j $(NUM_CORES) \
+	    -D build=$(BUILD) --out $(CI_OUT)/budget
 
 ci-early: $(LAYOUT_RESULTS)/3_3_place_gp.def
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) --early $< --out $(CI_OUT)/early
