@@ -233,6 +233,27 @@ in decision order, MSB first in each byte. Its length is
 ``L + ceil((2048 - r) / 8)`` bytes. An empty plane has ``L = 0``, ``r = 2048``
 and no words.
 
+The format is the same in both releases, so a decoder of release 1.0 reads the
+stream of release 1.1. Only the values that ``r`` can take differ, because the
+lane decides whether to keep a plane's codeword at a different sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Values of ``r``
+     - ``L`` when ``r = 0``
+   * - 1.0
+     - 0, 257 to 2048
+     - 0
+   * - 1.1
+     - 0, 513 to 2048
+     - 0
+
+``r = 0`` means the whole plane is sent raw in 256 bytes. ``r = 2048`` with
+``L > 0`` means the whole plane is coded. The ``ID`` register reads the same in
+both releases.
+
 A decoder finds each frame from the stream alone: a packet with the first-stripe
 flag starts a frame, the stripe index gives its place, and the north row of the
 first stripe is zero. A frame that was cut short by a start of frame or a core
