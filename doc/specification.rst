@@ -320,6 +320,166 @@ An empty plane codes nothing: ``L = 0``, ``r = 2048``, its empty flag set, and a
 segment of length zero. Its lane is clock-gated for the pass unless it still
 holds data of an earlier pass.
 
+Budget rule of release 1.1
+--------------------------
+
+Release 1.1 replaces the keep test of `Budget rule and raw fallback`_ with a
+count of codeword bytes by decision index, and moves the keep decision from
+sample 256 to sample 512. The segment, its length, the stream format and the
+header fields are unchanged, so a release 1.0 decoder reads a release 1.1
+stream. Only the values that the first raw sample ``r`` can take differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Keep decision
+     - Values of ``r``
+     - Raw store
+   * - 1.0
+     - 256
+     - 0, or 257 to 2048
+     - samples 0 to 255 in words 56 to 63
+   * - 1.1
+     - 512
+     - 0, or 513 to 2048
+     - samples 0 to 511 in words 48 to 63
+
+Byte count
+~~~~~~~~~~
+
+``E(k)`` is the number of BYTEOUT operations of decisions 0 to ``k`` of the
+pass. It counts the finished bytes and the pending byte once that byte is real,
+which is what the flush will send for those decisions. The first BYTEOUT of a
+pass makes the pending byte real without finishing one. A carry into the
+pending byte or a stuffed bit after 0xFF never changes the count.
+
+Keep test
+~~~~~~~~~
+
+The lane codes every decision ``j`` below 512. From ``j = 512`` on it codes
+decision ``j`` only if::
+
+    E(j - 2) + 6 + ceil((2047 - j) / 8)  <=  256
+
+and it applies the test at every decision until the test first fails.
+
+* If the test fails at ``j = 512``, the lane drops its codeword and sends the
+  whole plane raw (``L = 0``, ``r = 0``, 256 bytes).
+* If it fails at ``j > 512``, the lane flushes the codeword after decision
+  ``j - 1`` and sends samples ``j`` to 2047 raw (``r = j``).
+* If it never fails, the codeword is flushed after decision 2047 (``r = 2048``).
+
+The lane evaluates the test for decision ``j`` while decision ``j - 1`` is in
+the coding stage. The count register holds the bytes of the decisions that
+have left the coder's register stage. The decision in the register stage, if
+any, is ``j - 2``, and its ``byte_step`` (0 to 2) is added to the count before
+the compare. After a gap, decision ``j - 2`` has already left the register
+stage and is in the count. The sum is therefore ``E(j - 2)`` for any pattern of
+gaps in ``pix_valid`` or window holds, and the output does not depend on them.
+The count is cleared when the first decision of a pass enters the coding stage.
+Bytes of the previous pass that are then in the register stage are not
+counted, and neither are the bytes of any flush.
+
+Bound of 256 bytes
+~~~~~~~~~~~~~~~~~~
+
+The reserve of 6 bytes bounds every segment to 256 bytes for any input:
+
+1. One decision makes at most two BYTEOUTs. It shifts at most 15 times
+   (an LPS at Qe = 0x0001). A BYTEOUT follows every 8 shifts, or 7 after a
+   0xFF byte, and the first one within the decision comes after at least one
+   shift. Two gaps of 7 cannot follow each other, because the byte after 0xFF
+   takes only seven new bits and is at most 0x8F. Three BYTEOUTs would need
+   at least 1 + 7 + 8 = 16 shifts.
+2. Hence ``E(m) <= E(m - 2) + 4`` for any decision ``m``.
+3. The flush makes two more BYTEOUTs and drops a final 0xFF, so the codeword
+   after decision ``m`` has ``L <= E(m) + 2`` bytes.
+4. Let ``m >= 512`` be the last coded decision. The test passed at ``m``, and
+   the segment is ``L + ceil((2047 - m) / 8) <= E(m - 2) + 6 +
+   ceil((2047 - m) / 8) <= 256`` bytes. A plane dropped at 512 is 256 bytes
+   of raw bits.
+
+The bound is exact. The test case ``limit`` holds a plane whose test sums to
+256 at its last coded decision, whose last two decisions make two BYTEOUTs
+each, and whose flush sends two bytes, so its segment is 256 bytes. With a
+reserve of 5 the plane of the case ``reserve`` would take 257 bytes. The model
+check ``limit`` (``python3 model/review_checks.py limit``) drives planes to the
+limit by search and fails on a segment above 256 bytes, and it must find one
+of 257 bytes when the reserve is 5.
+
+Raw store
+~~~~~~~~~
+
+The lane writes the raw bits of samples 0 to 511 as they pass, one word for
+each 32 samples, into words 48 to 63 of the plane's segment share. A codeword
+that is kept at 512 has ``E(510) <= 58``, so at most 60 of its bytes are
+written before the decision, and it never reaches word 48 (byte 192). Codeword
+words at 48 and above are not written before decision 512. A plane sent whole
+raw (``r = 0``) is read out starting at word 48, then words 0 to 47.
+
+Compression loss
+~~~~~~~~~~~~~~~~
+
+The table gives the segment bytes of release 1.1 over 16 stripes of the
+model's workload, as in `Known limitations`_, for two workload seeds. The
+first seed was used to choose the rule, the second was not. You get it with
+``python3 model/budget_loss.py``, and ``--check`` fails when it no longer
+matches.
+
+.. list-table:: Loss of release 1.1 against the unbounded coder
+   :header-rows: 1
+
+   * - Seed
+     - Photons per pixel
+     - Planes not coded whole
+     - Channel bytes
+     - Unbounded bytes
+     - Loss (%)
+   * - 2026
+     - 0.1
+     - 0
+     - 2,215
+     - 2,215
+     - 0.0
+   * - 2026
+     - 0.2
+     - 0
+     - 3,522
+     - 3,522
+     - 0.0
+   * - 2026
+     - 0.3
+     - 1
+     - 4,561
+     - 4,523
+     - 0.8
+   * - 4051
+     - 0.1
+     - 0
+     - 2,336
+     - 2,336
+     - 0.0
+   * - 4051
+     - 0.2
+     - 0
+     - 3,504
+     - 3,504
+     - 0.0
+   * - 4051
+     - 0.3
+     - 1
+     - 4,526
+     - 4,485
+     - 0.9
+
+The loss target is at most 5% at each density. With a keep decision of 256
+the loss at 0.3 photons per pixel is 12.3% or more for any reserve from 6 to 9.
+A keep decision of 384 meets the target with a reserve of 6 (1.9% at most) but
+not with 7 (5.3% and 5.8%). At 512 the loss stays at 3.8% or less for reserves of 6 to
+9, on both seeds. ``python3 model/budget_loss.py --sweep`` prints these
+figures.
+
 Segment buffer
 --------------
 
