@@ -281,6 +281,9 @@ stripe ``k + 1`` enter the front.
 Budget rule and raw fallback
 ----------------------------
 
+This section gives the rule of release 1.0. Release 1.1 changes the keep test
+and the raw store, as `Budget rule of release 1.1`_ describes.
+
 A segment is the terminated codeword followed by the remaining samples as raw
 bits, MSB first, from a byte boundary. No segment exceeds 256 bytes.
 
@@ -387,11 +390,13 @@ Bound of 256 bytes
 The reserve of 6 bytes bounds every segment to 256 bytes for any input:
 
 1. One decision makes at most two BYTEOUTs. It shifts at most 15 times
-   (an LPS at Qe = 0x0001). A BYTEOUT follows every 8 shifts, or 7 after a
-   0xFF byte, and the first one within the decision comes after at least one
-   shift. Two gaps of 7 cannot follow each other, because the byte after 0xFF
-   takes only seven new bits and is at most 0x8F. Three BYTEOUTs would need
-   at least 1 + 7 + 8 = 16 shifts.
+   (an LPS at Qe = 0x0001). A BYTEOUT follows every 8 shifts, or 7 when the
+   byte it finishes is 0xFF (a stuffed byte follows), and the first one within
+   the decision comes after at least one shift. A carry into a pending 0xFE
+   also makes it 0xFF, and that BYTEOUT is then the stuffed one. The stuffed
+   byte takes only seven new bits and is at most 0x8F, so it is never 0xFF
+   itself and the BYTEOUT after it is a plain one of 8 shifts. Three BYTEOUTs
+   would need at least 1 + 7 + 8 = 16 shifts.
 2. Hence ``E(m) <= E(m - 2) + 4`` for any decision ``m``.
 3. The flush makes two more BYTEOUTs and drops a final 0xFF, so the codeword
    after decision ``m`` has ``L <= E(m) + 2`` bytes.
@@ -415,8 +420,17 @@ The lane writes the raw bits of samples 0 to 511 as they pass, one word for
 each 32 samples, into words 48 to 63 of the plane's segment share. A codeword
 that is kept at 512 has ``E(510) <= 58``, so at most 60 of its bytes are
 written before the decision, and it never reaches word 48 (byte 192). Codeword
-words at 48 and above are not written before decision 512. A plane sent whole
-raw (``r = 0``) is read out starting at word 48, then words 0 to 47.
+words at 48 and above are not written before decision 512. Flush bytes are
+never held back, because they belong to a codeword that was kept. They can
+meet the first decision of the lane's next pass in the word packer, and the
+word they complete must still be written. A plane sent whole raw (``r = 0``)
+is read out starting at word 48, then words 0 to 47.
+
+The rule decides as the decisions pass, without looking ahead. A plane whose
+first 511 decisions cost more than 58 bytes is sent raw, even where the rest of
+the plane is so sparse that its whole codeword would fit (for example 64 bytes
+for a plane of random bits at 0.3 up to sample 511 and zeros after it). The
+loss table below counts such planes where the workload has them.
 
 Compression loss
 ~~~~~~~~~~~~~~~~
@@ -491,8 +505,11 @@ in its output FIFO. The window hold described below stops the context window
 before any lane FIFO can fill, so no data is lost, and assertions in
 ``coder_lane`` check that no word is pushed into a full FIFO.
 
-A full stripe writes at most 512 words (plus eight raw-store words a plane) in
-2048 cycles. Each lane is granted at least one word in ``LANES`` cycles, and the
+A full stripe writes at most 512 words (plus eight raw-store words a plane,
+sixteen in release 1.1) in 2048 cycles. In release 1.1 a plane dropped at
+sample 512 can write up to 48 codeword words before the drop, 16 raw-store
+words and 48 raw words after it, 112 words in all, and eight such planes write
+896 words in 2048 cycles. Each lane is granted at least one word in ``LANES`` cycles, and the
 budget rule limits a segment to one word per 32 decisions on average. The
 sustained workload does not stall on the FIFOs: its throughput figure is exactly
 1 pixel per cycle (see `Verification`_).
@@ -832,6 +849,9 @@ the RTL.
 
 Known limitations
 -----------------
+
+The first two paragraphs and the table below give release 1.0. Release 1.1's
+loss is in `Budget rule of release 1.1`_.
 
 The budget rule costs compression on planes that are dense but not noise. The
 keep test counts seven shifts for every byte and reserves 30 shifts ahead, so a
