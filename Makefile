@@ -12,6 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
+include tools/eco.mk
 
 .PHONY: all cells synth floorplan place cts route final eco gds signoff picture check-floorplan check-floorplan-selftest equiv ci-flow clean \
   scan-shift scan-shift-selftest
