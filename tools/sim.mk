@@ -60,3 +60,20 @@ reset-x-selftest:
 	if [ "$$status" = 1 ] && grep -q '^reset-x: out_valid: FAIL' $(RESET_X_DIR)/selftest/sim.log; then \
 	    echo "reset-x-selftest: PASS, the unknown out_valid was caught"; \
 	else echo "reset-x-selftest: FAIL, exit $$status"; exit 1; fi
+
+# ECO budget: the window hold forced at the keep tests of the limit case, on the
+# patched copy. The probe reaches inside the design, so it runs here and not as
+# a sign-off bench, and it fails unless the hold fell on every test it aimed at.
+BUDGET_HOLD_DIR = $(BUILD)/budget/hold
+.PHONY: budget-hold
+budget-hold: $(BUDGET_DESIGN)
+	@mkdir -p $(BUDGET_HOLD_DIR)
+	@printf '%s\n' $(RESET_X_MODELS) $(BUDGET_SOURCES) $(BUDGET_SRC)/tb/photon_compressor_tb.sv \
+	    $(BUDGET_SRC)/tb/budget_hold_tb.sv > $(BUDGET_HOLD_DIR)/files.f
+	@echo "budget-hold: limit and reserve cases with the window hold forced at the keep tests, log in $(BUDGET_HOLD_DIR)/sim.log"
+	@status=0; poppy sim -f $(BUDGET_HOLD_DIR)/files.f --top budget_hold_tb --timescale 1ns/1ps --seed 29 \
+	    --threads 1 --build-threads 2 +test=budget +seed=29 +hold=1 > $(BUDGET_HOLD_DIR)/sim.log 2>&1 || status=$$?; \
+	grep -E '^\[[0-9]+\] (budget: .*(equal|held)|hold probe: (keep test|pass))' $(BUDGET_HOLD_DIR)/sim.log; \
+	if [ $$status = 0 ] && grep -q '^BENCH PASS' $(BUDGET_HOLD_DIR)/sim.log; then \
+	    echo "budget-hold: PASS"; \
+	else grep -E 'ERROR|FAIL|%Error|poppy: error' $(BUDGET_HOLD_DIR)/sim.log | head -5; echo "budget-hold: FAIL, exit $$status"; exit 1; fi
