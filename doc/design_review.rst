@@ -115,3 +115,115 @@ Model checks are in ``model/review_checks.py``.
        request. Still open in part: a zero-delay simulation cannot show a capture of
        mixed bits, so no run fails on the old design. That the holding and capture
        registers have no reset rests on the RTL and the synthesized netlist as read.
+
+Review of the budget ECO
+------------------------
+
+The functional ECO ``budget`` of release 1.1 changes the lane's budget rule, an
+architecture change, so it had the same review. Rows E1 to E3 are faults shown
+against the plan of the ECO before its RTL was written. Rows B1 to B5 were found
+afterwards: B1 to B4 by a reviewer who had no part in the rule and worked from
+the requirements and the rule's description, B5 by the testbench on the patched
+RTL. The tests of this section run on the patched copy that ``make budget-copy``
+builds. ``+test=noisy`` of that copy ends with the ``limit`` and ``reserve``
+cases, and ``make budget-hold`` runs them with the window hold forced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - A test on the bytes emitted plus a reserve for decisions still in the
+       pipeline depends on timing. A one-cycle gap before decision ``j`` lets
+       decision ``j - 1`` reach the count, so a plane at the limit is cut at ``j``
+       in one run and not in another. At four lanes the previous pass's flush bytes
+       can also reach a count cleared at the new pass.
+     - high
+     - The count is defined by decision index: the bytes of decisions 0 to
+       ``j - 2`` of the pass plus a fixed reserve for ``j - 1``, ``j`` and the
+       flush. It adds the register stage's step to a register of the decisions
+       that have left it, is cleared when a pass's first decision enters the coding
+       stage, and never counts flush bytes.
+     - ``limit`` (plane 0 at exactly 256 bytes, cut at 869) run steady and with 30%
+       gaps on both streams, and ``make budget-hold`` with the window hold forced
+       three cycles before the keep tests of decisions 868 and 869, and one cycle
+       before 869 alone. Every run equals the model's stream and the steady run
+       word for word, and the probe counts each held test (4 of 4, 2 of 2).
+   * - E2
+     - A trial counted the model's pending byte as emitted, while the RTL's byte
+       stage counts finished bytes only and its flush can send three. A reserve of
+       6 then allows a 257-byte segment, whose closing word wraps to word 0 of
+       the share.
+     - high
+     - The count is the number of BYTEOUTs, which is what the flush sends for those
+       decisions. The specification proves that a reserve of 6 bounds every segment
+       (section "Budget rule of release 1.1"), and the model codes with the RTL's
+       rule.
+     - Model check ``limit`` of ``model/review_checks.py``: a search drives planes
+       to the test and finds three at exactly 256 bytes and none above. Its
+       self-test with a reserve of 5 must find a 257-byte segment, and does. Cases
+       ``limit`` (256 bytes, tight test) and ``reserve`` (257 bytes under a
+       reserve of 5, 252 under 6) in the testbench.
+   * - E3
+     - The ECO changes scan flops (the score's quotient and remainder lose their
+       loads) and may add registers that synthesis maps to non-scan flops.
+       Deleting them breaks the chains, keeping them leaves dead cells, new flops
+       join no chain, every change of sinks fails the frozen clock tree, and
+       removed fill cells fail frozen placement.
+     - high
+     - New and changed registers are scan flops on their lane's clock gate, the
+       chains are stitched again within one flop of each other, and the removed
+       gates, fill and changed tree sinks are named under the ``[frozen]`` table's
+       exceptions with reasons.
+     - ``make signoff`` on the ECO: sign-off's frozen, crossings and timing checks,
+       the floorplan and scan check, the scan shift of all eight chains, the
+       four-state reset run of the netlist and the clock report.
+   * - B1
+     - The early-codeword check of the model still passed a shift total to the keep
+       test, which now takes a byte count, and held the codeword below word 56. It
+       passed while checking nothing that release 1.1 claims.
+     - medium
+     - The check counts bytes: the keep test passes only for ``E(510) <= 58``, so at
+       most 60 bytes are written before decision 512, all below the raw store at
+       byte 192.
+     - ``python3 model/review_checks.py`` of the patched copy, run by
+       ``make budget-model`` in CI (longest kept codeword before 512: 59 bytes).
+   * - B2
+     - The argument for two BYTEOUTs at most a decision named a CT of 7 only after
+       a stuffed byte. A carry into a pending 0xFE also makes a CT of 7.
+     - low
+     - The proof is reworded: that BYTEOUT writes the stuffed byte itself, which
+       is never 0xFF, so the next BYTEOUT is a plain one.
+     - Model check ``limit``: most bytes from one decision 2, largest byte after
+       0xFF below 0x90.
+   * - B3
+     - A plane of random bits up to sample 511 and zeros after it writes 59 bytes by
+       decision 510 and is sent raw in 256 bytes, although its whole codeword is
+       64 bytes. A rule without lookahead cannot avoid it.
+     - low
+     - None. The specification states it beside the loss table, which counts such
+       planes where the workload has them (one plane at 0.3 photons per pixel on
+       each seed).
+     - ``python3 model/budget_loss.py --check`` of the patched copy.
+   * - B4
+     - The specification gave a full stripe eight raw-store words a plane. Release
+       1.1 has sixteen, and a plane dropped at 512 writes up to 112 words.
+     - low
+     - The specification gives both releases' counts, 896 words in 2048 cycles at
+       most for eight lanes, within one word a cycle.
+     - None beyond the testbench's runs, which never fill a lane FIFO.
+   * - B5
+     - A codeword that reaches word 48 is flushed while the lane's next pass
+       already has its first decision in the word packer. The raw-store guard took
+       that decision's index as the flush's and blocked the flush word, so the
+       closing word landed one word low (``r8``, stripe 1, plane 0, 203 bytes).
+       In release 1.0 the guard starts at word 56, which no codeword reached
+       (at most 185 bytes over four workload seeds at five densities).
+     - high
+     - Flush bytes are never blocked, since they belong to a kept codeword.
+     - ``r8`` and ``resets`` of the patched copy, compared with the model.
