@@ -108,10 +108,16 @@ proc eco_drop_net {net_name} {
 source $::env(ECO_EDITS)
 global_connect
 
-# Legalize the new cells with every other cell locked
+# Buffer and size the nets that the new cones load beyond the slew and capacitance limits
+estimate_parasitics -placement
+repair_design
+
+# Legalize the new and resized cells with every other cell locked
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -112,6 +112,26 @@ class Netlist:
         master = self.cells[name][0]
         return bool(FLOP.search(master) or MACRO.match(master))
 
+    def port_net(self, port):
+        return port
+
+
+class LayoutNetlist(Netlist):
+    """The routed layout's connections, read as a netlist"""
+
+    def __init__(self, layout):
+        self.layout = layout
+        self.cells = {}
+        for name, component in layout.components.items():
+            if PHYSICAL.search(component["master"]):
+                continue
+            self.cells[name] = (component["master"], {key[1]: layout.net_of[key] for key in layout.pins.get(name, [])})
+        self.inputs = {port for port, net in layout.ports.items() if net in layout.nets and net not in layout.driver}
+        self.assign = {}
+
+    def port_net(self, port):
+        return self.layout.ports[port]
+
 
 # Cell functions from the kit's Liberty
 def read_functions(path):
@@ -219,8 +239,8 @@ class Simulation:
     def compute(self, netlist):
         value = {}
         zero = numpy.zeros(self.words, dtype=numpy.uint64)
-        for net in netlist.inputs:
-            value[net] = self.source(("port", net))
+        for port in netlist.inputs:
+            value[netlist.port_net(port)] = self.source(("port", port))
         for name, (master, connections) in netlist.cells.items():
             for pin, net in connections.items():
                 if not is_output(master, pin):
@@ -229,8 +249,9 @@ class Simulation:
                     value[net] = self.source(("cell", register_key(name), pin))
                 elif TIE.search(master):
                     value[net] = ~zero if pin == "HI" else zero
-        gates = [name for name, (master, _) in netlist.cells.items()
-                 if not netlist.boundary(name) and not TIE.search(master)]
+        gates = [name for name, (master, connections) in netlist.cells.items()
+                 if not netlist.boundary(name) and not TIE.search(master)
+                 and any(is_output(master, pin) for pin in connections)]
         waiting = {}
         users = collections.defaultdict(list)
         for name in gates:
@@ -258,7 +279,7 @@ class Simulation:
             sys.exit(f"eco_cones: {len(stuck)} gates lie on a loop or an undriven net, such as {stuck[0]}")
         for target, source in netlist.assign.items():
             value[target] = value.get(source, zero)
-        return {net: vector.tobytes() for net, vector in value.items()}
+        return {net: hashlib.blake2b(vector.tobytes(), digest_size=16).digest() for net, vector in value.items()}
 
 
 # Routed DEF: components and connections, no wiring
@@ -421,12 +442,9 @@ def run(arguments):
     simulation = Simulation(read_functions(arguments.liberty), arguments.words, arguments.seed)
     old_signature = simulation.compute(old)
     new_signature = simulation.compute(new)
-    constant = {numpy.zeros(arguments.words, dtype=numpy.uint64).tobytes(),
-                (~numpy.zeros(arguments.words, dtype=numpy.uint64)).tobytes()}
-    old_by_signature = collections.defaultdict(list)
-    for net, signature in old_signature.items():
-        if signature not in constant:
-            old_by_signature[signature].append(net)
+    constant = {hashlib.blake2b(vector.tobytes(), digest_size=16).digest()
+                for vector in (numpy.zeros(arguments.words, dtype=numpy.uint64),
+                               ~numpy.zeros(arguments.words, dtype=numpy.uint64))}
     say(f"{len(old.cells)} cells before, {len(new.cells)} after", flush=True)
 
     # Compare the registers, clock gates and macros pin by pin
@@ -444,10 +462,24 @@ def run(arguments):
                 and new_signature.get(net) != old_signature.get(old_pins.get(pin))]
         if pins:
             changed[key] = pins
+    # Take every bit of a changed register bus as changed
+    # Random patterns can miss a rare difference in one bit or lane, and a
+    # register rebuilt from the new netlist is right either way.
+    def bus(key):
+        return re.sub(r"\[\d+\]", "[]", key)
+
+    changed_buses = {bus(key) for key in changed}
+    forced = set()
+    for key in sorted(set(old_registers) & set(new_registers)):
+        if key not in changed and bus(key) in changed_buses:
+            master, pins = new.cells[new_registers[key]]
+            changed[key] = [pin for pin in pins if not is_output(master, pin) and pin not in CLOCK_PINS]
+            forced.add(key)
     for pin in sorted(new.outputs):
         if new_signature.get(pin) != old_signature.get(pin):
             sys.exit(f"eco_cones: output port {pin} has new logic, which this stage does not rewire")
-    say(f"{len(changed)} registers changed, {len(added)} added, {len(removed)} removed", flush=True)
+    say(f"{len(changed)} registers changed ({len(forced)} of them by their bus), {len(added)} added, "
+        f"{len(removed)} removed", flush=True)
     for title, keys in (("changed", sorted(changed)), ("added", added), ("removed", removed)):
         groups = collections.Counter(re.sub(r"\[\d+\]$", "", re.sub(r"g_lane\[\d+\]", "g_lane[*]", key)) for key in keys)
         for group, count in sorted(groups.items()):
@@ -456,37 +488,26 @@ def run(arguments):
     say(f"reading {arguments.def_file}", flush=True)
     layout = Layout(arguments.def_file)
     edit = Edit(layout)
+
+    # Simulate the layout itself, whose repairs moved and resized gates
+    layout_signature = simulation.compute(LayoutNetlist(layout))
+    layout_by_signature = collections.defaultdict(list)
+    for net, signature in layout_signature.items():
+        if signature not in constant and net in layout.driver:
+            layout_by_signature[signature].append(net)
     port_nets = layout.port_nets()
     clock_nets = {net for net, use in layout.use.items() if use == "CLOCK"}
-
-    # Map a net of the old netlist into the layout by its driver's name
-    def layout_net(old_net, depth=0):
-        if old_net in old.inputs:
-            return layout.ports.get(old_net)
-        if old_net in old.assign:
-            return layout_net(old.assign[old_net], depth + 1)
-        if old_net not in old.driver or depth > 32:
-            return None
-        inst, pin = old.driver[old_net]
-        if inst in layout.components:
-            return layout.net_of.get((inst, pin))
-        master, pins = old.cells[inst]
-        if BUFFER.search(master) and "A" in pins:
-            return layout_net(pins["A"], depth + 1)
-        return None
 
     # Copy the logic of a new net that the layout lacks, down to matched nets
     resolved = {}
     copied = []
 
-    def resolve(new_net):
+    def resolve(new_net, copy=False):
         if new_net in resolved:
             return resolved[new_net]
-        for old_net in old_by_signature.get(new_signature.get(new_net), []):
-            net = layout_net(old_net)
-            if net is not None:
-                resolved[new_net] = net
-                return net
+        for net in [] if copy else layout_by_signature.get(new_signature.get(new_net), []):
+            resolved[new_net] = net
+            return net
         if new_net in new.assign:
             resolved[new_net] = resolve(new.assign[new_net])
             return resolved[new_net]
@@ -544,7 +565,9 @@ def run(arguments):
         for pin in pins:
             if pin in CLOCK_PINS:
                 sys.exit(f"eco_cones: the clock of {inst} changes")
-            edit.connect(inst, pin, resolve(new_pins[pin]))
+            net = new_pins[pin]
+            forced_copy = key in forced and net in new.driver and not new.boundary(new.driver[net][0])
+            edit.connect(inst, pin, resolve(net, copy=forced_copy))
             rewired += 1
     say(f"{len(copied)} gates copied, {rewired} register pins rewired", flush=True)
 
@@ -691,12 +714,27 @@ def run(arguments):
                     found += copies(output)
         return found
 
+    # A new flop's reset comes from the copy that its clock leaf's flops use,
+    # so that recovery and removal match theirs
+    def sibling_choice(name, pin, choices):
+        leaf = layout.net_of.get((name, "CLK"))
+        votes = collections.Counter(layout.net_of.get((other, pin)) for other, other_pin in layout.loads.get(leaf, [])
+                                    if other_pin == "CLK" and other != name)
+        ranked = [net for net, _ in votes.most_common() if net in choices]
+        return ranked[0] if ranked else None
+
     for name in list(edit.added):
         for key in list(layout.pins[name]):
             net = layout.net_of[key]
             if is_output(layout.master(name), key[1]) or key[1] in CLOCK_PINS or net in edit.new_nets:
                 continue
-            best = nearest_driver(copies(net), layout.location(name))
+            root = net
+            while root in layout.driver and BUFFER.search(layout.master(layout.driver[root][0])) \
+                    and root not in clock_nets:
+                root = layout.net_of.get((layout.driver[root][0], "A"), root)
+            choices = copies(root)
+            best = sibling_choice(name, key[1], choices) if key[1] in ("RESET_B", "SET_B") else None
+            best = best or nearest_driver(choices, layout.location(name))
             if best != net:
                 edit.connect(name, key[1], best)
 
@@ -876,7 +914,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the release")
     parser.add_argument("--tcl", required=True, help="edit commands to write")
     parser.add_argument("--liberty", required=True, help="cell library with the functions")
-    parser.add_argument("--words", type=int, default=256, help="64-pattern words of random simulation")
+    parser.add_argument("--words", type=int, default=2048, help="64-pattern words of random simulation")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--chains", type=int, default=7, help="core scan chains")
     parser.add_argument("--enable-fanout", type=int, default=28)
