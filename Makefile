@@ -161,6 +161,7 @@ ci-selftests:
 ci-budget: budget-model
 	signoff run $(BUDGET_CONFIG) --only lock,design,bench -j $(NUM_CORES) \
 	    -D build=$(BUILD) --out $(CI_OUT)/budget
+	$(MAKE) --no-print-directory budget-hold
 
 ci-early: $(LAYOUT_RESULTS)/3_3_place_gp.def
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) --early $< --out $(CI_OUT)/early
