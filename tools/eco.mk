@@ -1,15 +1,18 @@
 # Layout of the functional ECO budget: laypnr on the routed release
 
-BUDGET_LAYOUT_DIR = $(abspath $(BUDGET))/layout
+# The Makefile names the budget folder after this file is read, so the
+# targets below take the folder from BUILD.
+BUDGET_DIR = $(abspath $(BUILD))/budget
+BUDGET_LAYOUT_DIR = $(BUDGET_DIR)/layout
 BUDGET_RESULTS = $(BUDGET_LAYOUT_DIR)/results/sky130hd/photon_compressor/base
 BUDGET_REPORTS = $(BUDGET_LAYOUT_DIR)/reports/sky130hd/photon_compressor/base
 BUDGET_LOGS = $(BUDGET_LAYOUT_DIR)/logs/sky130hd/photon_compressor/base
 BUDGET_STAMPS = $(BUDGET_LAYOUT_DIR)/stamps
 BUDGET_STAGE = 7_eco
-BUDGET_SYNTH = $(BUDGET)/synth/photon_compressor.v
+BUDGET_SYNTH = $(BUDGET_DIR)/synth/photon_compressor.v
 BUDGET_EDITS = $(BUDGET_RESULTS)/eco_edits.tcl
 BUDGET_ODB = $(BUDGET_RESULTS)/$(BUDGET_STAGE).odb
-BUDGET_FINAL_DIR = $(abspath $(BUDGET))/final
+BUDGET_FINAL_DIR = $(BUDGET_DIR)/final
 BUDGET_FINAL = $(addprefix $(BUDGET_FINAL_DIR)/photon_compressor,.odb .def .gds .v _synth.v)
 BUDGET_ANTENNA_ROUNDS = 3
 
@@ -102,13 +105,13 @@ budget-clock-report: $(BUDGET_ODB)
 
 # Floorplan and scan check, scan shift, reset run and clock report of the ECO
 # Every check runs, and the target fails if any of them failed.
-BUDGET_CHECKS_FAILED = $(BUDGET)/checks.failed
+BUDGET_CHECKS_FAILED = $(BUDGET_DIR)/checks.failed
 budget-checks: $(BUDGET_FINAL)
 	@rm -f $(BUDGET_CHECKS_FAILED)
 	-$(LAYOUT_CHECK) --def $(BUDGET_FINAL_DIR)/photon_compressor.def || touch $(BUDGET_CHECKS_FAILED)
 	-$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUDGET_FINAL_DIR)/photon_compressor.v \
-	  SCAN_DIR=$(BUDGET)/scan_shift || touch $(BUDGET_CHECKS_FAILED)
+	  SCAN_DIR=$(BUDGET_DIR)/scan_shift || touch $(BUDGET_CHECKS_FAILED)
 	-$(MAKE) --no-print-directory reset-x-netlist RESET_X_NETLIST=$(BUDGET_FINAL_DIR)/photon_compressor.v \
-	  RESET_X_DIR=$(BUDGET)/reset_x || touch $(BUDGET_CHECKS_FAILED)
+	  RESET_X_DIR=$(BUDGET_DIR)/reset_x || touch $(BUDGET_CHECKS_FAILED)
 	-$(MAKE) --no-print-directory budget-clock-report || touch $(BUDGET_CHECKS_FAILED)
 	@test ! -e $(BUDGET_CHECKS_FAILED) && echo "budget-checks: PASS" || { echo "budget-checks: FAIL"; exit 1; }
