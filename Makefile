@@ -49,6 +49,7 @@ signoff: $(LAYOUT_FINAL) $(CELLS_LISTS)
 	@rm -f $(SIGNOFF_FAILED)
 	-signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
 	-$(MAKE) --no-print-directory clock-report STAGE=7_eco || touch $(SIGNOFF_FAILED)
+	-$(LAYOUT_CHECK) --def $(LAYOUT_FINAL_DIR)/photon_compressor.def || touch $(SIGNOFF_FAILED)
 	-$(PYTHON) flow/offlist_count.py --approved $(CELLS_DIR)/approved.txt \
 	    --clock-cells $(CELLS_DIR)/clock_cells.txt $(LAYOUT_FINAL_DIR)/photon_compressor.def || touch $(SIGNOFF_FAILED)
 	-$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_FINAL_DIR)/photon_compressor.v || touch $(SIGNOFF_FAILED)

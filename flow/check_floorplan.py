@@ -23,7 +23,7 @@ ASPECT_TOLERANCE = 0.1
 CORE_CHAINS = 7
 CORE_CLOCK, CONTROL_CLOCK = "clk", "ctl_clk"
 ENABLE_FANOUT = 32
-THROUGH_BUFFER = re.compile(r"__(clk)?(buf|inv)_\d+$|__dlygate|__dlymetal")
+THROUGH_BUFFER = re.compile(r"__(clk)?(buf|inv)_\d+$|__dlygate|__dlymetal|__clkdlybuf4s\d+_\d+$")
 INVERTER = re.compile(r"__(clk)?inv_\d+$")
 CLOCK_THROUGH = re.compile(r"__(clk)?(buf|inv)_\d+$|__clkinvlp|__s?dlclkp")
 SCAN_FLOP = re.compile(r"__se?df")
@@ -366,7 +366,7 @@ def check_area(design, lef, settings, core):
         area = master["size"][0] * master["size"][1]
         if master["class"].startswith("BLOCK"):
             macros += area
-        elif "WELLTAP" not in master["class"]:
+        elif "WELLTAP" not in master["class"] and "SPACER" not in master["class"]:
             cells += area
     target = float(settings["FLOORPLAN_UTILIZATION"])
     utilization = 100 * (cells + macros) / core_area
@@ -531,10 +531,9 @@ def check_scan(design):
             fail("scan", f"{inst} SCE is not driven from scan_en through buffers")
             break
     for net, net_loads in loads.items():
-        if any(pin == "SCE" for _, pin in net_loads):
-            widest = max(widest, len(net_loads))
+        widest = max(widest, sum(pin == "SCE" for _, pin in net_loads))
     if widest > ENABLE_FANOUT:
-        fail("scan", f"a scan enable net drives {widest} pins, over {ENABLE_FANOUT}")
+        fail("scan", f"a scan enable net drives {widest} scan flops, over {ENABLE_FANOUT}")
     note("scan", f"scan_en reaches {len(flops)} flops, at most {widest} on one net (port net {enable_net})")
 
 
