@@ -139,6 +139,12 @@ budget-model: $(BUDGET_DESIGN)
 budget-synth: $(BUDGET_DESIGN)
 	$(MAKE) --no-print-directory synth BUILD=$(BUDGET) SYNTH_SOURCES="$(BUDGET_SOURCES)"
 
+# Rewrite the frozen table's exceptions of the ECO from its edits and layout
+.PHONY: budget-frozen
+budget-frozen: $(LAYOUT_FINAL) $(BUDGET_FINAL)
+	$(PYTHON) flow/frozen_except.py --start $(LAYOUT_FINAL_DIR)/photon_compressor.def \
+	    --eco $(BUDGET_FINAL_DIR)/photon_compressor.def --edits $(BUDGET_EDITS) --toml $(BUDGET_CONFIG)
+
 # Continuous integration, the test command of the README
 CI_OUT = $(BUILD)/signoff/ci
 .PHONY: ci ci-model ci-function ci-selftests ci-early
