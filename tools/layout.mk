@@ -265,8 +265,10 @@ HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/photon_compres
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/photon_compressor_$(mode).sdc)
 HANDOFF_SIGNOFF = signoff/photon_compressor.toml signoff/photon_compressor.limits.toml
 HANDOFF_STAMPED = $(addprefix $(HANDOFF_DIR)/photon_compressor,.gds .lef .v) $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) \
-  $(HANDOFF_SDC) $(HANDOFF_DIR)/signoff/photon_compressor.toml
-HANDOFF_VIEWS = $(HANDOFF_STAMPED) $(HANDOFF_DIR)/signoff/photon_compressor.limits.toml $(HANDOFF_DIR)/README.rst
+  $(HANDOFF_SDC) $(addprefix $(HANDOFF_DIR)/signoff/,$(notdir $(filter-out %.limits.toml,$(HANDOFF_SIGNOFF))))
+HANDOFF_VIEWS = $(HANDOFF_STAMPED) $(addprefix $(HANDOFF_DIR)/signoff/,$(notdir $(filter %.limits.toml,$(HANDOFF_SIGNOFF)))) \
+  $(HANDOFF_DIR)/README.rst
+HANDOFF_STAMP = $(LAYOUT_STAMPS)/handoff.sha
 HANDOFF_VIEW_SDC = $(abspath constraints/func.sdc)
 HANDOFF_INPUTS = flow/handoff.tcl flow/handoff_check.py doc/interface.rst $(HANDOFF_SIGNOFF) \
   $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
@@ -275,7 +277,7 @@ HANDOFF_SCRIPT = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF
   LEF_FILES="$(LAYOUT_PLATFORM_LEFS) $(LAYOUT_SRAM_LEFS)" DEF_FILE=$(word 1,$(HANDOFF_FINAL)) \
   $(LAYOUT_SCRIPT) $(CURDIR)/flow/handoff.tcl
 
-$(LAYOUT_STAMPS)/handoff.sha: layout-force
+$(HANDOFF_STAMP): layout-force
 	$(call layout_stamp,$(HANDOFF_INPUTS))
 
 # One session by log name, session kind and cell library, with its own settings
@@ -292,7 +294,7 @@ handoff_corner = HANDOFF_CORNER=$(1) SDC_FILE=$(HANDOFF_VIEW_SDC) HANDOFF_PARASI
 # A mode's constraints, timed on the slow corner's parasitics
 handoff_mode_sdc = SDC_FILE=$(abspath constraints/$(1).sdc) HANDOFF_SPEF=$(HANDOFF_DIR)/photon_compressor_ss_100C_1v60.spef
 
-$(HANDOFF_VIEWS) &: $(HANDOFF_FINAL) $(MACRO_LEFS) $(MACRO_LIBERTY) $(LAYOUT_STAMPS)/handoff.sha
+$(HANDOFF_VIEWS) &: $(HANDOFF_FINAL) $(MACRO_LEFS) $(MACRO_LIBERTY) $(HANDOFF_STAMP)
 	@test -n "$(HANDOFF_COMMIT)" || (echo "handoff: no commit from git describe"; exit 1)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK) $(LAYOUT_LOGS)
 	$(PYTHON) flow/handoff_check.py --interface doc/interface.rst --port-order > $(HANDOFF_PORT_ORDER)
