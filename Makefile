@@ -145,6 +145,16 @@ budget-frozen: $(LAYOUT_FINAL) $(BUDGET_FINAL)
 	$(PYTHON) flow/frozen_except.py --start $(LAYOUT_FINAL_DIR)/photon_compressor.def \
 	    --eco $(BUDGET_FINAL_DIR)/photon_compressor.def --edits $(BUDGET_EDITS) --toml $(BUDGET_CONFIG)
 
+# Hand-off views of the ECO's layout, by the release's rules in folders of its own
+BUDGET_HANDOFF = HANDOFF_DIR=$(abspath $(BUDGET))/handoff HANDOFF_WORK=$(BUDGET_LAYOUT_DIR)/handoff \
+  HANDOFF_FINAL_DIR=$(BUDGET_FINAL_DIR) HANDOFF_CLOCK_REPORT=$(BUDGET_REPORTS)/7_eco_clock.rpt \
+  HANDOFF_SIGNOFF="$(BUDGET_CONFIG) signoff/photon_compressor.limits.toml" \
+  HANDOFF_STAMP=$(BUDGET_STAMPS)/handoff.sha LAYOUT_LOGS=$(BUDGET_LOGS)
+.PHONY: budget-handoff
+budget-handoff: $(BUDGET_FINAL)
+	$(MAKE) --no-print-directory budget-clock-report
+	$(MAKE) --no-print-directory handoff $(BUDGET_HANDOFF)
+
 # Continuous integration, the test command of the README
 CI_OUT = $(BUILD)/signoff/ci
 .PHONY: ci ci-model ci-function ci-selftests ci-early

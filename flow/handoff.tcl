@@ -217,8 +217,13 @@ foreach corner $corners {
 foreach mode $modes {
   lappend entries ${design}_$mode.sdc "constraints, $mode mode" "first line"
 }
-lappend entries signoff/$design.toml "sign-off configuration" "first line" \
-  signoff/$design.limits.toml "sign-off limits, copied unchanged because they are locked" "none"
+foreach path $::env(SIGNOFF_FILES) {
+  if {[string match *.limits.toml $path]} {
+    lappend entries signoff/[file tail $path] "sign-off limits, copied unchanged because they are locked" "none"
+  } else {
+    lappend entries signoff/[file tail $path] "sign-off configuration" "first line"
+  }
+}
 set handle [open $views/README.rst w]
 puts $handle "$design hand-off views"
 puts $handle [string repeat = [string length "$design hand-off views"]]
