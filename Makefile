@@ -153,7 +153,7 @@ BUDGET_HANDOFF = HANDOFF_DIR=$(abspath $(BUDGET))/handoff HANDOFF_WORK=$(BUDGET_
 .PHONY: budget-handoff
 budget-handoff: $(BUDGET_FINAL)
 	$(MAKE) --no-print-directory budget-clock-report
-	$(MAKE) --no-print-directory handoff $(BUDGET_HANDOFF)
+	$(MAKE) --no-print-directory handoff HANDOFF_BUDGET=0 $(BUDGET_HANDOFF)
 
 # Continuous integration, the test command of the README
 CI_OUT = $(BUILD)/signoff/ci
@@ -189,8 +189,11 @@ HANDOFF_CHECK = $(PYTHON) flow/handoff_check.py --interface doc/interface.rst --
   --clock-report $(HANDOFF_CLOCK_REPORT) --sdc $(HANDOFF_VIEW_SDC) \
   --kit-liberty $(LAYOUT_SLOW_LIB) $(LAYOUT_TYPICAL_LIB) $(LAYOUT_FAST_LIB)
 HANDOFF_LEF = $(HANDOFF_DIR)/photon_compressor.lef
+# The views of release 1.0 come first, then those of the ECO budget.
+HANDOFF_BUDGET ?= 1
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CLOCK_REPORT)
 	$(HANDOFF_CHECK) --lef $(HANDOFF_LEF) --liberty $(HANDOFF_LIBERTY) --stamped $(HANDOFF_STAMPED)
+	$(if $(filter 1,$(HANDOFF_BUDGET)),$(MAKE) --no-print-directory budget-handoff)
 
 # Run the view check on a damaged copy, which it must refuse with the given message
 HANDOFF_SELFTEST = $(HANDOFF_WORK)/selftest
