@@ -66,7 +66,10 @@ proc touch {net} {
 proc eco_net {name} {
   odb::dbNet_create [ord::get_db_block] $name
 }
+# Brackets in a new register's name are stored escaped, as the DEF reader stores
+# those of every other register, so that timing finds its pins in the parasitics.
 proc eco_cell {name master x y} {
+  set name [string map {[ \\[ ] \\]} $name]
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   if {$inst eq "NULL"} {
     utl::error FLW 971 "cannot add $name ($master)"
