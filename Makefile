@@ -242,8 +242,13 @@ instance-classes:
 	$(PYTHON) flow/instance_classes.py $(LAYOUT_FINAL_DIR)/photon_compressor.def --selftest \
 	    --lef $(CELLS_LEF) $(foreach name,$(MACRO_NAMES),$(KIT)/sky130_sram_macros/lef/$(name).lef)
 
-# Picture of the routed layout for the README, scaled down from the final picture
-doc/layout.png: $(LAYOUT_FINAL_PICTURE)
+# Picture of release 1.1's routed layout for the README, scaled down
+BUDGET_PICTURE = $(BUDGET_FINAL_DIR)/photon_compressor.png
+$(BUDGET_PICTURE): $(BUDGET_FINAL) flow/picture.tcl
+	LEF_FILES="$(LAYOUT_PLATFORM_LEFS) $(LAYOUT_SRAM_LEFS)" DEF_FILE=$(BUDGET_FINAL_DIR)/photon_compressor.def PICTURE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/picture.tcl
+
+doc/layout.png: $(BUDGET_PICTURE)
 	convert $< -resize 1000x -strip $@
 
 .PHONY: doc-picture
