@@ -108,7 +108,7 @@ BUDGET = $(BUILD)/budget
 BUDGET_SRC = $(BUDGET)/src
 BUDGET_PATCH = eco/budget/budget.patch
 BUDGET_TREES = rtl model tb tests/cases doc
-BUDGET_BASE = design.json $(sort $(wildcard $(addsuffix /*,$(BUDGET_TREES))))
+BUDGET_BASE = design.json $(sort $(wildcard $(addsuffix /*,$(filter-out doc,$(BUDGET_TREES))) doc/*.rst))
 BUDGET_DESIGN = $(BUDGET_SRC)/design.json
 BUDGET_CONFIG = signoff/photon_compressor_budget.toml
 
