@@ -847,6 +847,11 @@ each lane's one gate became four with the same enable (commit ``ee75b9d``). The
 behaviour is unchanged, the testbench passes and the netlist is proved equal to
 the RTL.
 
+Release 1.1 changes the RTL only through the functional ECO ``budget``. Its RTL,
+model, cases and testbench changes are one patch, ``eco/budget/budget.patch``,
+which ``make`` applies to a copy in the build folder, so ``rtl/`` stays that of
+release 1.0 and ``make`` still rebuilds release 1.0.
+
 Known limitations
 -----------------
 
