@@ -17,3 +17,21 @@ photon_compressor,sustained_throughput_ratio,1.07591
 photon_compressor,synth_cells,32361
 photon_compressor,timed_endpoints,53609
 photon_compressor,wire_length_um,1.84005e+06
+photon_compressor_budget,bench_cycles,68069
+photon_compressor_budget,bench_lanes,4
+photon_compressor_budget,bench_pixels_per_cycle,0.537956
+photon_compressor_budget,cell_area_um2,411233
+photon_compressor_budget,core_area_um2,4.22649e+06
+photon_compressor_budget,die_area_um2,4.37518e+06
+photon_compressor_budget,excepted_endpoints,5980
+photon_compressor_budget,exceptions,26
+photon_compressor_budget,hold_slack_ns,0.098258
+photon_compressor_budget,max_delays_ns,13.333
+photon_compressor_budget,multicycles,3
+photon_compressor_budget,period_ns,13.333
+photon_compressor_budget,power_mw,74.9249
+photon_compressor_budget,setup_slack_ns,0.374506
+photon_compressor_budget,sustained_throughput_ratio,1.07591
+photon_compressor_budget,synth_cells,32383
+photon_compressor_budget,timed_endpoints,53501
+photon_compressor_budget,wire_length_um,1.92576e+06
