@@ -11,6 +11,56 @@ The ports and their protocols are in the interface specification
 (``doc/interface.rst``), and the outline and macro placement in the specification
 (``doc/specification.rst``, section Floorplan).
 
+Release 1.1
+-----------
+
+Release 1.1 is the functional ECO ``budget`` on the routed layout of release
+1.0. It changes the lane's budget rule so that a plane is kept coded wherever
+its codeword fits (specification, section "Budget rule of release 1.1"). For
+the chip, the following holds:
+
+* The outline, the pins, their order and layers, the power grid and its feed
+  points, the clock spine and the clock ports are those of release 1.0. The
+  sign-off command's frozen check holds ports, pins, pin order, outline, clock
+  tree and placement to release 1.0's layout, with the removed gates and the
+  lanes' changed count registers named as exceptions.
+* The stream format is unchanged. Only the first raw sample ``r`` in a header
+  takes other values (interface, section Output stream), and a decoder of
+  release 1.0 reads the stream. The ``ID`` register reads the same in both
+  releases, so software cannot tell them apart by it.
+* The scan chains hold 1,113 or 1,114 flops in chains 0 to 6 and 287 in chain 7,
+  in place of 1,115 or 1,116, and keep their heads and ends.
+* The figures below moved. Take the timing views and parasitics of release 1.1
+  from ``build/budget/handoff/``, which ``make handoff`` builds after release
+  1.0's views.
+
+.. list-table:: Figures of the two releases from their sign-off runs and clock
+   reports
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup slack, functional mode, slow corner (ns)
+     - +1.567
+     - +0.375
+   * - Hold slack, fast corner (ns)
+     - +0.097
+     - +0.098
+   * - ``clk`` arrival at the slow corner, minimum, mean, maximum (ns)
+     - 1.657, 2.756, 3.267
+     - 1.656, 2.764, 3.303
+   * - Port registers from the mean, slow corner (ns)
+     - -0.200
+     - -0.221
+   * - Static IR drop (%)
+     - 1.25
+     - 1.25
+
+The setup slack of release 1.1 lies on the new keep test, which follows the
+code register's carry in each lane (specification, section "Budget rule of
+release 1.1"). It is inside the block and does not reach a port.
+
 Hand-off views
 --------------
 
