@@ -99,3 +99,23 @@ near an SRAM rests on its typical-only view.
      - 0
      - 412,350
      - ``final_signoff.rst``
+   * - ECO budget, first complete layout
+     - ``d4c2b81``
+     - full sign-off
+     - +0.471
+     - 0
+     - +0.098
+     - not recorded
+     - 0
+     - 411,233
+     - ``eco_budget.rst``
+   * - Release 1.1 build, clean checkout
+     - ``7aa8da8``
+     - full sign-off
+     - +0.375
+     - 0
+     - +0.098
+     - 29 tracks over the adjusted capacity on 27 edges at incremental global route
+     - 0
+     - 411,233
+     - ``eco_budget.rst``
