@@ -15,9 +15,9 @@ Release 1.1
 -----------
 
 Release 1.1 is the functional ECO ``budget`` on the routed layout of release
-1.0. It changes the lane's budget rule so that a plane is kept coded wherever
-its codeword fits (specification, section "Budget rule of release 1.1"). For
-the chip, the following holds:
+1.0. It changes the lane's budget rule so that far fewer planes are sent raw
+although their codeword fits (specification, section "Budget rule of release
+1.1"). For the chip, the following holds:
 
 * The outline, the pins, their order and layers, the power grid and its feed
   points, the clock spine and the clock ports are those of release 1.0. The
