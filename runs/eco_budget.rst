@@ -251,6 +251,11 @@ recorded figures:
 Nothing was open. The lock check had nothing to compare in a clone without the
 lock beside it; the same limits are included by both configurations.
 
+``make handoff`` on the same build, at commit ``363293c``, then built release
+1.0's views and release 1.1's, and the view check passed on both. The ECO's slow
+timing view gives ``clk`` tree paths of 1.658 to 3.306 ns against the clock
+report's 1.656 to 3.303 ns.
+
 Not run or open
 ---------------
 
