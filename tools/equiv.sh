@@ -2,7 +2,7 @@
 # Equivalence of a netlist with the RTL
 #
 # Usage: equiv.sh WORK NETLIST [STAGES]. The environment gives EQUIV_TOP, EQUIV_SOURCES,
-# EQUIV_LIBERTY, EQUIV_APPROVED, EQUIV_THREADS and EQUIV_WALL_S.
+# EQUIV_LIBERTY, EQUIV_APPROVED, EQUIV_THREADS and EQUIV_WALL_S, and optionally EQUIV_DEFINES.
 set -euo pipefail
 
 root=$(pwd)
@@ -25,6 +25,7 @@ echo "equiv: working in $work"
 # Write the reference without the scan outputs, which layout joins to the chains
 lib_words=()
 for file in $liberty; do lib_words+=(--lib "$file"); done
+for define in ${EQUIV_DEFINES:-}; do lib_words+=(-D "$define"); done
 echo "equiv: writing the reference of $top"
 gatesyn ref --top "$top" "${lib_words[@]}" --remove-port scan_out --threads "$EQUIV_THREADS" \
     --findings ref/findings.txt -o ref/ref.v $sources > ref/ref.log 2>&1 || { cat ref/ref.log; exit 1; }

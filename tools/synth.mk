@@ -53,6 +53,7 @@ SYNTH_TOP ?= photon_compressor
 SYNTH_THREADS ?= 4
 SYNTH_DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SYNTH_SOURCES ?= $(or $(SYNTH_DESIGN_FILES),$(sort $(wildcard rtl/*.sv)))
+SYNTH_DEFINES ?=
 SYNTH_SDC ?= constraints/func.sdc
 SYNTH_LIBERTY := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SYNTH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
@@ -63,7 +64,7 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
 $(SYNTH_DIR)/inputs.sha256: $(SYNTH_SOURCES) $(SYNTH_SDC) /opt/signoff/sdc.tcl tools/synth.tcl \
         $(CELLS_DIR)/dont_use.txt $(SYNTH_LIBERTY) $(MACRO_LIBERTY) $(SYNTH_LEF) FORCE
-	$(call content_stamp,$(SYNTH_VERSION) top $(SYNTH_TOP) threads $(SYNTH_THREADS))
+	$(call content_stamp,$(SYNTH_VERSION) top $(SYNTH_TOP) threads $(SYNTH_THREADS)$(if $(SYNTH_DEFINES), defines $(SYNTH_DEFINES)))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@test -n "$(SYNTH_SOURCES)" || { echo "synth: no RTL found"; exit 1; }
@@ -71,7 +72,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@echo "synth: $(SYNTH_TOP) from $(words $(SYNTH_SOURCES)) files, log in $(SYNTH_DIR)/synth.log"
 	gatesyn tools/synth.tcl top $(SYNTH_TOP) sources "$(SYNTH_SOURCES)" sdc $(SYNTH_SDC) \
 	    liberty $(SYNTH_LIBERTY) macro_liberty "$(MACRO_LIBERTY)" lef $(SYNTH_LEF) \
-	    dont_use $(CELLS_DIR)/dont_use.txt threads $(SYNTH_THREADS) netlist $@ \
+	    dont_use $(CELLS_DIR)/dont_use.txt threads $(SYNTH_THREADS) netlist $@ defines "$(SYNTH_DEFINES)" \
 	    stages $(SYNTH_STAGES) reports $(SYNTH_DIR)/reports > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E '^synth:|FLOW-04[0-2]|^(cells|registers|area|worst slack|total negative slack) ' $(SYNTH_DIR)/synth.log
@@ -101,14 +102,14 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 3600
 EQUIV_ROOT = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
 PLACED_NETLIST ?= $(BUILD)/place/$(SYNTH_TOP).v
-EQUIV_ENV = EQUIV_TOP=$(SYNTH_TOP) EQUIV_SOURCES="$(SYNTH_SOURCES)" \
+EQUIV_ENV = EQUIV_TOP=$(SYNTH_TOP) EQUIV_SOURCES="$(SYNTH_SOURCES)" EQUIV_DEFINES="$(SYNTH_DEFINES)" \
     EQUIV_LIBERTY="$(SYNTH_LIBERTY) $(MACRO_LIBERTY)" EQUIV_APPROVED=$(CELLS_DIR)/approved.txt \
     EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S)
 EQUIV_INPUTS := $(SYNTH_SOURCES) $(SYNTH_LIBERTY) $(MACRO_LIBERTY) $(CELLS_DIR)/approved.txt \
     tools/equiv.sh tools/strip_ports.py
 
 $(BUILD)/equiv/synth.sha256: $(EQUIV_INPUTS) $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(shell eqcheck --version 2>/dev/null) $(EQUIV_WALL_S))
+	$(call content_stamp,$(shell eqcheck --version 2>/dev/null) $(EQUIV_WALL_S)$(if $(SYNTH_DEFINES), defines $(SYNTH_DEFINES)))
 
 $(BUILD)/equiv/synth.pass: $(BUILD)/equiv/synth.sha256
 	@rm -f $@
@@ -116,7 +117,7 @@ $(BUILD)/equiv/synth.pass: $(BUILD)/equiv/synth.sha256
 	@touch $@
 
 $(BUILD)/equiv/placed.sha256: $(EQUIV_INPUTS) $(PLACED_NETLIST) FORCE
-	$(call content_stamp,$(shell eqcheck --version 2>/dev/null) $(EQUIV_WALL_S))
+	$(call content_stamp,$(shell eqcheck --version 2>/dev/null) $(EQUIV_WALL_S)$(if $(SYNTH_DEFINES), defines $(SYNTH_DEFINES)))
 
 $(BUILD)/equiv/placed.pass: $(BUILD)/equiv/placed.sha256
 	@rm -f $@

@@ -1,7 +1,7 @@
 # Synthesis of the compressor channel
 #
 # Words after the script name, as key value pairs: top, sources, sdc, liberty, macro_liberty,
-# lef, dont_use, threads, netlist, stages, reports.
+# lef, dont_use, threads, netlist, stages, reports, and optionally defines (NAME=VALUE words).
 
 set options [dict create {*}$argv]
 foreach key {top sources sdc liberty macro_liberty lef dont_use threads netlist stages reports} {
@@ -49,7 +49,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the design
-read_rtl -top [dict get $options top] {*}[dict get $options sources]
+set define_options {}
+if {[dict exists $options defines]} {
+    foreach define [dict get $options defines] { lappend define_options -define $define }
+}
+read_rtl -top [dict get $options top] {*}$define_options {*}[dict get $options sources]
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
 # Build for the slow corner
