@@ -852,6 +852,285 @@ model, cases and testbench changes are one patch, ``eco/budget/budget.patch``,
 which ``make`` applies to a copy in the build folder, so ``rtl/`` stays that of
 release 1.0 and ``make`` still rebuilds release 1.0.
 
+Full-rate derivative
+--------------------
+
+The full-rate derivative (``photon_compressor_full_rate``) is the channel of
+release 1.1 at eight lanes. It has the function of release 1.1, codes every
+plane of a stripe in one pass and sustains one pixel per cycle, the rate of
+ingest and of the calibration block. It is laid out anew in the frozen outline
+of release 1.0, so that the concentrator can take it in place of a four-lane
+channel without a change to its floorplan. It is a sign-off level of its own,
+configured by ``signoff/photon_compressor_full_rate.toml``, which includes the
+locked ``signoff/photon_compressor_full_rate.limits.toml``. Releases 1.0 and
+1.1 stay as they are.
+
+Sources and build
+~~~~~~~~~~~~~~~~~
+
+The derivative is built from a copy, as release 1.1 is. ``make`` copies the
+design into ``build/full_rate/src``, applies ``eco/budget/budget.patch`` and
+then any derivative patch in ``eco/full_rate/``, and adds the define
+``PHOTON_COMPRESSOR_LANES=8`` to the copy's design and bench, so that
+synthesis, simulation and equivalence all see eight lanes. No derivative patch
+exists, so the RTL is release 1.1's. ``rtl/``, ``tb/`` and ``eco/budget/`` are
+not edited for the derivative, and releases 1.0 and 1.1 still rebuild from the
+same checkout. An RTL change that the derivative needs would be a patch in
+``eco/full_rate/`` with a reason from a report, and the main testbench must
+still pass on it.
+
+Every build product of the derivative is under ``build/full_rate``. Its layout
+takes the channel's settings with the changes in ``flow/config_full_rate.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``make full-rate-copy``
+     - builds the patched copy with the define
+   * - ``make full-rate-TARGET``
+     - runs the channel's make target ``TARGET`` (for example ``synth``,
+       ``place``, ``clock-report``, ``equiv-placed``) on the derivative
+   * - ``make full-rate-signoff``
+     - builds the layout to GDS and runs the full sign-off
+   * - ``make full-rate-checks``
+     - runs the project's checks on the routed layout: clock report, floorplan
+       and scan check, off-list count, scan shift of every chain and the
+       four-state reset run
+   * - ``make full-rate-dense-ir``
+     - runs sign-off's power and IR checks with the dense run's activity (see
+       `Dense run`_)
+   * - ``make ci-full-rate``
+     - the derivative's part of ``make ci``: the dense case check and its
+       self-test, sign-off's lock, design and bench checks, the flow through
+       global placement with the floorplan and scan check, equivalence of the
+       placed netlist to the RTL and sign-off's early checks
+
+``make signoff`` runs ``full-rate-signoff``, ``full-rate-checks`` and
+``full-rate-dense-ir`` after releases 1.0 and 1.1.
+
+Size
+~~~~
+
+The first synthesis of the copy at eight lanes gave 58,433 cells, of which
+13,682 are registers. (The 58,847 cells in `Parameters`_ are from the first
+synthesis of the channel's RTL, before the freeze.) The locked configuration
+allows at most 130,000 cells, twice the 65,000 that are planned as placed.
+
+Utilization
+~~~~~~~~~~~
+
+The core is frozen, so the cell area sets the utilization rather than the
+outline. With every flop counted as its scan twin, the cells take 671,909 um2,
+of which scan adds 85,651 um2. With the 1,522,640 um2 of the seven macros this
+gives:
+
+.. code-block:: text
+
+   (671,909 + 1,522,640) / (3855.72 x 1096.16) = 2,194,549 / 4,226,490 = 51.9%
+
+At the channel's 45% the frozen core would leave only about 379,000 um2 for
+standard cells, which the four-lane channel already fills (388,809 um2). The
+floorplan and scan check therefore holds the derivative to 52%
+(``FLOORPLAN_UTILIZATION``) with its usual margin of 5 points below and 10
+above, and the frozen outline is the reason for the higher figure.
+
+Outline
+~~~~~~~
+
+The die is 3875.96 by 1128.80 um and the core runs from (10.12, 16.32) to
+(3865.84, 1112.48), as in `Floorplan`_. The layout takes the core as given
+through ``FLOORPLAN_FROZEN_CORE`` and fails unless it is a whole number of rows
+and sites (403 rows of 8,382 sites). The pins keep their layer, places, order
+and sides, and the seven macros keep their places and orientations. The
+sign-off ``[frozen]`` table holds the ports, pins, pin order and outline to
+release 1.0's routed DEF (``build/final/photon_compressor.def``).
+
+Eight lanes in step
+~~~~~~~~~~~~~~~~~~~
+
+At eight lanes every lane codes one plane of a stripe in one pass, and the
+context window gives all eight lanes the same decision index in the same
+cycle. The lanes therefore reach their raw-store words together, whatever
+their counts, and eight words meet at the segment arbiter, which writes one
+word per cycle.
+
+Word rate
+^^^^^^^^^
+
+A lane writes three kinds of words into its plane's segment share: codeword
+words, the 16 raw-store words of samples 0 to 511 (one for each 32 samples)
+and the raw words after a drop or a cut. One lane writes in one pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plane
+     - Codeword words
+     - Raw-store words
+     - Raw words
+     - Total
+   * - Coded whole
+     - up to 64
+     - 16
+     - 0
+     - up to 80
+   * - Cut at sample ``r``
+     - ``ceil(L / 4)``
+     - 16
+     - about ``(2048 - r) / 32``
+     - up to 80
+   * - Dropped at sample 512, bound
+     - up to 48
+     - 16
+     - 48
+     - 112
+   * - Dropped at sample 512, longest found
+     - 19
+     - 16
+     - 48
+     - 83
+
+The bound of 48 codeword words is the storage below the raw store. The model
+check ``early`` of the patched copy (``python3 model/review_checks.py early``,
+run by ``make budget-model``) finds no codeword longer than 73 bytes before
+decision 512 by random, greedy and hill-climb search, so 19 words is the
+longest known.
+
+Eight planes write at most 896 words in the 2,048 cycles of a stripe, 0.44 of
+the arbiter's rate, and the longest known case writes 664 (0.32). The average
+rate is therefore not the limit. The bursts are, because the lanes write in
+step.
+
+Bursts and FIFO depth
+^^^^^^^^^^^^^^^^^^^^^
+
+Up to sample 511, every 32 samples, all eight lanes push their raw-store words
+in the same cycle. The arbiter is round-robin, so the last lane is granted 7
+cycles later, and every requesting lane is granted at least once in 8 cycles.
+One decision makes at most two bytes, so while a lane waits for its grant it
+forms at most 14 codeword bytes, which fill at most four words. Its FIFO then
+holds at most:
+
+.. code-block:: text
+
+   1 raw-store word + 4 codeword words + 1 spare word = 6 words <= 8
+
+The 8-word FIFO takes the in-step burst with any coding. Up to sample 511 the
+sustained load at the bound is one raw-store word and three codeword words per
+lane in 32 cycles, which is 32 words in 32 cycles for eight lanes, the
+arbiter's full rate. At the longest known codeword (19 words in 512 decisions)
+it is 0.55 of the rate. After sample 512 a lane writes at most one raw word per
+32 samples, or a kept codeword at one word per 32 decisions on average.
+
+The window hold is raised before a FIFO is full. A coding lane counts 17 bytes
+of margin and look-ahead (see `Segment buffer`_), so its hold is raised at the
+latest with four words queued, or with three when a raw-store word is due. The
+hold threshold, and not the FIFO depth, therefore sets when eight lanes in step
+stall. A deeper FIFO would remove a hold only together with a higher threshold,
+4 bytes more for each added word. The deepest lane FIFO of the dense run holds
+two words, below both limits, so the derivative needs neither.
+
+Dense run
+~~~~~~~~~
+
+The main testbench's workload leaves most lanes gated at eight lanes (planes 3
+to 7 are almost always empty at 0.1 to 0.3 photons per pixel), so it shows
+neither the word rate nor the current of eight lanes coding at once. The dense
+case does. It holds 16 stripes of one frame in ``tests/cases/dense.*``, written
+by ``tests/dense/gen_dense.py`` from release 1.1's model in the patched copy,
+four stripes of each kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stripes
+     - Counts
+     - Planes
+     - Packet words
+   * - 0 to 3
+     - bit 7 set and bits 0 to 6 equal; up to sample 511 each bit is the one
+       that makes the coder shift more, then noise
+     - 0 to 6 coded alike in every lane and dropped at 512, 7 coded whole
+     - 458 to 459
+   * - 4 to 7
+     - uniform over 0 to 255
+     - all dropped at 512
+     - 521
+   * - 8 to 11
+     - each bit set with a probability of 0.20 (plane 0) down to 0.06 (plane 7)
+     - all coded whole
+     - 312 to 328
+   * - 12 to 15
+     - zero for the first 28 columns (30 in stripe 12), then uniform
+     - all kept at 512 and cut later
+     - 513
+
+The generator asserts, from the model's own segments, that every plane of every
+stripe is set and is coded whole, cut or dropped as its kind requires. The
+pixels carry 60 units a photon, so the case writes ``ROUND = 0x0080_0444``.
+``make dense-case-check`` regenerates the case in memory and fails on any
+difference from the files, and ``make dense-case-selftest`` shows that the
+check fails on a copy with one expected word changed. Both run in CI.
+
+The dense testbench (``tests/dense/photon_compressor_dense_tb.sv``) programs
+``ROUND`` and ``CTRL``, feeds one pixel a cycle whenever ``pix_ready`` is high,
+holds ``out_ready`` high and compares every output word with the expected
+stream. It prints ``FIGURE dense_pixels_per_cycle``, counted as the main
+testbench counts its throughput. ``make dense-run`` runs it on the patched copy
+at eight lanes, wrapped in a probe (``tests/dense/photon_compressor_dense_probe.sv``)
+that counts the window-hold cycles and the deepest level of each lane FIFO.
+``DENSE_LANES=4`` runs it at release 1.1's four lanes. A wrong word fails the
+run, and a stall is reported as a figure.
+
+.. list-table:: Dense run (``make dense-run``, 16 stripes, 13.333 ns)
+   :header-rows: 1
+
+   * - Figure
+     - Eight lanes
+     - Four lanes
+   * - Pixels per cycle
+     - 1.000000 (32,768 in 32,768 cycles)
+     - 0.537956
+   * - Cycles with ``pix_ready`` low
+     - 0
+     - 28,144, in 14 runs of up to 2,048
+   * - Window hold cycles
+     - 0
+     - 0
+   * - Deepest lane FIFO (words)
+     - 2 in every lane
+     - 2 in every lane
+   * - Words compared
+     - 7,253
+     - 7,253
+
+The dense run does not stall at eight lanes, and it reaches neither the window
+hold nor the full-FIFO assertions, which only the ``fifo`` case reaches. At four
+lanes every stripe takes two passes, so ``pix_ready`` falls while both stripe
+slots are full. That is the rate of release 1.1, not a stall of the lanes.
+
+The dense testbench is an extra bench of the derivative's sign-off
+configuration (``+test=dense``), so the full sign-off runs it beside the main
+testbench. It is also the workload of a second sign-off run: the copy's
+``design_dense.json`` names it as the only bench, and
+``make full-rate-dense-ir`` runs sign-off's power and IR checks with its
+activity, in which all eight lanes code, against the same limit of 3% per rail.
+Its report is in ``build/signoff/full_rate_dense``.
+
+Scan
+~~~~
+
+The derivative has the channel's eight chains, stitched by the same rules.
+Chains 0 to 6 hold the core flops, 1,913 or 1,914 each, and chain 7 holds the
+287 flops of ``ctl_clk``, as in the channel.
+
+Placement and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. placement and clock tree: written from the layout runs
+
 Known limitations
 -----------------
 
@@ -982,3 +1261,42 @@ bench, it raises the hold for one cycle. No proof shows that the hold can never
 be raised at four lanes. The mutant run exercises the four-lane design only, so
 the mutant that holds the window's registered hold (``hold_q`` in
 ``context_window``) at 0 survives it.
+
+The full-rate derivative has the following known limitations.
+
+* Its main testbench runs at eight lanes, so the ``fifo`` case at the end of run
+  ``r2`` raises the window hold, and the mutant that holds ``u_window.hold_q``
+  at 0 is caught there, where it survives at four lanes. The dense run raises
+  no hold (see `Dense run`_), so the probe's count of window-hold cycles has
+  never been seen to count one. It has no positive test, and its zero rests on
+  the probe as written.
+* The mutant run on the main testbench at eight lanes catches 28 of 30 mutants
+  (93.3%) and 17 of 20 in control (85.0%). Five survive:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Mutant
+       - Logic
+       - Also in release 1.1
+     * - bit 5 of the write address of the context states inverted
+       - ``g_lane[4].u_lane.u_mq_coder.context_state``
+       - no
+     * - ``packer_position[2]`` stuck at 0 in the sum that gives the flush
+         length
+       - ``g_lane[6].u_lane.flush_length``
+       - no
+     * - ``raw_take`` stuck at 1
+       - ``g_lane[4].u_lane.raw_bits``
+       - no
+     * - ``reg_valid`` stuck at 1 as the condition of ``if (reg_last)``
+       - ``g_lane[1].u_lane.u_mq_coder.b_reg``
+       - yes
+     * - ``issue_head && !header_count[3]`` stuck at 1
+       - ``u_packer.last_word``
+       - yes
+
+  The three new survivors are in lanes 4 and 6, whose planes the workload
+  leaves nearly empty. The dense testbench codes every plane, but it is an extra
+  bench of the derivative's sign-off configuration and not part of that mutant
+  run. Whether it catches them is read from the derivative's sign-off run.
