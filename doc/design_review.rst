@@ -227,3 +227,93 @@ cases, and ``make budget-hold`` runs them with the window hold forced.
      - high
      - Flush bytes are never blocked, since they belong to a kept codeword.
      - ``r8`` and ``resets`` of the patched copy, compared with the model.
+
+Review of the full-rate derivative
+----------------------------------
+
+The full-rate derivative puts eight lanes in the frozen outline of release 1.0,
+an architecture change, so its plan had the same review from the requirements
+and the plan alone, against the budgets and at the limits. Rows D1 to D5 are
+the faults shown, and the plan was fixed as they say. The tests of this section
+run on the derivative's copy that ``make full-rate-copy`` builds, and the
+sections named are those of the specification's "Full-rate derivative".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - The IR-drop limit is to hold with eight lanes coding, but sign-off takes
+       its activity from the workload, where planes 3 to 7 are empty in almost
+       every stripe at 0.1 to 0.3 photons per pixel. About 2.4 of 8 lanes code,
+       so the grid is never checked at the current of eight coding lanes, about
+       three times the workload's lane current.
+     - high
+     - IR drop is also taken from a dense run in which every plane of every
+       stripe is coded, cut or dropped to raw. Met4 straps are added between the
+       met5 crossings if it needs them.
+     - Dense run (section "Dense run"), and ``make full-rate-dense-ir``, which
+       runs sign-off's power and IR checks of the derivative's layout with the
+       dense run's activity: IR drop at most 3% per rail. The result is in the
+       derivative's sign-off record.
+   * - D2
+     - Full rate is shown only on the workload, with two or three lanes
+       writing. With every plane coded, eight lanes write up to 896 words a
+       stripe through the one-word arbiter, and their raw-store words arrive in
+       step every 32 samples, an 8-word burst each time. Any window hold fails
+       the exact one pixel per cycle.
+     - high
+     - The lane FIFO depth for eight lanes in step is derived (section "Eight
+       lanes in step"): at most 6 of the 8 words, and the hold threshold, not
+       the depth, sets when the lanes stall. Throughput is also measured on the
+       dense run, and a stall there would be listed with its figure, since the
+       target stays on the workload. A deeper FIFO would be a derivative patch
+       with that reason.
+     - ``make dense-run`` at eight lanes: 1.000000 pixels per cycle, no window
+       hold, at most 2 words in a lane FIFO, and all 7,253 words compared word
+       for word with the model's stream. The dense testbench is also an extra
+       bench of the derivative's sign-off.
+   * - D3
+     - The clock spine is tapped along its length, so the pixel-input and
+       output-stream port registers would differ by about 1.3 ns, over the
+       300 ps of the port-register rule, and eight lanes deepen the east
+       subtree.
+     - none
+     - Not a fault of the built channel: release 1.1 measures its port
+       registers within 221 ps of the mean and its latest register at
+       3.303 ns. The derivative is held to the same limits by the clock report
+       on the placed design once the tree is built and on the routed layout.
+     - Clock report of the derivative (``make full-rate-clock-report
+       STAGE=4_cts`` and ``STAGE=7_eco``, and in ``make full-rate-checks``):
+       insertion delay at most 3.5 ns, port registers within 300 ps of the mean
+       (500 ps for scan and reset ports). Sign-off's ``clock_latency_ns`` goal.
+   * - D4
+     - 665,000 um2 of cells and 1,522,641 um2 of macros in the frozen core give
+       51.8% utilization at the start, and nothing says what the floorplan
+       check holds the derivative to.
+     - low
+     - The floorplan and scan check holds the derivative to 52%, with the frozen
+       outline as the reason (section "Utilization", 51.9% from the scan-counted
+       cell area of the first synthesis). Insertion delay and skew stay in the
+       clock report, since sign-off's figures count one level's registers and
+       the bounding box.
+     - Floorplan and scan check of the derivative at 52% in CI (``make
+       ci-full-rate``, on the placed layout) and in ``make signoff`` (``make
+       full-rate-checks``, on the routed layout).
+   * - D5
+     - The plan names duplicated decision registers of the context window for
+       lane groups, which the locked sources do not contain.
+     - low
+     - Any duplication is an RTL change in the derivative's own patch with a
+       reason from a report, or it is not made. None was made. At the first
+       placement the window-to-lane paths had +9.97 ns of slack at the slow
+       corner with an ideal clock (``u_window.dec_valid`` to ``g_lane[6].lane_valid``), so no report
+       gives a reason, and ``eco/full_rate/`` holds no patch.
+     - Equivalence of the derivative's placed netlist to its RTL in CI (``make
+       full-rate-equiv-placed``, run by ``make ci-full-rate``), and sign-off's
+       ``equiv`` and ``rtl`` checks of its final netlist in ``make signoff``.
