@@ -284,6 +284,15 @@ module photon_compressor_dense_tb;
     #200.0;
     @(negedge ctl_clk) ctl_rst_n = 1'b1;
     @(negedge clk) rst_n = 1'b1;
+
+    // Pulse the core reset once more, as the main testbench does before every
+    // case. The first reset is low from time zero, so a two-state simulator sees
+    // no falling edge of the synchronized reset, and the lane registers behind
+    // closed clock gates would keep their start values.
+    repeat (8) @(negedge clk);
+    rst_n = 1'b0;
+    #200.0;
+    @(negedge clk) rst_n = 1'b1;
     out_ready = 1'b1;
     $display("dense: resets released at %0t", $realtime);
 
