@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 from collections import defaultdict
@@ -148,12 +149,16 @@ def parse_statement(design, section, text):
                                     "component": "+ COMPONENT" in text, "rect": rect})
 
 
-def read_settings(path):
-    settings = {}
+def read_settings(path, settings=None):
+    settings = {} if settings is None else settings
     for line in open(path):
-        found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if found:
-            settings[found.group(1)] = found.group(2)
+        included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if included:
+            read_settings(os.path.join(os.path.dirname(path), included.group(1)), settings)
+            continue
+        found = re.match(r"\s*export\s+(\w+)\s*(\??)=\s*(.*?)\s*$", line)
+        if found and not (found.group(2) and found.group(1) in settings):
+            settings[found.group(1)] = found.group(3)
     return settings
 
 
@@ -355,6 +360,21 @@ def covers(outer, inner):
         outer[1] <= inner[1] + 1e-6 and outer[3] >= inner[3] - 1e-6
 
 
+def check_macros_like(design, lef, reference_path):
+    reference = read_def(reference_path)
+    def placed(source):
+        return {name: (component["master"], round(component["x"], 3), round(component["y"], 3), component["orient"])
+                for name, component in source["components"].items()
+                if component["master"] in lef and lef[component["master"]]["class"].startswith("BLOCK")}
+    ours, theirs = placed(design), placed(reference)
+    if not theirs:
+        fail("macros", f"no macro in {reference_path}")
+    for name in sorted(set(ours) | set(theirs)):
+        if ours.get(name) != theirs.get(name):
+            fail("macros", f"{name} is {ours.get(name)} here and {theirs.get(name)} in {reference_path}")
+    note("macros", f"{len(ours)} macros at the places and orientations of {reference_path}")
+
+
 def check_area(design, lef, settings, core):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = macros = 0.0
@@ -544,6 +564,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--only", default="area,pins,macros,layers,scan",
                         help="comma-separated groups: area, pins, macros, layers, scan")
+    parser.add_argument("--macros-like", help="a DEF whose macro places and orientations this one must keep")
     args = parser.parse_args()
     groups = set(args.only.split(","))
 
@@ -574,6 +595,8 @@ def main():
         check_pins(design, core)
     if "macros" in groups:
         check_macros(design, lef, core, row_height)
+        if args.macros_like:
+            check_macros_like(design, lef, args.macros_like)
     if "layers" in groups:
         check_layers(design, settings)
     if "scan" in groups:

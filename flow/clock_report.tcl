@@ -117,6 +117,39 @@ foreach pin [all_registers -clock $latency_clock -rise_clock $latency_clock -edg
   }
 }
 
+# Write each register's slow arrival, depth, gate or tap and place, when asked
+proc tree_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {set driver [$pin getInst]}
+    }
+    if {$driver eq ""} {return [$net getName]}
+    set name [$driver getName]
+    if {[string match *dlclkp* [[$driver getMaster] getName]] || [regexp {^(clock_|port_pad_)} $name]} {return $name}
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+if {[info exists ::env(CLOCK_DUMP)]} {
+  set dump [open $::env(CLOCK_DUMP) w]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {cell times} [register_arrivals $latency_clock $latency_corner] {
+    set inst [[ord::get_db_block] findInst $cell]
+    set iterm ""
+    foreach pin [$inst getITerms] {
+      if {[[$pin getMTerm] getSigType] eq "CLOCK" || [[$pin getMTerm] getName] in {CLK clk0 clk1}} {set iterm $pin; break}
+    }
+    if {$iterm eq ""} continue
+    lassign [$inst getLocation] x y
+    puts $dump [join [list $cell {*}$times [tree_levels $iterm] [tree_source $iterm] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] "\t"]
+  }
+  close $dump
+  puts "Clock report: registers written to $::env(CLOCK_DUMP)"
+}
+
 set failures {}
 set summary [open $reports/${stage}_clock.rpt w]
 set line "Clock report: $latency_clock tree levels below the gates and taps, registers by depth:"

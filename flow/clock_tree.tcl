@@ -23,6 +23,33 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Move each lane clock gate to the middle of the registers that it clocks
+# The placer ignores the wide gated clock nets and leaves a gate by its enable
+# logic, up to 400 um from its registers, where the tree then spends levels on
+# the way. Only layouts that set CLOCK_GATES_TO_SINKS do this.
+if {[info exists ::env(CLOCK_GATES_TO_SINKS)] && $::env(CLOCK_GATES_TO_SINKS)} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      lassign [pin_center $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set middle [expr {[llength $xs] / 2}]
+    set x [lindex [lsort -integer $xs] $middle]
+    set y [lindex [lsort -integer $ys] $middle]
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    incr moved
+  }
+  puts "Clock spine: $moved lane clock gates moved to the middle of their registers"
+}
+
 # Sort the core sinks into lane clock gates, port registers and the rest
 # Port registers start or end a timed path at a data port, as the constraints
 # of the functional mode leave them. They get taps of their own, so that they
@@ -111,18 +138,22 @@ proc segment_at {segments x} {
   }
   return [lindex $segments end]
 }
-proc branch {name segments x y master} {
+proc branch {name segments x y master {width 1}} {
   set block [ord::get_db_block]
   lassign [segment_at $segments $x] k net x0 x1
   if {$k % 2 == 0} {
     lassign [lindex $segments [expr {$k - 2}]] k net x0 x1
   }
   set x [expr {min(max($x, $x0), $x1)}]
-  set cell [place_cell $master $name $x $y]
   set output [odb::dbNet_create $block ${name}_out]
-  [$cell findITerm A] connect $net
-  [$cell findITerm Y] connect $output
-  return [list $output $k $cell]
+  set cells {}
+  for {set j 0} {$j < $width} {incr j} {
+    set cell [place_cell $master [expr {$j ? "${name}_$j" : $name}] $x [expr {$y - $j * [$master getHeight]}]]
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $output
+    lappend cells $cell
+  }
+  return [list $output $k $cells]
 }
 set y_branch [expr {$y_spine - $row_height}]
 
@@ -156,6 +187,8 @@ foreach tap $taps {
 }
 
 # Feed each lane's clock gates from one branch inverter
+# CLOCK_FEED_WIDTH puts that many feed inverters in parallel, as on the spine.
+set feed_width [expr {[info exists ::env(CLOCK_FEED_WIDTH)] ? $::env(CLOCK_FEED_WIDTH) : 1}]
 set lanes [dict create]
 foreach iterm $gate_pins {
   set name [[$iterm getInst] getName]
@@ -167,9 +200,9 @@ dict for {lane pins} $lanes {
   foreach iterm $pins {
     incr x_sum [lindex [pin_center $iterm] 0]
   }
-  lassign [branch "clock_lane_feed_$lane" $segments [expr {$x_sum / [llength $pins]}] $y_branch $inverter] \
-    lane_net source cell
-  lappend spine_cells $cell
+  lassign [branch "clock_lane_feed_$lane" $segments [expr {$x_sum / [llength $pins]}] $y_branch \
+    $inverter $feed_width] lane_net source cells
+  lappend spine_cells {*}$cells
   foreach iterm $pins {
     $iterm connect $lane_net
   }

@@ -88,6 +88,17 @@ lassign $choice rows core_y0
 set core_x0 [expr {ceil($margin_min / $site_width) * $site_width}]
 set core_x1 [expr {$core_x0 + $core_sites * $site_width}]
 set core_y1 [expr {$core_y0 + $rows * $row_height}]
+
+# Take a frozen core as given, once its rows and sites are checked
+if {[info exists ::env(FLOORPLAN_FROZEN_CORE)] && $::env(FLOORPLAN_FROZEN_CORE) ne ""} {
+  lassign $::env(FLOORPLAN_FROZEN_CORE) core_x0 core_y0 core_x1 core_y1
+  set rows [expr {int(round(($core_y1 - $core_y0) / $row_height))}]
+  set core_sites [expr {int(round(($core_x1 - $core_x0) / $site_width))}]
+  if {abs($rows * $row_height - ($core_y1 - $core_y0)) > 1e-3 || abs($core_sites * $site_width - ($core_x1 - $core_x0)) > 1e-3} {
+    utl::error FLW 904 "frozen core $::env(FLOORPLAN_FROZEN_CORE) is not a whole number of rows and sites"
+  }
+  puts "Floorplan: frozen core $::env(FLOORPLAN_FROZEN_CORE), measured cells $cell_area um2"
+}
 set die_x1 [expr {$core_x1 + $core_x0}]
 set die_y1 [expr {$core_y1 + $core_y0}]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]

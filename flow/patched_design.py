@@ -15,6 +15,10 @@ def main():
     parser = argparse.ArgumentParser(description="Point the paths of a copied design.json at the copy.")
     parser.add_argument("design")
     parser.add_argument("--prefix", required=True, help="the copy's folder, as seen from the project's root")
+    parser.add_argument("--define", action="append", default=[], help="NAME=VALUE for the design and its bench")
+    parser.add_argument("--variant", nargs=3, metavar=("OUT", "TOP", "FILE"),
+                        help="also write OUT, the same design with this bench top and file as its only bench")
+    parser.add_argument("--variant-plusargs", action="append", default=[], help="the variant bench's runs")
     arguments = parser.parse_args()
 
     with open(arguments.design, encoding="utf-8") as handle:
@@ -30,6 +34,12 @@ def main():
         if key in design:
             design[key] = prefixed(design[key], arguments.prefix)
 
+    # Add the defines to the design and to its bench alike
+    for define in arguments.define:
+        for holder in (design, bench):
+            if define not in holder.setdefault("defines", []):
+                holder["defines"].append(define)
+
     missing = [path for path in design["files"] + bench.get("files", []) + bench.get("data", [])
                if not os.path.exists(path)]
     if missing:
@@ -40,6 +50,19 @@ def main():
         json.dump(design, handle, indent=2)
         handle.write("\n")
     print(f"patched design: {arguments.design} points at {arguments.prefix}")
+
+    # Write the variant with its own bench, for a run of other activity
+    if arguments.variant:
+        out, top, bench_file = arguments.variant
+        if not os.path.exists(bench_file):
+            print(f"patched design: the variant's bench {bench_file} is not found")
+            return 1
+        variant = json.loads(json.dumps(design))
+        variant["bench"].update(top=top, files=[bench_file], plusargs=arguments.variant_plusargs or [""])
+        with open(out, "w", encoding="utf-8") as handle:
+            json.dump(variant, handle, indent=2)
+            handle.write("\n")
+        print(f"patched design: {out} runs {top} alone")
     return 0
 
 
