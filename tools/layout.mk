@@ -43,8 +43,8 @@ LAYOUT_SCRIPT = FLOW_HOME=$(FLOW_HOME) OMP_NUM_THREADS=$(NUM_CORES) $(LAYOUT_TOO
 LAYOUT_FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_CONFIG) $(LAYOUT_SRAM_LEFS) $(LAYOUT_SRAM_LIBS) \
   $(LAYOUT_CELL_DIR)/dont_use.txt $(LAYOUT_CELL_DIR)/cts_buffers.txt \
   $(addprefix flow/,floorplan.tcl sram_grid.tcl pins.tcl scan_swap.tcl macro_place.tcl pdn.tcl sram_power.tcl power_sources.tcl)
-LAYOUT_GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl
-LAYOUT_DETAIL_PLACE_INPUTS = flow/padding.tcl
+LAYOUT_GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl flow/lane_guide.tcl
+LAYOUT_DETAIL_PLACE_INPUTS = flow/padding.tcl flow/lane_release.tcl
 LAYOUT_REPORT_INPUTS = flow/place_report.tcl flow/clock_trunk.tcl
 LAYOUT_CTS_INPUTS = flow/clock_tree.tcl flow/post_cts.tcl flow/padding.tcl
 LAYOUT_GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/antennas.tcl
