@@ -39,13 +39,21 @@ gds: $(LAYOUT_FINAL)
 
 picture: $(LAYOUT_PICTURE) $(LAYOUT_FINAL_PICTURE)
 
-# Sign-off of the final layout, then the project's own checks on it
-# Every check runs, and the target fails if any of them failed. SIGNOFF_ARGS
-# passes options such as --record or --release to the sign-off command.
+# Sign-off of every layout, then the project's own checks on it
+# Release 1.0 and the ECO budget on its layout are signed off in turn. The
+# full-rate derivative follows them, or runs beside them under make -j2 once
+# release 1.0's routed layout, which its frozen check reads, is built. Every
+# check runs, and the target fails if any of them failed. SIGNOFF_ARGS passes
+# options such as --record or --release to the sign-off command.
 SIGNOFF_CONFIG = signoff/photon_compressor.toml
 SIGNOFF_FAILED = $(BUILD)/signoff.failed
-# Release 1.0 and the ECO budget are each built and signed off in turn.
-signoff: $(LAYOUT_FINAL) $(CELLS_LISTS)
+FULL_RATE_FAILED = $(BUILD)/signoff_full_rate.failed
+.PHONY: signoff-channel signoff-full-rate
+signoff: signoff-channel signoff-full-rate
+	@test ! -e $(SIGNOFF_FAILED) && test ! -e $(FULL_RATE_FAILED) && echo "signoff: every layout and check passed" \
+	    || { echo "signoff: a check failed, see above"; exit 1; }
+
+signoff-channel: $(LAYOUT_FINAL) $(CELLS_LISTS)
 	@rm -f $(SIGNOFF_FAILED)
 	-signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
 	-$(MAKE) --no-print-directory clock-report STAGE=7_eco || touch $(SIGNOFF_FAILED)
@@ -60,14 +68,26 @@ signoff: $(LAYOUT_FINAL) $(CELLS_LISTS)
 	-$(MAKE) --no-print-directory budget-checks || touch $(SIGNOFF_FAILED)
 	-$(PYTHON) flow/offlist_count.py --approved $(CELLS_DIR)/approved.txt \
 	    --clock-cells $(CELLS_DIR)/clock_cells.txt $(BUDGET)/final/photon_compressor.def || touch $(SIGNOFF_FAILED)
-	@test ! -e $(SIGNOFF_FAILED)
+
+signoff-full-rate: $(LAYOUT_FINAL) $(LAYOUT_RESULTS)/3_3_place_gp.def
+	@rm -f $(FULL_RATE_FAILED)
+	-$(MAKE) --no-print-directory full-rate-signoff || touch $(FULL_RATE_FAILED)
+	-$(MAKE) --no-print-directory full-rate-checks || touch $(FULL_RATE_FAILED)
+	-$(MAKE) --no-print-directory full-rate-dense-ir || touch $(FULL_RATE_FAILED)
 
 check-floorplan: $(LAYOUT_RESULTS)/3_place.def
 	$(LAYOUT_CHECK) --def $<
 
+# Floorplan and scan check and off-list count of the routed layout as it stands
+.PHONY: check-final
+check-final: $(CELLS_LISTS)
+	$(LAYOUT_CHECK) --def $(LAYOUT_FINAL_DIR)/photon_compressor.def $(LAYOUT_CHECK_ARGS)
+	$(PYTHON) flow/offlist_count.py --approved $(CELLS_DIR)/approved.txt \
+	    --clock-cells $(CELLS_DIR)/clock_cells.txt $(LAYOUT_FINAL_DIR)/photon_compressor.def
+
 # Synthesis, global placement with the chains, and the floorplan checks
 ci-flow: $(LAYOUT_RESULTS)/3_3_place_gp.def $(LAYOUT_PLACED_NETLIST)
-	$(LAYOUT_CHECK) --def $<
+	$(LAYOUT_CHECK) --def $< $(LAYOUT_CHECK_ARGS)
 
 clean:
 	rm -rf $(BUILD)/layout $(BUILD)/place $(BUILD)/scan_shift $(BUILD)/reset_x
@@ -79,6 +99,19 @@ check-floorplan-selftest: $(MACRO_LEFS) $(MACRO_LIBERTY)
 	if [ $$status -eq 1 ] && echo "$$out" | grep -q 'out_valid is on the north edge'; then \
 	    echo "check-floorplan-selftest: PASS, the misplaced pin was caught"; \
 	else echo "check-floorplan-selftest: FAIL, exit $$status"; exit 1; fi
+
+# The macro comparison must fail on a reference with one macro mirrored
+.PHONY: check-macros-selftest
+check-macros-selftest: $(LAYOUT_RESULTS)/3_3_place_gp.def $(MACRO_LEFS)
+	@mkdir -p $(BUILD)/selftest
+	@sed -E 's/^( *- u_segment0\.u_macro .*\) )N ;/\1FN ;/' $< > $(BUILD)/selftest/segment0_mirrored.def
+	@cmp -s $< $(BUILD)/selftest/segment0_mirrored.def && { echo "check-macros-selftest: FAIL, the copy was not changed"; exit 1; } || true
+	@echo "check-macros-selftest: u_segment0 is mirrored in $(BUILD)/selftest/segment0_mirrored.def"
+	@out=$$($(LAYOUT_CHECK) --only macros --def $< --macros-like $(BUILD)/selftest/segment0_mirrored.def 2>&1); status=$$?; \
+	echo "$$out" | tail -3; \
+	if [ $$status -eq 1 ] && echo "$$out" | grep -q 'u_segment0.u_macro is .* here and .*FN'; then \
+	    echo "check-macros-selftest: PASS, the mirrored macro was caught"; \
+	else echo "check-macros-selftest: FAIL, exit $$status"; exit 1; fi
 
 # Scan shift through every chain, on the placed netlist unless another is named
 SCAN_NETLIST ?= $(LAYOUT_PLACED_NETLIST)
@@ -158,7 +191,7 @@ budget-handoff: $(BUDGET_FINAL)
 # Continuous integration, the test command of the README
 CI_OUT = $(BUILD)/signoff/ci
 .PHONY: ci ci-model ci-function ci-selftests ci-early
-ci: ci-model ci-function ci-selftests ci-flow offlist equiv-placed ci-early ci-budget
+ci: ci-model ci-function ci-selftests ci-flow offlist equiv-placed ci-early ci-budget ci-full-rate
 	@echo "ci: PASS"
 
 ci-model:
@@ -171,7 +204,7 @@ ci-function:
 	    -D build=$(BUILD) --out $(CI_OUT)/function
 
 ci-selftests:
-	$(MAKE) --no-print-directory offlist-selftest check-floorplan-selftest reset-x reset-x-selftest
+	$(MAKE) --no-print-directory offlist-selftest check-floorplan-selftest check-macros-selftest reset-x reset-x-selftest
 
 # The ECO's model checks and its bench on the patched copy
 .PHONY: ci-budget
@@ -179,6 +212,16 @@ ci-budget: budget-model
 	signoff run $(BUDGET_CONFIG) --only lock,design,bench -j $(NUM_CORES) \
 	    -D build=$(BUILD) --out $(CI_OUT)/budget
 	$(MAKE) --no-print-directory budget-hold
+
+# The derivative's dense case, bench, flow through global placement with its
+# floorplan and scan check, equivalence of the placed netlist and early checks
+.PHONY: ci-full-rate
+ci-full-rate: $(FULL_RATE_DESIGN) dense-case-check dense-case-selftest
+	signoff run $(FULL_RATE_CONFIG) --only lock,design,bench -j $(NUM_CORES) \
+	    -D build=$(BUILD) --out $(CI_OUT)/full_rate
+	$(FULL_RATE_MAKE) ci-flow equiv-placed
+	signoff run $(FULL_RATE_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) \
+	    --early $(abspath $(FULL_RATE))/layout/results/sky130hd/photon_compressor/base/3_3_place_gp.def --out $(CI_OUT)/full_rate_early
 
 ci-early: $(LAYOUT_RESULTS)/3_3_place_gp.def
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) --early $< --out $(CI_OUT)/early
@@ -193,7 +236,7 @@ HANDOFF_LEF = $(HANDOFF_DIR)/photon_compressor.lef
 HANDOFF_BUDGET ?= 1
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CLOCK_REPORT)
 	$(HANDOFF_CHECK) --lef $(HANDOFF_LEF) --liberty $(HANDOFF_LIBERTY) --stamped $(HANDOFF_STAMPED)
-	$(if $(filter 1,$(HANDOFF_BUDGET)),$(MAKE) --no-print-directory budget-handoff)
+	$(if $(filter 1,$(HANDOFF_BUDGET)),$(MAKE) --no-print-directory budget-handoff full-rate-handoff)
 
 # Run the view check on a damaged copy, which it must refuse with the given message
 HANDOFF_SELFTEST = $(HANDOFF_WORK)/selftest
@@ -253,3 +296,74 @@ doc/layout.png: $(BUDGET_PICTURE)
 
 .PHONY: doc-picture
 doc-picture: doc/layout.png
+
+# Full-rate derivative: release 1.1's sources at eight lanes, laid out anew in
+# the frozen outline, in a build folder of its own. Derivative patches, if
+# any, apply on top of the budget patch.
+FULL_RATE = $(BUILD)/full_rate
+FULL_RATE_SRC = $(FULL_RATE)/src
+FULL_RATE_PATCHES = $(sort $(wildcard eco/full_rate/*.patch))
+FULL_RATE_DEFINES = PHOTON_COMPRESSOR_LANES=8
+FULL_RATE_DESIGN = $(FULL_RATE_SRC)/design.json
+FULL_RATE_DENSE_DESIGN = $(FULL_RATE_SRC)/design_dense.json
+FULL_RATE_CONFIG = signoff/photon_compressor_full_rate.toml
+FULL_RATE_SOURCES = $(addprefix $(FULL_RATE_SRC)/,$(SYNTH_DESIGN_FILES))
+FULL_RATE_FINAL_DIR = $(abspath $(FULL_RATE))/final
+FULL_RATE_LAYOUT_CONFIG ?= $(abspath flow/config_full_rate.mk)
+FULL_RATE_MAKE = $(MAKE) --no-print-directory BUILD=$(FULL_RATE) LAYOUT_CONFIG=$(FULL_RATE_LAYOUT_CONFIG) \
+  SYNTH_SOURCES="$(FULL_RATE_SOURCES)" SYNTH_DEFINES="$(FULL_RATE_DEFINES)" NUM_CORES=$(NUM_CORES) \
+  LAYOUT_CHECK_ARGS="--macros-like $(FULL_RATE_MACRO_REFERENCE)"
+# The macros keep release 1.0's places and orientations, as its global placement has them
+FULL_RATE_MACRO_REFERENCE = $(LAYOUT_RESULTS)/3_3_place_gp.def
+
+$(FULL_RATE)/src.sha256: $(BUDGET_PATCH) $(FULL_RATE_PATCHES) flow/patched_design.py $(BUDGET_BASE) \
+  tests/dense/photon_compressor_dense_tb.sv FORCE
+	$(call content_stamp,full-rate copy $(FULL_RATE_DEFINES))
+
+$(FULL_RATE_DESIGN): $(FULL_RATE)/src.sha256
+	rm -rf $(FULL_RATE_SRC)
+	mkdir -p $(FULL_RATE_SRC)
+	cp -r --parents design.json $(BUDGET_TREES) $(FULL_RATE_SRC)/
+	patch -d $(FULL_RATE_SRC) -p1 -s --no-backup-if-mismatch < $(BUDGET_PATCH)
+	for patch in $(FULL_RATE_PATCHES); do patch -d $(FULL_RATE_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON) flow/patched_design.py $(FULL_RATE_DESIGN) --prefix $(FULL_RATE_SRC) $(addprefix --define ,$(FULL_RATE_DEFINES)) \
+	    --variant $(FULL_RATE_DENSE_DESIGN) photon_compressor_dense_tb tests/dense/photon_compressor_dense_tb.sv \
+	    --variant-plusargs +test=dense
+	@echo "full-rate: $(BUDGET_PATCH) $(FULL_RATE_PATCHES) applied to a copy in $(FULL_RATE_SRC)"
+
+# Sign-off of the derivative, then power and IR from the dense run's activity
+FULL_RATE_SIGNOFF = signoff run $(FULL_RATE_CONFIG) -j $(NUM_CORES) -D build=$(BUILD)
+.PHONY: full-rate-copy full-rate-signoff full-rate-dense-ir full-rate-checks
+full-rate-copy: $(FULL_RATE_DESIGN)
+
+full-rate-signoff: $(FULL_RATE_DESIGN)
+	$(FULL_RATE_MAKE) gds cells
+	$(FULL_RATE_SIGNOFF) $(SIGNOFF_ARGS)
+
+full-rate-dense-ir: $(FULL_RATE_DESIGN)
+	$(FULL_RATE_MAKE) gds
+	$(FULL_RATE_SIGNOFF) -D design_file=design_dense.json --only power,ir --out $(BUILD)/signoff/full_rate_dense
+
+# Hand-off views of the derivative, by the release's rules in its own build folder
+.PHONY: full-rate-handoff
+full-rate-handoff: $(FULL_RATE_DESIGN)
+	$(FULL_RATE_MAKE) handoff HANDOFF_BUDGET=0 \
+	    HANDOFF_SIGNOFF="$(FULL_RATE_CONFIG) signoff/photon_compressor_full_rate.limits.toml"
+
+# Project checks of the derivative's layout: clock report, floorplan and scan
+# check, off-list count, scan shift of every chain and the four-state reset run
+FULL_RATE_CHECKS_FAILED = $(FULL_RATE)/checks.failed
+full-rate-checks: $(FULL_RATE_DESIGN)
+	@rm -f $(FULL_RATE_CHECKS_FAILED)
+	-$(FULL_RATE_MAKE) clock-report STAGE=7_eco || touch $(FULL_RATE_CHECKS_FAILED)
+	-$(FULL_RATE_MAKE) check-final || touch $(FULL_RATE_CHECKS_FAILED)
+	-$(FULL_RATE_MAKE) scan-shift SCAN_NETLIST=$(FULL_RATE_FINAL_DIR)/photon_compressor.v || touch $(FULL_RATE_CHECKS_FAILED)
+	-$(FULL_RATE_MAKE) reset-x-netlist RESET_X_NETLIST=$(FULL_RATE_FINAL_DIR)/photon_compressor.v || touch $(FULL_RATE_CHECKS_FAILED)
+	@test ! -e $(FULL_RATE_CHECKS_FAILED) && echo "full-rate-checks: PASS" || { echo "full-rate-checks: FAIL"; exit 1; }
+
+full-rate-%: $(FULL_RATE_DESIGN)
+	$(FULL_RATE_MAKE) $*
+
+# Dense case of the derivative: generator check and simulation
+include tests/dense/dense.mk
+include tools/dense.mk

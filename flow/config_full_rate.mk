@@ -1,0 +1,18 @@
+# Layout settings for the full-rate derivative
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Frozen outline
+# The die, core, pins and macros are those of the four-lane channel, so the
+# core is given and the cell area only sets the utilization, about 52% with
+# every flop counted as its scan twin.
+export FLOORPLAN_UTILIZATION = 52
+export FLOORPLAN_CELL_AREA =
+export FLOORPLAN_FROZEN_CORE = 10.12 16.32 3865.84 1112.48
+
+# Clock tree
+# Eight lanes put twice the feeds on the spine segment over the lanes, so each
+# stage is three clkinv_8 in parallel. The placer leaves lane clock gates by
+# their enable logic, so the tree script moves them to their registers.
+export CLOCK_SPINE_WIDTH = 3
+export CLOCK_GATES_TO_SINKS = 1
