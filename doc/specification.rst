@@ -1129,7 +1129,61 @@ Chains 0 to 6 hold the core flops, 1,913 or 1,914 each, and chain 7 holds the
 Placement and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. placement and clock tree: written from the layout runs
+The placer places the derivative without regions, with the channel's density
+of 0.5. It puts the lanes in the middle third between the context window and the
+segment macros, with the segment arbiter among them, but not in plane order.
+Regions that kept each lane's registers and fan-in logic in a slot of its own,
+in plane order, were tried in one row and in two (``flow/lane_guide.tcl``,
+``flow/config_full_rate_guided.mk``). They met timing after repair, but every
+guided placement reached the clock tree later than the free one, and the single
+row overflowed at global route where eight lanes' buses meet the arbiter
+(``runs/full_rate_layout.rst``). The order of the lanes is therefore left open.
+The window-to-lane paths, the long ones of eight lanes, have about 10 ns to
+spare at placement, so no decision register is duplicated.
+
+The clock tree is the channel's spine with two changes, set in
+``flow/config_full_rate.mk``. Each spine stage after the first is three
+``clkinv_8`` in parallel, because all eight lanes' feed inverters hang on the
+spine segment over the lanes. Each lane clock gate is moved to the middle of its
+registers before the tree is built (``CLOCK_GATES_TO_SINKS``), because the
+placer leaves a gate beside its enable logic, up to 400 um away. The port taps
+are delayed to the mean arrival as in the channel. The clock report's figures
+are in the README. The latest register misses the 3.5 ns limit by about
+0.12 ns, which the README lists as open; the mean arrival meets it.
+
+Mutants at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant run on the main testbench at eight lanes catches 28 of 30 mutants
+(93.3%) and 17 of 20 in control (85.0%), above the bars. Five survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Logic
+     - Also in release 1.1
+   * - bit 5 of the write address of the context states inverted
+     - ``g_lane[4].u_lane.u_mq_coder.context_state``
+     - no
+   * - ``packer_position[2]`` stuck at 0 in the sum that gives the flush
+       length
+     - ``g_lane[6].u_lane.flush_length``
+     - no
+   * - ``raw_take`` stuck at 1
+     - ``g_lane[4].u_lane.raw_bits``
+     - no
+   * - ``reg_valid`` stuck at 1 as the condition of ``if (reg_last)``
+     - ``g_lane[1].u_lane.u_mq_coder.b_reg``
+     - yes
+   * - ``issue_head && !header_count[3]`` stuck at 1
+     - ``u_packer.last_word``
+     - yes
+
+The three new survivors are in lanes 4 and 6, whose planes the workload leaves
+nearly empty. The dense testbench codes every plane, but it is an extra bench of
+the derivative's sign-off configuration and not part of that mutant run.
+Whether it catches them is read from the derivative's sign-off run.
 
 Known limitations
 -----------------
@@ -1270,33 +1324,5 @@ The full-rate derivative has the following known limitations.
   no hold (see `Dense run`_), so the probe's count of window-hold cycles has
   never been seen to count one. It has no positive test, and its zero rests on
   the probe as written.
-* The mutant run on the main testbench at eight lanes catches 28 of 30 mutants
-  (93.3%) and 17 of 20 in control (85.0%). Five survive:
-
-  .. list-table::
-     :header-rows: 1
-
-     * - Mutant
-       - Logic
-       - Also in release 1.1
-     * - bit 5 of the write address of the context states inverted
-       - ``g_lane[4].u_lane.u_mq_coder.context_state``
-       - no
-     * - ``packer_position[2]`` stuck at 0 in the sum that gives the flush
-         length
-       - ``g_lane[6].u_lane.flush_length``
-       - no
-     * - ``raw_take`` stuck at 1
-       - ``g_lane[4].u_lane.raw_bits``
-       - no
-     * - ``reg_valid`` stuck at 1 as the condition of ``if (reg_last)``
-       - ``g_lane[1].u_lane.u_mq_coder.b_reg``
-       - yes
-     * - ``issue_head && !header_count[3]`` stuck at 1
-       - ``u_packer.last_word``
-       - yes
-
-  The three new survivors are in lanes 4 and 6, whose planes the workload
-  leaves nearly empty. The dense testbench codes every plane, but it is an extra
-  bench of the derivative's sign-off configuration and not part of that mutant
-  run. Whether it catches them is read from the derivative's sign-off run.
+* Five mutants survive the main testbench at eight lanes, three of them new in
+  lanes 4 and 6 (see `Mutants at eight lanes`_).
