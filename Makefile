@@ -216,7 +216,7 @@ ci-budget: budget-model
 # The derivative's dense case, bench, flow through global placement with its
 # floorplan and scan check, equivalence of the placed netlist and early checks
 .PHONY: ci-full-rate
-ci-full-rate: $(FULL_RATE_DESIGN) dense-case-check dense-case-selftest
+ci-full-rate: full-rate-copy dense-case-check dense-case-selftest
 	signoff run $(FULL_RATE_CONFIG) --only lock,design,bench -j $(NUM_CORES) \
 	    -D build=$(BUILD) --out $(CI_OUT)/full_rate
 	$(FULL_RATE_MAKE) ci-flow equiv-placed

@@ -76,6 +76,39 @@ foreach path [find_timing_paths -to [all_outputs] {*}$path_options] {
     dict set port_cells [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]] 1
   }
 }
+# Count the last flop of each scan chain as a port register too
+# The shift mode times each chain's end to its scan_out port against the mean
+# arrival, which the functional paths above never reach. Only layouts that set
+# CLOCK_SCAN_ENDS_AS_PORTS do this.
+if {[info exists ::env(CLOCK_SCAN_ENDS_AS_PORTS)] && $::env(CLOCK_SCAN_ENDS_AS_PORTS)} {
+  set ends 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    set nets [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          dict set port_cells [string map {\\ ""} [$inst getName]] 1
+          incr ends
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend nets [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  puts "Clock spine: $ends scan chain ends count as port registers"
+}
 set sinks [$root_net getITerms]
 set gate_pins {}
 set port_pins {}

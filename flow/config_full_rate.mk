@@ -16,3 +16,6 @@ export FLOORPLAN_FROZEN_CORE = 10.12 16.32 3865.84 1112.48
 # their enable logic, so the tree script moves them to their registers.
 export CLOCK_SPINE_WIDTH = 3
 export CLOCK_GATES_TO_SINKS = 1
+# The shift mode holds the ends of the scan chains to the mean arrival, which the
+# lanes put 0.4 ns later than in the channel, so they go on the port taps.
+export CLOCK_SCAN_ENDS_AS_PORTS = 1
