@@ -48,6 +48,36 @@ if {[info exists ::env(CLOCK_GATES_TO_SINKS)] && $::env(CLOCK_GATES_TO_SINKS)} {
     incr moved
   }
   puts "Clock spine: $moved lane clock gates moved to the middle of their registers"
+
+  # Buffer the gates' test enable for each lane
+  # The moved gates spread the test enable net over the middle third, and the
+  # repairs leave it alone, since the constraints hold it constant.
+  set test_pins [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+    set lane [expr {[regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> index] ? $index : 0}]
+    dict lappend test_pins $lane [$inst findITerm SCE]
+  }
+  set test_buffer [$db findMaster sky130_fd_sc_hd__buf_4]
+  dict for {lane pins} $test_pins {
+    set source [[lindex $pins 0] getNet]
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $pins {
+      lassign [pin_center $iterm] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set cell [place_cell $test_buffer "test_enable_lane_$lane" [expr {$x_sum / [llength $pins]}] [expr {$y_sum / [llength $pins]}]]
+    set net [odb::dbNet_create $block "test_enable_lane_${lane}_out"]
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$cell findITerm A] connect $source
+    [$cell findITerm X] connect $net
+  }
+  puts "Clock spine: [dict size $test_pins] test enable buffers for the lane clock gates"
 }
 
 # Sort the core sinks into lane clock gates, port registers and the rest
