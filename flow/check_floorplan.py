@@ -361,6 +361,9 @@ def covers(outer, inner):
 
 
 def check_macros_like(design, lef, reference_path):
+    if not os.path.exists(reference_path):
+        fail("macros", f"no reference layout {reference_path}")
+        return
     reference = read_def(reference_path)
     def placed(source):
         return {name: (component["master"], round(component["x"], 3), round(component["y"], 3), component["orient"])
