@@ -312,8 +312,10 @@ FULL_RATE_FINAL_DIR = $(abspath $(FULL_RATE))/final
 FULL_RATE_LAYOUT_CONFIG ?= $(abspath flow/config_full_rate.mk)
 FULL_RATE_MAKE = $(MAKE) --no-print-directory BUILD=$(FULL_RATE) LAYOUT_CONFIG=$(FULL_RATE_LAYOUT_CONFIG) \
   SYNTH_SOURCES="$(FULL_RATE_SOURCES)" SYNTH_DEFINES="$(FULL_RATE_DEFINES)" NUM_CORES=$(NUM_CORES) \
-  LAYOUT_CHECK_ARGS="--macros-like $(FULL_RATE_MACRO_REFERENCE)"
-# The macros keep release 1.0's places and orientations, as its global placement has them
+  LAYOUT_CHECK_ARGS="--macros-like $(FULL_RATE_MACRO_REFERENCE)" ECO_SCAN_ENABLE_FANOUT=32
+# The macros keep release 1.0's places and orientations, as its global placement
+# has them. The routed repair splits any scan enable net over the floorplan and
+# scan check's 32 enables, which the repairs made at eight lanes.
 FULL_RATE_MACRO_REFERENCE = $(LAYOUT_RESULTS)/3_3_place_gp.def
 
 $(FULL_RATE)/src.sha256: $(BUDGET_PATCH) $(FULL_RATE_PATCHES) flow/patched_design.py $(BUDGET_BASE) \

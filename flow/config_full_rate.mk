@@ -19,8 +19,3 @@ export CLOCK_GATES_TO_SINKS = 1
 # The shift mode holds the ends of the scan chains to the mean arrival, which the
 # lanes put 0.4 ns later than in the channel, so they go on the port taps.
 export CLOCK_SCAN_ENDS_AS_PORTS = 1
-
-# Scan
-# The repairs rebuffered the scan enable tree up to 41 enables on one net,
-# against the floorplan and scan check's 32, so the tree is kept from them.
-export SCAN_ENABLE_DONT_TOUCH = 1

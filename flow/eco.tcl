@@ -116,6 +116,58 @@ if {[info exists ::env(ECO_ANTENNA_PINS)] && $::env(ECO_ANTENNA_PINS) ne ""} {
   puts "ECO: $diodes antenna diodes beside the pins in $::env(ECO_ANTENNA_PINS)"
 }
 
+# Split each scan enable net that drives more than ECO_SCAN_ENABLE_FANOUT enables
+# The repairs can rebuffer the scan enable tree into wider nets than the
+# floorplan and scan check allows. A copy of the net's buffer or inverter on the
+# same input takes the eastern half of the enables.
+if {[info exists ::env(ECO_SCAN_ENABLE_FANOUT)] && $::env(ECO_SCAN_ENABLE_FANOUT) ne ""} {
+  set splits 0
+  foreach net [$block getNets] {
+    set enables {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+        set box [$iterm getBBox]
+        lappend enables [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {[llength $enables] <= $::env(ECO_SCAN_ENABLE_FANOUT)} continue
+    set inputs {}
+    foreach iterm [expr {$driver eq "" ? {} : [$driver getITerms]}] {
+      if {[$iterm isInputSignal]} {lappend inputs $iterm}
+    }
+    if {[llength $inputs] != 1} {
+      utl::error FLW 992 "scan enable net [$net getName] has [llength $enables] enables and no buffer or inverter to copy"
+    }
+    set moved [lrange [lsort -integer -index 1 $enables] [expr {[llength $enables] / 2}] end]
+    set x_sum 0
+    set y_sum 0
+    foreach entry $moved {
+      incr x_sum [lindex $entry 1]
+      incr y_sum [lindex $entry 2]
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] "scan_en_split_$splits"]
+    $copy setLocation [expr {$x_sum / [llength $moved]}] [expr {$y_sum / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "scan_en_split_${splits}_out"]
+    set input_name [[[lindex $inputs 0] getMTerm] getName]
+    [$copy findITerm $input_name] connect [[lindex $inputs 0] getNet]
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isOutputSignal]} {$iterm connect $output}
+    }
+    foreach entry $moved {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    puts "ECO: [$net getName] drove [llength $enables] scan enables, [llength $moved] of them now on scan_en_split_$splits"
+    incr splits
+  }
+  puts "ECO: $splits scan enable nets split"
+}
+
 # Legalize only the new and resized cells
 set locked {}
 foreach inst [$block getInsts] {

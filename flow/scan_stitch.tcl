@@ -393,19 +393,6 @@ for {set i 0} {$i < [llength $leaves]} {incr i $branch_size} {
 }
 puts "Scan stitch: scan_en drives $branches branch and [llength $leaves] leaf buffers for [llength $enable_pins] flops"
 
-# Keep the repairs off the scan enable tree
-# At eight lanes the repairs rebuffered its nets up to 41 enables on one net.
-# Only layouts that set SCAN_ENABLE_DONT_TOUCH do this.
-if {[info exists ::env(SCAN_ENABLE_DONT_TOUCH)] && $::env(SCAN_ENABLE_DONT_TOUCH)} {
-  foreach inst [$block getInsts] {
-    if {[string match scan_en_leaf_* [$inst getName]] || [string match scan_en_branch_* [$inst getName]]} {
-      $inst setDoNotTouch 1
-      [[$inst findITerm X] getNet] setDoNotTouch 1
-    }
-  }
-  puts "Scan stitch: the scan enable tree is kept from the repairs"
-}
-
 global_connect
 
 # Hand the later stages the project's constraints again
