@@ -30,8 +30,8 @@ LAYOUT_FAST_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_
 LAYOUT_PLATFORM_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
-# The flow's own make, one list of stages at a time
-LAYOUT_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# The flow's own make, one list of stages at a time, in order also under make -j
+LAYOUT_FLOW = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_CONFIG) PROJECT_DIR=$(CURDIR) WORK_HOME=$(LAYOUT_DIR) \
   OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(NUM_CORES) \
   SYNTH_NETLIST=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(LAYOUT_SDC) \
