@@ -200,8 +200,26 @@ module photon_compressor_dense_tb;
     if (data !== value) mismatch($sformatf("%s reads %08h, expected %08h", name, data, value));
   endtask
 
-  // Pixel input: one pixel per cycle whenever pix_ready allows
+  // Gaps
+  // Idle cycles on pix_valid and low cycles on out_ready, drawn every cycle at
+  // the given percentages. The expected stream is the same whatever the gaps.
+  int unsigned seed = 1;
+  int pix_gap_pct = 0;
+  int out_gap_pct = 0;
+  int unsigned gap_rng = 32'h1;
+  bit out_on = 1'b0;
+
+  function automatic int unsigned gap_rand(int unsigned below);
+    gap_rng ^= gap_rng << 13;
+    gap_rng ^= gap_rng >> 17;
+    gap_rng ^= gap_rng << 5;
+    return gap_rng % below;
+  endfunction
+
+  // Pixel input: one pixel per cycle whenever pix_ready allows, unless a gap
+  // falls on a cycle with no pixel waiting
   bit feeding = 1'b0;
+  bit pixel_waiting = 1'b0;
   int pixel_next = 0;
   longint first_accept = -1;
   longint last_accept = -1;
@@ -211,11 +229,16 @@ module photon_compressor_dense_tb;
   int longest_stall = 0;
 
   always @(negedge clk) begin
-    pix_valid <= feeding && pixel_next < pixel_count;
+    bit pix_gap;
+    bit out_gap;
+    pix_gap = pix_gap_pct > 0 && gap_rand(100) < pix_gap_pct;
+    out_gap = out_gap_pct > 0 && gap_rand(100) < out_gap_pct;
+    pix_valid <= feeding && pixel_next < pixel_count && (pixel_waiting || !pix_gap);
     {pix_eor, pix_sof, pix_data} <= (pixel_next < pixel_count) ? pixels[pixel_next] : 18'h0;
+    if (out_gap_pct > 0) out_ready <= out_on && !out_gap;
   end
 
-  // Output stream: out_ready stays high and every word is compared
+  // Output stream: out_ready stays high unless gaps are asked, and every word is compared
   int word_next = 0;
   int packet_words = 0;
   int packets = 0;
@@ -225,6 +248,7 @@ module photon_compressor_dense_tb;
 
   always @(posedge clk) begin
     cycle++;
+    pixel_waiting = rst_n && pix_valid && !pix_ready;
     if (rst_n && pix_valid && pix_ready) begin
       if (first_accept < 0) first_accept = cycle;
       last_accept = cycle;
@@ -271,13 +295,30 @@ module photon_compressor_dense_tb;
 
   // Run
   string test_name = "dense";
+  string figure = "dense";
 
   initial begin
     real rate;
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("stripes=%d", stripes));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("pix_gap=%d", pix_gap_pct));
+    void'($value$plusargs("out_gap=%d", out_gap_pct));
     if (test_name != "dense") finish_fail({"unknown test ", test_name});
+    if (pix_gap_pct < 0 || pix_gap_pct > 95 || out_gap_pct < 0 || out_gap_pct > 95)
+      finish_fail($sformatf("gaps of %0d%% and %0d%% are outside 0 to 95", pix_gap_pct, out_gap_pct));
+
+    // Scale the watchdog to the pixel rate, and name the figures of a gap run
+    // apart, since its throughput is not the full rate
+    max_cycles = max_cycles * 100 / (100 - pix_gap_pct);
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    gap_rng = seed ^ 32'h9e37_79b9;
+    if (gap_rng == 0) gap_rng = 1;
+    if (pix_gap_pct > 0 || out_gap_pct > 0) begin
+      figure = "dense_gaps";
+      $display("dense: seed %0d, %0d%% idle cycles on pix_valid, %0d%% low cycles on out_ready",
+               seed, pix_gap_pct, out_gap_pct);
+    end
     load_case();
 
     // Reset both domains for 200 ns, beyond the four ctl_clk cycles needed
@@ -293,6 +334,7 @@ module photon_compressor_dense_tb;
     rst_n = 1'b0;
     #200.0;
     @(negedge clk) rst_n = 1'b1;
+    out_on = 1'b1;
     out_ready = 1'b1;
     $display("dense: resets released at %0t", $realtime);
 
@@ -323,14 +365,14 @@ module photon_compressor_dense_tb;
     register_expect(ADDR_BYTES, 32'(4 * word_count), "BYTES");
 
     rate = real'(pixel_next) / real'(last_accept - first_accept + 1);
-    $display("FIGURE dense_pixels_per_cycle %0.6f", rate);
-    $display("FIGURE dense_lanes %0d", LANES);
-    $display("FIGURE dense_stall_cycles %0d", stall_cycles);
-    $display("FIGURE dense_stall_runs %0d", stall_runs);
-    $display("FIGURE dense_longest_stall %0d", longest_stall);
-    $display("FIGURE dense_words %0d", word_next);
-    $display("FIGURE dense_packet_words_min %0d", fewest_words);
-    $display("FIGURE dense_packet_words_max %0d", most_words);
+    $display("FIGURE %s_pixels_per_cycle %0.6f", figure, rate);
+    $display("FIGURE %s_lanes %0d", figure, LANES);
+    $display("FIGURE %s_stall_cycles %0d", figure, stall_cycles);
+    $display("FIGURE %s_stall_runs %0d", figure, stall_runs);
+    $display("FIGURE %s_longest_stall %0d", figure, longest_stall);
+    $display("FIGURE %s_words %0d", figure, word_next);
+    $display("FIGURE %s_packet_words_min %0d", figure, fewest_words);
+    $display("FIGURE %s_packet_words_max %0d", figure, most_words);
     $display("dense: %0d pixels in %0d cycles from first to last accept, %0d words compared",
              pixel_next, last_accept - first_accept + 1, word_next);
     if (errors != 0) finish_fail($sformatf("%0d errors", errors));
