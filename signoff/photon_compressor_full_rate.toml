@@ -77,7 +77,7 @@ top = "photon_compressor_dense_tb"
 files = ["tests/dense/photon_compressor_dense_tb.sv"]
 defines = ["PHOTON_COMPRESSOR_LANES=8"]
 timescale = "1ns/1ps"
-plusargs = ["+test=dense"]
+plusargs = ["+test=dense", "+test=dense +seed=5 +pix_gap=80 +out_gap=20"]
 
 [[goal]]
 figure = "clock_latency_ns"
