@@ -294,8 +294,14 @@ $(BUDGET_PICTURE): $(BUDGET_FINAL) flow/picture.tcl
 doc/layout.png: $(BUDGET_PICTURE)
 	convert $< -resize 1000x -strip $@
 
+# Picture of the derivative's routed layout, scaled down
+.PHONY: doc/layout_full_rate.png
+doc/layout_full_rate.png: full-rate-copy
+	$(FULL_RATE_MAKE) $(FULL_RATE_FINAL_DIR)/photon_compressor.png
+	convert $(FULL_RATE_FINAL_DIR)/photon_compressor.png -resize 1000x -strip $@
+
 .PHONY: doc-picture
-doc-picture: doc/layout.png
+doc-picture: doc/layout.png doc/layout_full_rate.png
 
 # Full-rate derivative: release 1.1's sources at eight lanes, laid out anew in
 # the frozen outline, in a build folder of its own. Derivative patches, if
