@@ -61,6 +61,100 @@ The setup slack of release 1.1 lies on the new keep test, which follows the
 code register's carry in each lane (specification, section "Budget rule of
 release 1.1"). It is inside the block and does not reach a port.
 
+Full-rate derivative
+--------------------
+
+The derivative ``photon_compressor_full_rate`` is the channel of release 1.1 at
+eight lanes, laid out anew in the same outline. It takes one pixel per cycle
+where release 1.1 takes half a pixel, and drops into the concentrator's
+floorplan in place of a four-lane channel. For the chip, the following holds:
+
+* The die (3875.96 by 1128.80 um), the pins, their order, layers and edges, and
+  the macro places are those of release 1.0. The sign-off command's frozen check
+  holds ports, pins, pin order and outline to release 1.0's routed layout, and
+  the floorplan check holds the macros to its places and orientations. The
+  abstract is interchangeable with the channel's.
+* The power grid and its feed points are the channel's, so your met5 straps
+  cross it at the same rows (see Power). The derivative draws more power, and
+  its static drop is checked with the workload's activity and with the dense
+  run's, in which all eight lanes code.
+* The stream format, the register map and the ``ID`` register are those of
+  release 1.1. The ``STATUS`` and configuration registers read the same. The
+  scan chains hold 1,913 or 1,914 flops in chains 0 to 6 and 287 in chain 7.
+* The clock arrives later, since the tree serves 13,402 registers in place of
+  about 8,100. Balance the mean arrival below against the sibling channels, or
+  take the derivative's own timing views.
+
+.. list-table:: Figures of release 1.1 and the derivative from their sign-off
+   runs, dense-run IR and clock reports
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Derivative
+   * - Setup slack, functional mode, slow corner (ns)
+     - +0.375
+     - +1.680
+   * - Hold slack, fast corner (ns)
+     - +0.098
+     - +0.006
+   * - ``clk`` arrival at the slow corner, minimum, mean, maximum (ns)
+     - 1.656, 2.764, 3.303
+     - 1.756, 3.147, 3.624
+   * - ``clk`` arrival at the fast corner, minimum, mean, maximum (ns)
+     - 0.628, 1.070, 1.284
+     - 0.660, 1.220, 1.433
+   * - Port registers from the mean, slow corner (ns)
+     - -0.221
+     - -0.284
+   * - Power on the workload, typical corner (mW)
+     - 74.9
+     - 113.7
+   * - Power on the dense run, typical corner (mW)
+     - not run
+     - 118.8
+   * - Static IR drop, workload and dense run (%)
+     - 1.25
+     - 1.25, 1.25
+
+The latest register of the derivative is 0.124 ns over the 3.5 ns that the
+project's clock report allows, while the mean arrival, which sign-off holds to
+3.5 ns, meets it. The latest registers sit in the lanes, inside the block, and
+no port register is among them. Take the timing views and parasitics of the
+derivative from ``build/full_rate/handoff/``, which ``make handoff`` builds after
+the views of releases 1.0 and 1.1. Their port timing moves with the later
+clock, by about 0.3 ns at the stream ports and little at the register port,
+and every port still meets its budget of the interface specification:
+
+.. list-table:: Slow-corner timing views at the smallest input slew and load,
+   relative to the block's clock pin (ns)
+   :header-rows: 1
+
+   * - Arc
+     - Release 1.1
+     - Derivative
+   * - ``pix_data[0]`` setup, hold
+     - -1.122, 1.517
+     - -1.428, 1.852
+   * - ``pix_ready`` clock to output
+     - 3.676
+     - 3.971
+   * - ``out_data[0]`` clock to output
+     - 4.044
+     - 4.356
+   * - ``out_valid`` clock to output
+     - 4.977
+     - 4.997
+   * - ``out_ready`` setup, hold
+     - 2.090, 0.555
+     - 1.450, 1.899
+   * - ``ctl_req`` setup, hold (``ctl_clk``)
+     - -0.067, 0.316
+     - -0.164, 0.387
+   * - ``ctl_ack`` clock to output (``ctl_clk``)
+     - 2.041
+     - 1.982
+
 Hand-off views
 --------------
 
@@ -143,7 +237,11 @@ driver with the clock pin's whole capacitance, while the timer's delay calculato
 may see less of the 1.5 fF of wire on ``clk``, which is worth up to 13 ps at the
 registers at the slow corner. The earliest ``clk`` sinks are SRAM clock pins,
 which the clock report counts for this reason. On the release build the views
-agree with the clock report within 3 ps at every corner, for both clocks.
+agree with the clock report within 3 ps at every corner, for both clocks. The
+derivative's views, built on the release build of release 1.2 by ``make
+full-rate-handoff`` from commit ``ac729f6``, agree with its clock report within
+3 ps as well (``clk`` at the slow corner: 1.759 to 3.627 ns in the view, 1.756 to
+3.624 ns in the report).
 
 .. list-table:: Self-tests, each of which must be refused by the check
    :header-rows: 1
@@ -395,7 +493,9 @@ sign-off run of the release build reads 1.25% of the supply (22.5 mV) at the
 typical corner, for a power of 74.8 mW at 75 MHz on the testbench's workload,
 50.4 mW of it in the SRAMs by the estimates of the sign-off limits. The limit of
 3% covers the block and the chip together, because their drops add, so 1.75% is
-left for your own grid. If your straps cannot run on those rows, run the block's
+left for your own grid. The full-rate derivative draws 113.7 mW on the workload
+and 118.8 mW on the dense run, in which all eight lanes code, and reads 1.25% of
+the supply with either activity, so it leaves your grid the same share. If your straps cannot run on those rows, run the block's
 drop analysis again with your positions.
 
 Neighbours

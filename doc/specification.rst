@@ -1082,7 +1082,13 @@ testbench counts its throughput. ``make dense-run`` runs it on the patched copy
 at eight lanes, wrapped in a probe (``tests/dense/photon_compressor_dense_probe.sv``)
 that counts the window-hold cycles and the deepest level of each lane FIFO.
 ``DENSE_LANES=4`` runs it at release 1.1's four lanes. A wrong word fails the
-run, and a stall is reported as a figure.
+run, and a stall is reported as a figure. With ``+pix_gap=PCT``, ``+out_gap=PCT``
+and ``+seed=N`` it draws random idle input cycles and low ``out_ready`` cycles
+instead, and prints its figures as ``dense_gaps_*``. The derivative's sign-off
+runs it both ways, the second as ``+seed=5 +pix_gap=80 +out_gap=20``. Decisions
+stop inside a pass only when row 3 of a stripe arrives slower than the window
+codes it (a word of four pixels per 16 decisions), which takes more than 75% idle
+input cycles.
 
 .. list-table:: Dense run (``make dense-run``, 16 stripes, 13.333 ns)
    :header-rows: 1
@@ -1181,9 +1187,16 @@ The mutant run on the main testbench at eight lanes catches 28 of 30 mutants
      - yes
 
 The three new survivors are in lanes 4 and 6, whose planes the workload leaves
-nearly empty. The dense testbench codes every plane, but it is an extra bench of
-the derivative's sign-off configuration and not part of that mutant run.
-Whether it catches them is read from the derivative's sign-off run.
+nearly empty. The dense testbench, an extra bench of the derivative's sign-off
+configuration, codes every plane. With it the sign-off run of release 1.2
+catches 30 of 30 mutants and 17 of 20 in control: the context states' write
+address and the flush length are caught, and ``raw_take`` stuck at 1 in lane 4
+survives. That mutant loads the raw bits on every tick of the lane's clock,
+which matters only when decisions stop inside a pass, and the full-rate dense
+run never stops them. The gap run of the dense testbench (see `Dense run`_),
+added after the release run, catches it: 18 of 20 in control
+(``runs/full_rate_signoff.rst``). The other two survivors are those of releases
+1.0 and 1.1.
 
 Known limitations
 -----------------

@@ -119,3 +119,33 @@ near an SRAM rests on its typical-only view.
      - 0
      - 411,233
      - ``eco_budget.rst``
+   * - Derivative, first placement, 8 lanes in the frozen outline
+     - working tree after ``2b8d90d``
+     - routed repair stage
+     - +1.334 placed (ideal), +1.482 routed
+     - 0
+     - +0.112
+     - 39 at global route, cleared in repair
+     - 0 (router)
+     - 671,909 (scan twins, at the floorplan)
+     - ``full_rate_layout.rst``
+   * - Derivative, lanes in plane order by regions (three attempts)
+     - working tree after ``2b8d90d``
+     - placement or the tree
+     - -3.700, -1.670, +1.208 placed
+     -
+     -
+     - 4,606 at the first pass (one row of slots)
+     -
+     -
+     - ``full_rate_layout.rst``
+   * - Derivative, clock spine and gate attempts (nine settings)
+     - working tree after ``2b8d90d``
+     - the tree, or routed repair stage
+     - +1.508 to +1.865 routed
+     - 0
+     - +0.107 to +0.123
+     -
+     - 0 (router)
+     -
+     - ``full_rate_layout.rst``
