@@ -239,9 +239,10 @@ registers at the slow corner. The earliest ``clk`` sinks are SRAM clock pins,
 which the clock report counts for this reason. On the release build the views
 agree with the clock report within 3 ps at every corner, for both clocks. The
 derivative's views, built on the release build of release 1.2 by ``make
-full-rate-handoff`` from commit ``ac729f6``, agree with its clock report within
-3 ps as well (``clk`` at the slow corner: 1.759 to 3.627 ns in the view, 1.756 to
-3.624 ns in the report).
+handoff`` from commit ``9734791``, agree with its clock report within 3 ps as
+well (``clk`` at the slow corner: 1.759 to 3.627 ns in the view, 1.756 to 3.624 ns
+in the report; at the fast corner 0.662 to 1.434 ns in the view, 0.660 to
+1.433 ns in the report).
 
 .. list-table:: Self-tests, each of which must be refused by the check
    :header-rows: 1

@@ -1188,13 +1188,14 @@ The mutant run on the main testbench at eight lanes catches 28 of 30 mutants
 
 The three new survivors are in lanes 4 and 6, whose planes the workload leaves
 nearly empty. The dense testbench, an extra bench of the derivative's sign-off
-configuration, codes every plane. With it the sign-off run of release 1.2
-catches 30 of 30 mutants and 17 of 20 in control: the context states' write
-address and the flush length are caught, and ``raw_take`` stuck at 1 in lane 4
-survives. That mutant loads the raw bits on every tick of the lane's clock,
-which matters only when decisions stop inside a pass, and the full-rate dense
-run never stops them. The gap run of the dense testbench (see `Dense run`_),
-added after the release run, catches it: 18 of 20 in control
+configuration, codes every plane. With its full-rate run alone, a sign-off
+run of the derivative caught 30 of 30 mutants and 17 of 20 in control: the
+context states' write address and the flush length are caught, and
+``raw_take`` stuck at 1 in lane 4 survives. That mutant loads the raw bits on
+every tick of the lane's clock, which matters only when decisions stop inside a
+pass, and the full-rate dense run never stops them. The gap run of the dense
+testbench (see `Dense run`_) catches it, and with both runs the sign-off run of
+release 1.2 catches 30 of 30 and 18 of 20 in control
 (``runs/full_rate_signoff.rst``). The other two survivors are those of releases
 1.0 and 1.1.
 

@@ -149,3 +149,23 @@ near an SRAM rests on its typical-only view.
      - 0 (router)
      -
      - ``full_rate_layout.rst``
+   * - Release 1.2 first record, clean checkout, derivative (same figures)
+     - ``ac729f6``
+     - full sign-off
+     - +1.680
+     - 0
+     - +0.006
+     - cleared in repair
+     - 0
+     - 712,186 (routed, floorplan check)
+     - ``full_rate_signoff.rst``
+   * - Release 1.2 build, clean checkout, derivative, record and release runs
+     - ``9734791``
+     - full sign-off
+     - +1.680
+     - 0
+     - +0.006
+     - cleared in repair
+     - 0
+     - 712,186 (routed, floorplan check)
+     - ``full_rate_signoff.rst``
