@@ -35,7 +35,14 @@ LAYOUT_FLOW = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/M
   DESIGN_CONFIG=$(LAYOUT_CONFIG) PROJECT_DIR=$(CURDIR) WORK_HOME=$(LAYOUT_DIR) \
   OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(NUM_CORES) \
   SYNTH_NETLIST=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(LAYOUT_SDC) \
-  MACRO_VIEW_DIR=$(LAYOUT_MACRO_DIR) CELL_LIST_DIR=$(LAYOUT_CELL_DIR)
+  MACRO_VIEW_DIR=$(LAYOUT_MACRO_DIR) CELL_LIST_DIR=$(LAYOUT_CELL_DIR) NET_LAYERS_HOOK=$(LAYOUT_NET_LAYERS_HOOK) \
+  CTS_TOOL_ARGS="$(LAYOUT_CTS_ARGS)"
+
+# The router's command that keeps a net to a range of layers, for the layout scripts
+LAYOUT_NET_LAYERS_HOOK = $(CURDIR)/tools/net_layers.tcl
+
+# The tree builder's own option that lets no tree wait for a later one
+LAYOUT_CTS_ARGS = -no_tree_balance
 
 # A layout script on a saved stage
 LAYOUT_SCRIPT = FLOW_HOME=$(FLOW_HOME) OMP_NUM_THREADS=$(NUM_CORES) $(LAYOUT_TOOL) -threads $(NUM_CORES) -no_splash -exit
@@ -46,8 +53,8 @@ LAYOUT_FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_CONFIG) $(LAY
 LAYOUT_GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl flow/lane_guide.tcl
 LAYOUT_DETAIL_PLACE_INPUTS = flow/padding.tcl flow/lane_release.tcl
 LAYOUT_REPORT_INPUTS = flow/place_report.tcl flow/clock_trunk.tcl
-LAYOUT_CTS_INPUTS = flow/clock_tree.tcl flow/post_cts.tcl flow/padding.tcl
-LAYOUT_GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/antennas.tcl
+LAYOUT_CTS_INPUTS = flow/clock_tree.tcl flow/post_cts.tcl flow/padding.tcl tools/net_layers.tcl
+LAYOUT_GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/antennas.tcl tools/net_layers.tcl
 LAYOUT_ECO_INPUTS = flow/eco.tcl flow/antenna_check.tcl
 LAYOUT_GDS_INPUTS = flow/gds_pins.py
 
@@ -205,6 +212,22 @@ clock-report:
 	  $(if $(CLOCK_LATENCY_LIMIT),CLOCK_LATENCY_LIMIT=$(CLOCK_LATENCY_LIMIT)) $(if $(PORT_SPREAD_LIMIT),PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT)) \
 	  $(LAYOUT_CORNER_LIBS) $(LAYOUT_SCRIPT) $(CURDIR)/flow/clock_report.tcl > $(LAYOUT_LOGS)/$(STAGE)_clock.log 2>&1; \
 	  status=$$?; grep -E '^Clock report:' $(LAYOUT_LOGS)/$(STAGE)_clock.log; exit $$status
+
+# Clock path of the latest registers of a stage, by STAGE, stage by stage
+.PHONY: clock-path
+clock-path:
+	$(if $(filter 5_2% 6_% 7_%,$(STAGE)),@test -s $(LAYOUT_REPORTS)/$(STAGE)_clock_slow.spef || \
+	  $(MAKE) --no-print-directory clock-parasitics STAGE=$(STAGE) NUM_CORES=2)
+	cd $(LAYOUT_DIR) && STAGE=$(STAGE) RESULTS_DIR=$(LAYOUT_RESULTS) REPORTS_DIR=$(LAYOUT_REPORTS) SDC_FILE=$(LAYOUT_SDC) \
+	  SLOW_LIB_FILES="$(LAYOUT_SLOW_LIB) $(LAYOUT_SRAM_LIBS)" CLOCK_PATH_COUNT=$(or $(CLOCK_PATH_COUNT),3) \
+	  $(LAYOUT_SCRIPT) $(CURDIR)/flow/clock_path.tcl > $(LAYOUT_LOGS)/$(STAGE)_clock_path.log 2>&1; \
+	  status=$$?; grep -E '^Clock path:' $(LAYOUT_LOGS)/$(STAGE)_clock_path.log; exit $$status
+
+# Routed wire of the clock spine's nets by layer
+CLOCK_NET_NAMES = clk clock_spine_* clock_lane_feed_*_out clock_tap_*_out clock_port_tap_*_out
+.PHONY: clock-nets
+clock-nets:
+	$(PYTHON) flow/clock_nets.py $(LAYOUT_RESULTS)/$(or $(STAGE),7_eco).def $(CLOCK_NET_NAMES)
 
 # The clock report must fail when the port registers are held to 10 ps
 .PHONY: clock-report-selftest
