@@ -1147,15 +1147,20 @@ row overflowed at global route where eight lanes' buses meet the arbiter
 The window-to-lane paths, the long ones of eight lanes, have about 10 ns to
 spare at placement, so no decision register is duplicated.
 
-The clock tree is the channel's spine with two changes, set in
+The clock tree is the channel's spine with four changes, set in
 ``flow/config_full_rate.mk``. Each spine stage after the first is three
-``clkinv_8`` in parallel, because all eight lanes' feed inverters hang on the
-spine segment over the lanes. Each lane clock gate is moved to the middle of its
-registers before the tree is built (``CLOCK_GATES_TO_SINKS``), because the
-placer leaves a gate beside its enable logic, up to 400 um away. The port taps
-are delayed to the mean arrival as in the channel. The clock report's figures
-are in the README. The latest register misses the 3.5 ns limit by about
-0.12 ns, which the README lists as open; the mean arrival meets it.
+``clkinv_8`` in parallel, and each lane feed two, because all eight lanes' feeds
+hang on the spine segment over the lanes. Each lane clock gate is moved to the
+middle of its registers before the tree is built (``CLOCK_GATES_TO_SINKS``),
+because the placer leaves a gate beside its enable logic, up to 400 um away. The
+spine and the lane feeds are routed at the layers' own spacing
+(``CLOCK_SPINE_SPACING``). At triple spacing, as in the channel, no met3 track
+between two rails clears the via stacks of both supplies, so the wire changes
+track at every strap through two vias. That doubled the extracted resistance of
+each 850 um segment and put the latest register 0.18 ns later routed than
+estimated. The port taps are delayed to the mean arrival as in the channel. The
+clock report's figures are in the README, and the cause and the attempts are
+recorded in ``runs/clock_closure.rst``.
 
 Mutants at eight lanes
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -301,13 +301,19 @@ dict for {edge pins} $edges {
     [llength $pins] [expr {$x_port / $dbu}]]
 }
 
-# Route the spine on met3 and met4 at triple spacing
-create_ndr -name clock_spine -spacing {met3 *3 met4 *3}
+# Route the spine on met3 and met4 by its own rule
+# At triple spacing no met3 track between two rails clears the grid's via
+# stacks, so the router steps between two tracks at every strap, through two
+# vias each time. CLOCK_SPINE_SPACING sets another multiple of the layers'
+# own spacing.
+set spine_spacing [expr {[info exists ::env(CLOCK_SPINE_SPACING)] ? $::env(CLOCK_SPINE_SPACING) : 3}]
+create_ndr -name clock_spine -spacing "met3 *$spine_spacing met4 *$spine_spacing"
+source $::env(NET_LAYERS_HOOK)
 foreach net $spine_nets {
   $net setSigType CLOCK
   assign_ndr -ndr clock_spine -net [$net getName]
-  set_net_routing -layers met3-met4 [get_nets [$net getName]]
 }
+route_on_layers met3-met4 [get_nets [lmap net $spine_nets {$net getName}]]
 $root_net setSigType CLOCK
 
 # Keep the spine out of the tree builder and the repairs
@@ -324,5 +330,5 @@ foreach iterm $gate_pins {
 }
 lappend tree_nets [[[$block findBTerm ctl_clk] getNet] getName]
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $::env(CTS_BUF_LIST) -max_skew $::env(CTS_MAX_SKEW) \
-  {*}$::env(CTS_TREE_ARGS)]
+  {*}$::env(CTS_TREE_ARGS) {*}[expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : ""}]]
 puts "Clock spine: trees on [llength $tree_nets] nets"

@@ -73,10 +73,13 @@ export CLOCK_SPINE_WIDTH = 2
 export CTS_BUF_LIST = $(filter %clkbuf_4 %clkbuf_8 %clkinv_4 %clkinv_8,$(shell cat $(CELL_LIST_DIR)/clock_cells.txt))
 export CTS_MAX_SKEW = 0.2
 export CTS_MAX_SLEW = 0.21
-export CTS_TREE_ARGS = -no_tree_balance -max_slew $(CTS_MAX_SLEW)
+export CTS_TREE_ARGS = -max_slew $(CTS_MAX_SLEW)
 export PRE_CTS_TCL = $(LAYOUT_FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LAYOUT_FLOW_DIR)/post_cts.tcl
+# Nets that global routing keeps on met3 and met4, besides the spine and lane
+# feeds, which the tree script holds there itself
+export CLOCK_LAYER_NETS = clk clock_tap_*
 
 # Timing repair at both corners
 export SETUP_SLACK_MARGIN = 0.05

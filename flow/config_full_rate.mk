@@ -16,6 +16,14 @@ export FLOORPLAN_FROZEN_CORE = 10.12 16.32 3865.84 1112.48
 # their enable logic, so the tree script moves them to their registers.
 export CLOCK_SPINE_WIDTH = 3
 export CLOCK_GATES_TO_SINKS = 1
+# At the layers' own spacing the spine and lane feeds run straight between the
+# grid's via stacks. At triple spacing they changed track at every strap,
+# which doubled a segment's extracted resistance. Feeds of two inverters then
+# pay for their load on the spine.
+export CLOCK_SPINE_SPACING = 1
+export CLOCK_FEED_WIDTH = 2
 # The shift mode holds the ends of the scan chains to the mean arrival, which the
 # lanes put 0.4 ns later than in the channel, so they go on the port taps.
 export CLOCK_SCAN_ENDS_AS_PORTS = 1
+# Global routing holds the spine's other nets on met3 and met4 too
+export CLOCK_LAYER_NETS = clk clock_spine_* clock_lane_feed_*_out clock_tap_*_out clock_port_tap_*_out

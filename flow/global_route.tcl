@@ -9,9 +9,16 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# Keep the clock trunk on met3 and met4
-foreach net [get_nets -quiet {clk clock_trunk_* clock_tap_* clock_gate_feed}] {
-  set_net_routing -layers met3-met4 $net
+# Keep the clock spine's nets on met3 and met4
+# Each name in CLOCK_LAYER_NETS must match a net, so that a renamed spine
+# cannot drop out of the list unseen.
+source $::env(NET_LAYERS_HOOK)
+foreach pattern $::env(CLOCK_LAYER_NETS) {
+  set nets [get_nets -quiet $pattern]
+  if {![llength $nets]} {
+    utl::error FLW 991 "CLOCK_LAYER_NETS: no net matches $pattern"
+  }
+  route_on_layers met3-met4 $nets
 }
 
 # Count the port budgets from the tree's mean arrival

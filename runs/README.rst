@@ -169,3 +169,14 @@ near an SRAM rests on its typical-only view.
      - 0
      - 712,186 (routed, floorplan check)
      - ``full_rate_signoff.rst``
+   * - Derivative, clock path by stage and spine wire, and seven clock attempts
+       (wire rule, stage 3 centred, gate copies, buffer trees, feeds of two)
+     - working tree after ``d43be0a``
+     - routed repair stage (one stopped at the tree)
+     - +1.552 to +1.643 routed
+     - 0
+     - +0.112 to +0.131
+     -
+     - 0 (router)
+     -
+     - ``clock_closure.rst``

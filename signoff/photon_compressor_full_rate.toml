@@ -62,8 +62,8 @@ reason = "the holding register loads only while request and synchronised acknowl
 
 [[allow]]
 what = "drivers"
-names = ["clock_spine_*"]
-reason = "each clock spine stage after the first is two clkinv_8 in parallel on the same input and output nets, which halves the delay of the long segment that it drives"
+names = ["clock_spine_*", "clock_lane_feed_*"]
+reason = "each clock spine stage after the first is three clkinv_8 in parallel, and each lane feed two, on the same input and output nets, which cuts the delay of the long net that each drives"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
