@@ -374,4 +374,5 @@ full-rate-%: $(FULL_RATE_DESIGN)
 
 # Dense case of the derivative: generator check and simulation
 include tests/dense/dense.mk
+include tests/mutants/mutants.mk
 include tools/dense.mk
