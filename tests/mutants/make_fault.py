@@ -19,6 +19,12 @@ FAULTS = {
         b_real <= 1'b0;
 """,
     },
+    "window_ignores_busy": {
+        "file": "context_window.sv",
+        "text": "the window starts a stripe in a segment slot that the packer has not yet sent",
+        "old": "(slot_claimed[next_slot] & ~segment_busy[next_slot])",
+        "new": "slot_claimed[next_slot]",
+    },
 }
 
 

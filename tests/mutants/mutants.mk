@@ -39,3 +39,74 @@ mutant-proof-packer:
 	$(call mutant_task,packer_last_word,lanes4,PASS,$(PACKER_PROOF_FILES))
 	$(call mutant_task,packer_last_word,lanes8,PASS,$(PACKER_PROOF_FILES))
 	$(call mutant_task,packer_last_word,selftest,FAIL,$(PACKER_PROOF_FILES))
+
+# Slot contract of the packer proof in simulation: the main bench with a monitor
+# bound into the packer, which flags any descriptor or lane result for the slot
+# being sent. The monitor reaches inside the design, so it runs here and not as
+# a sign-off bench. This is evidence for the condition, not a proof of it.
+MONITOR_DIR = $(MUTANT_WORK)/slot_monitor
+MONITOR_JOBS ?= 2
+MONITOR_KIT = $(PDK_ROOT)/sky130A/libs.ref
+# The last two runs hold out_ready low so often that the window waits for the
+# packer to free a slot. The workload run then misses its throughput floor and
+# ends in BENCH FAIL, which the monitor's verdict does not count.
+MONITOR_RUNS ?= "+test=workload" "+test=gaps +seed=3" "+test=resets +seed=7" \
+    "+test=malformed +seed=11 +pix_gap=20 +out_gap=20" "+test=noisy +seed=13 +out_gap=10 +test_mode=1" \
+    "+test=empty +seed=17 +pix_gap=10 +out_gap=30" "+test=r8 +seed=23" \
+    "+test=r8 +seed=23 +out_gap=98" "+test=workload +seed=2 +out_gap=99"
+MONITOR_SELFTEST_RUNS ?= "+test=workload +seed=2 +out_gap=99"
+MONITOR_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# $(1) folder, $(2) design sources
+define monitor_build
+	@mkdir -p $(1)
+	@echo "slot-monitor: building the bench with the monitor in $(1)"
+	@verilator --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	    --Mdir $(1)/obj --top-module photon_compressor_tb -o bench -j $(MONITOR_JOBS) \
+	    -v $(MONITOR_KIT)/sky130_fd_sc_hd/verilog/primitives.v -v $(MONITOR_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+	    $(foreach name,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,$(MONITOR_KIT)/sky130_sram_macros/verilog/$(name).v) \
+	    $(2) tb/photon_compressor_tb.sv tests/mutants/packer_slot_monitor.sv > $(1)/build.log 2>&1 \
+	    || { tail -20 $(1)/build.log; echo "slot-monitor: build failed, see $(1)/build.log"; exit 1; }
+endef
+
+# $(1) folder, $(2) runs; writes one line a run to $(1)/summary.txt. A raised
+# error limit lets a run go on after the first flag, so that the count is whole.
+define monitor_runs
+	@rm -f $(1)/summary.txt
+	@for run in $(2); do \
+	    $(1)/obj/bench +verilator+seed+1 +verilator+error+limit+1000 $$run +period_ns=13.333 > $(1)/run.log 2>&1; \
+	    cycles=$$(sed -n 's/^packer_slot_monitor: \([0-9]*\) cycles.*/\1/p' $(1)/run.log | tail -1); \
+	    line="$$run: $${cycles:-no} cycles of sending, $$(grep -ac 'while it is sent' $(1)/run.log) flagged, $$(grep -a 'BENCH' $(1)/run.log | tail -1)"; \
+	    echo "slot-monitor: $$line"; echo "$$line" >> $(1)/summary.txt; \
+	done
+endef
+
+.PHONY: mutant-slot-monitor mutant-slot-monitor-selftest
+MONITOR_INPUTS = tb/photon_compressor_tb.sv tests/mutants/packer_slot_monitor.sv
+
+$(MONITOR_DIR)/rtl/obj/bench: $(MONITOR_SOURCES) $(MONITOR_INPUTS)
+	$(call monitor_build,$(MONITOR_DIR)/rtl,$(MONITOR_SOURCES))
+
+mutant-slot-monitor: $(MONITOR_DIR)/rtl/obj/bench
+	$(call monitor_runs,$(MONITOR_DIR)/rtl,$(MONITOR_RUNS))
+	@if test -s $(MONITOR_DIR)/rtl/summary.txt \
+	    && ! grep -qv ' [0-9][0-9]* cycles of sending, 0 flagged, ' $(MONITOR_DIR)/rtl/summary.txt; then \
+	    echo "slot-monitor: PASS, no run sent a descriptor or result to the slot being sent"; \
+	else echo "slot-monitor: FAIL"; exit 1; fi
+
+# The monitor must fire on a window that starts a stripe in a slot not yet sent
+MONITOR_FAULT = $(MONITOR_DIR)/selftest/fault/context_window.sv
+MONITOR_FAULT_SOURCES = $(patsubst rtl/context_window.sv,$(MONITOR_FAULT),$(MONITOR_SOURCES))
+
+$(MONITOR_FAULT): rtl/context_window.sv tests/mutants/make_fault.py
+	@$(PYTHON) tests/mutants/make_fault.py window_ignores_busy --output $(dir $@)
+
+$(MONITOR_DIR)/selftest/obj/bench: $(MONITOR_FAULT_SOURCES) $(MONITOR_INPUTS)
+	$(call monitor_build,$(MONITOR_DIR)/selftest,$(MONITOR_FAULT_SOURCES))
+
+mutant-slot-monitor-selftest: $(MONITOR_DIR)/selftest/obj/bench
+	$(call monitor_runs,$(MONITOR_DIR)/selftest,$(MONITOR_SELFTEST_RUNS))
+	@if grep -q ' [1-9][0-9]* flagged' $(MONITOR_DIR)/selftest/summary.txt; then \
+	    echo "slot-monitor-selftest: PASS, the monitor flagged the faulty window"; \
+	else echo "slot-monitor-selftest: FAIL, no violation was flagged"; exit 1; fi
