@@ -1202,11 +1202,12 @@ pass, and the full-rate dense run never stops them. The gap run of the dense
 testbench (see `Dense run`_) catches it, and with both runs the sign-off run of
 release 1.2 catches 30 of 30 and 18 of 20 in control
 (``runs/full_rate_signoff.rst``). The other two survivors are those of releases
-1.0 and 1.1. Neither changes an output after reset. A proof on the coder shows
-that its mutated ``b_reg`` always loads the value it holds, and a proof on the
-packer shows the same for ``last_word`` as long as no descriptor or lane result
-reaches the slot being sent, which a simulation monitor checks but no proof
-covers (run record Control mutant survivors 99 and 110).
+1.0 and 1.1. A proof on the coder shows that its mutated ``b_reg`` always loads
+the value it holds after reset, so no output changes. A proof on the packer shows
+that its mutated ``last_word`` loads only values that the packer holds or rewrites
+before the body reads them, as long as no descriptor or lane result reaches the
+slot being sent. A simulation monitor checks that condition, but no proof covers
+it (run record Control mutant survivors 99 and 110).
 
 Known limitations
 -----------------

@@ -3,9 +3,10 @@ Control mutant survivors 99 and 110
 
 Two control mutants have survived every sign-off since the first release. This
 record explains why no bench can catch them and gives the proofs that stand in
-for a test. Neither mutant changes an output after reset, so no bench was added
-and the sign-off count is unchanged. One of the two proofs is complete, and the
-other rests on a condition that is checked only in simulation.
+for a test. The coder's mutant changes no output after reset. The packer's
+changes none as long as no descriptor or lane result reaches the slot being
+sent, a condition that every run checked here keeps but that no proof covers.
+No bench was therefore added, and the sign-off count is unchanged.
 
 The mutants
 -----------
@@ -53,7 +54,7 @@ The proofs
 reset and with every input free afterwards, later resets included. Each property
 is bound into the unchanged module, and states that the mutant's write equals the
 value that the register holds or is rewritten before it is read. By induction over
-the cycles, the mutated design then follows the original in every cycle.
+the cycles, the mutated design then gives the original's outputs in every cycle.
 ``MUTANT_RTL`` names another RTL folder, such as the patched copy of release 1.1
 or the derivative's.
 
