@@ -142,6 +142,31 @@ the slow workload run it flagged three lane results, one of them for plane 0.
      - 0
      - FAIL (throughput)
 
+The same target runs on the derivative's copy with the dense bench at eight
+lanes, as its comment in ``tests/mutants/mutants.mk`` shows. In the third run,
+``out_ready`` is low 95% of the time and the input, which has no gaps, slows to
+0.295 pixels per cycle, so the window waits for the packer there too.
+
+.. list-table:: Slot monitor on the derivative
+   :header-rows: 1
+
+   * - Run
+     - Cycles of sending
+     - Flagged
+     - Bench
+   * - ``+test=dense``
+     - 7,301
+     - 0
+     - PASS
+   * - ``+test=dense +seed=5 +pix_gap=80 +out_gap=20``
+     - 8,986
+     - 0
+     - PASS
+   * - ``+test=dense +seed=7 +out_gap=95``
+     - 143,993
+     - 0
+     - PASS
+
 Sign-off mutant check
 ---------------------
 
@@ -199,7 +224,7 @@ What is left unchecked
 ----------------------
 
 * The slot condition of the packer proof has no proof. The simulation above shows
-  it in nine runs of release 1.0 only, at four lanes.
+  it in nine runs of release 1.0 and three of the derivative.
 * Both proofs start from reset, which the specification asks for in section
   Resets. From a state that no reset has set, CT can hold 0 and the coder's
   property fails, so the proofs say nothing about a channel that is never reset.

@@ -44,7 +44,7 @@ mutant-proof-packer:
 # bound into the packer, which flags any descriptor or lane result for the slot
 # being sent. The monitor reaches inside the design, so it runs here and not as
 # a sign-off bench. This is evidence for the condition, not a proof of it.
-MONITOR_DIR = $(MUTANT_WORK)/slot_monitor
+MONITOR_DIR ?= $(MUTANT_WORK)/slot_monitor
 MONITOR_JOBS ?= 2
 MONITOR_KIT = $(PDK_ROOT)/sky130A/libs.ref
 # The last two runs hold out_ready low so often that the window waits for the
@@ -55,18 +55,26 @@ MONITOR_RUNS ?= "+test=workload" "+test=gaps +seed=3" "+test=resets +seed=7" \
     "+test=empty +seed=17 +pix_gap=10 +out_gap=30" "+test=r8 +seed=23" \
     "+test=r8 +seed=23 +out_gap=98" "+test=workload +seed=2 +out_gap=99"
 MONITOR_SELFTEST_RUNS ?= "+test=workload +seed=2 +out_gap=99"
-MONITOR_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Another design and bench, such as the derivative's copy with the dense bench:
+# MONITOR_DESIGN=build/full_rate/src/design.json MONITOR_DEFINES=-DPHOTON_COMPRESSOR_LANES=8
+# MONITOR_BENCH=tests/dense/photon_compressor_dense_tb.sv MONITOR_TOP=photon_compressor_dense_tb
+MONITOR_DESIGN ?= design.json
+MONITOR_BENCH ?= tb/photon_compressor_tb.sv
+MONITOR_TOP ?= photon_compressor_tb
+MONITOR_DEFINES ?=
+MONITOR_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(MONITOR_DESIGN)"))["files"]))')
 
 # $(1) folder, $(2) design sources
 define monitor_build
 	@mkdir -p $(1)
 	@echo "slot-monitor: building the bench with the monitor in $(1)"
 	@verilator --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style \
-	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
-	    --Mdir $(1)/obj --top-module photon_compressor_tb -o bench -j $(MONITOR_JOBS) \
+	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= $(MONITOR_DEFINES) \
+	    --Mdir $(1)/obj --top-module $(MONITOR_TOP) -o bench -j $(MONITOR_JOBS) \
 	    -v $(MONITOR_KIT)/sky130_fd_sc_hd/verilog/primitives.v -v $(MONITOR_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
 	    $(foreach name,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,$(MONITOR_KIT)/sky130_sram_macros/verilog/$(name).v) \
-	    $(2) tb/photon_compressor_tb.sv tests/mutants/packer_slot_monitor.sv > $(1)/build.log 2>&1 \
+	    $(2) $(MONITOR_BENCH) tests/mutants/packer_slot_monitor.sv > $(1)/build.log 2>&1 \
 	    || { tail -20 $(1)/build.log; echo "slot-monitor: build failed, see $(1)/build.log"; exit 1; }
 endef
 
@@ -83,7 +91,7 @@ define monitor_runs
 endef
 
 .PHONY: mutant-slot-monitor mutant-slot-monitor-selftest
-MONITOR_INPUTS = tb/photon_compressor_tb.sv tests/mutants/packer_slot_monitor.sv
+MONITOR_INPUTS = $(MONITOR_BENCH) tests/mutants/packer_slot_monitor.sv
 
 $(MONITOR_DIR)/rtl/obj/bench: $(MONITOR_SOURCES) $(MONITOR_INPUTS)
 	$(call monitor_build,$(MONITOR_DIR)/rtl,$(MONITOR_SOURCES))
