@@ -6,7 +6,7 @@ MUTANT_WORK = $(BUILD)/mutants
 .PHONY: mutant-proofs mutant-proof-coder mutant-proof-packer
 
 mutant-proofs: mutant-proof-coder mutant-proof-packer
-	@echo "mutant-proofs: PASS, both proofs hold on $(MUTANT_RTL) and both self-tests failed as they must"
+	@echo "mutant-proofs: PASS on $(MUTANT_RTL), the coder proof and the packer proof on its slot condition, and both self-tests failed as they must"
 
 # Run one task of a proof in its own folder and require its verdict
 # (arguments: proof, task, PASS or FAIL, files to copy)
@@ -40,10 +40,10 @@ mutant-proof-packer:
 	$(call mutant_task,packer_last_word,lanes8,PASS,$(PACKER_PROOF_FILES))
 	$(call mutant_task,packer_last_word,selftest,FAIL,$(PACKER_PROOF_FILES))
 
-# Slot contract of the packer proof in simulation: the main bench with a monitor
-# bound into the packer, which flags any descriptor or lane result for the slot
-# being sent. The monitor reaches inside the design, so it runs here and not as
-# a sign-off bench. This is evidence for the condition, not a proof of it.
+# Slot condition of the packer proof in simulation. A monitor bound into the
+# packer of the main bench flags any descriptor or lane result for the slot being
+# sent. It reaches inside the design, so it runs here and not as a sign-off
+# bench, and it gives evidence for the condition, not a proof of it.
 MONITOR_DIR ?= $(MUTANT_WORK)/slot_monitor
 MONITOR_JOBS ?= 2
 MONITOR_KIT = $(PDK_ROOT)/sky130A/libs.ref

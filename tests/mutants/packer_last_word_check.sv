@@ -62,7 +62,7 @@ module packer_last_word_check #(
     end
   end
 
-  // Count header words: up to 8 in HEAD, 9 in BODY and DRAIN
+  // Count header words to 8 in HEAD and 9 in BODY and DRAIN
   always_comb begin
     if (started && rst_n) begin
       assert (state != HEAD || header_count <= 4'd8);
