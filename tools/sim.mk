@@ -77,3 +77,58 @@ budget-hold: $(BUDGET_DESIGN)
 	if [ $$status = 0 ] && grep -q '^BENCH PASS' $(BUDGET_HOLD_DIR)/sim.log; then \
 	    echo "budget-hold: PASS"; \
 	else grep -E 'ERROR|FAIL|%Error|poppy: error' $(BUDGET_HOLD_DIR)/sim.log | head -5; echo "budget-hold: FAIL, exit $$status"; exit 1; fi
+
+# Slot condition of the packer's mutant proof in simulation. A monitor bound
+# into the packer of the main bench flags any descriptor or lane result for the
+# slot being sent. It reaches inside the design, so it runs here and not as a
+# sign-off bench, and it gives evidence for the condition, not a proof of it.
+MONITOR_DIR ?= $(BUILD)/mutants/slot_monitor
+# The last two runs hold out_ready low so often that the window waits for the
+# packer to free a slot. The workload run then misses its throughput floor and
+# ends in BENCH FAIL, which the monitor's verdict does not count.
+MONITOR_RUNS ?= "+test=workload" "+test=gaps +seed=3" "+test=resets +seed=7" \
+    "+test=malformed +seed=11 +pix_gap=20 +out_gap=20" "+test=noisy +seed=13 +out_gap=10 +test_mode=1" \
+    "+test=empty +seed=17 +pix_gap=10 +out_gap=30" "+test=r8 +seed=23" \
+    "+test=r8 +seed=23 +out_gap=98" "+test=workload +seed=2 +out_gap=99"
+MONITOR_SELFTEST_RUNS ?= "+test=workload +seed=2 +out_gap=99"
+
+# Another design and bench, such as the derivative's copy with the dense bench:
+# MONITOR_DESIGN=build/full_rate/src/design.json MONITOR_DEFINES=-DPHOTON_COMPRESSOR_LANES=8
+# MONITOR_BENCH=tests/dense/photon_compressor_dense_tb.sv MONITOR_TOP=photon_compressor_dense_tb
+MONITOR_DESIGN ?= design.json
+MONITOR_BENCH ?= tb/photon_compressor_tb.sv
+MONITOR_TOP ?= photon_compressor_tb
+MONITOR_DEFINES ?=
+MONITOR_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(MONITOR_DESIGN)"))["files"]))')
+
+# $(1) folder, $(2) design sources, $(3) runs; one line a run in $(1)/summary.txt
+define monitor_runs
+	@mkdir -p $(1)
+	@printf '%s\n' $(RESET_X_MODELS) $(MONITOR_DEFINES) $(2) $(MONITOR_BENCH) tests/mutants/packer_slot_monitor.sv > $(1)/files.f
+	@rm -f $(1)/summary.txt
+	@for run in $(3); do \
+	    poppy sim -f $(1)/files.f --top $(MONITOR_TOP) --timescale 1ns/1ps --seed 1 --threads 1 --build-threads 2 \
+	        $$run +period_ns=13.333 > $(1)/run.log 2>&1; \
+	    cycles=$$(sed -n 's/^packer_slot_monitor: \([0-9]*\) cycles.*/\1/p' $(1)/run.log | tail -1); \
+	    line="$$run: $${cycles:-no} cycles of sending, $$(grep -ac 'while it is sent' $(1)/run.log) flagged, $$(grep -a 'BENCH' $(1)/run.log | tail -1)"; \
+	    echo "slot-monitor: $$line"; echo "$$line" >> $(1)/summary.txt; \
+	done
+endef
+
+.PHONY: mutant-slot-monitor mutant-slot-monitor-selftest
+mutant-slot-monitor:
+	@echo "slot-monitor: $(MONITOR_TOP) with the monitor bound into the packer, logs in $(MONITOR_DIR)/rtl"
+	$(call monitor_runs,$(MONITOR_DIR)/rtl,$(MONITOR_SOURCES),$(MONITOR_RUNS))
+	@if test -s $(MONITOR_DIR)/rtl/summary.txt \
+	    && ! grep -qv ' [0-9][0-9]* cycles of sending, 0 flagged, ' $(MONITOR_DIR)/rtl/summary.txt; then \
+	    echo "slot-monitor: PASS, no run sent a descriptor or result to the slot being sent"; \
+	else echo "slot-monitor: FAIL"; exit 1; fi
+
+# The monitor must fire on a window that starts a stripe in a slot not yet sent
+MONITOR_FAULT = $(MONITOR_DIR)/selftest/fault/context_window.sv
+mutant-slot-monitor-selftest:
+	@$(PYTHON) tests/mutants/make_fault.py window_ignores_busy --output $(dir $(MONITOR_FAULT))
+	$(call monitor_runs,$(MONITOR_DIR)/selftest,$(patsubst rtl/context_window.sv,$(MONITOR_FAULT),$(MONITOR_SOURCES)),$(MONITOR_SELFTEST_RUNS))
+	@if grep -q ' [1-9][0-9]* flagged' $(MONITOR_DIR)/selftest/summary.txt; then \
+	    echo "slot-monitor-selftest: PASS, the monitor flagged the faulty window"; \
+	else echo "slot-monitor-selftest: FAIL, no violation was flagged"; exit 1; fi
