@@ -191,7 +191,7 @@ budget-handoff: $(BUDGET_FINAL)
 # Continuous integration, the test command of the README
 CI_OUT = $(BUILD)/signoff/ci
 .PHONY: ci ci-model ci-function ci-selftests ci-early
-ci: ci-model ci-function ci-selftests mutant-proofs ci-flow offlist equiv-placed ci-early ci-budget ci-full-rate
+ci: ci-model ci-function ci-selftests mutant-proofs mutant-slot-monitor mutant-slot-monitor-selftest ci-flow offlist equiv-placed ci-early ci-budget ci-full-rate
 	@echo "ci: PASS"
 
 ci-model:

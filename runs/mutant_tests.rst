@@ -143,7 +143,10 @@ the slow workload run it flagged three lane results, one of them for plane 0.
      - FAIL (throughput)
 
 The same target runs on the derivative's copy with the dense bench at eight
-lanes, as its comment in ``tests/mutants/mutants.mk`` shows. In the third run,
+lanes, as its comment in ``tools/sim.mk`` shows. The monitor runs in the same
+simulator as the four-state reset run, which takes 19 s for the nine runs above
+and gave the same counts as the first version of the monitor, which was built
+with the sign-off bench's simulator. In the third run,
 ``out_ready`` is low 95% of the time and the input, which has no gaps, slows to
 0.295 pixels per cycle, so the window waits for the packer there too.
 
