@@ -81,12 +81,13 @@ floorplan in place of a four-lane channel. For the chip, the following holds:
 * The stream format, the register map and the ``ID`` register are those of
   release 1.1. The ``STATUS`` and configuration registers read the same. The
   scan chains hold 1,913 or 1,914 flops in chains 0 to 6 and 287 in chain 7.
-* The clock arrives later, since the tree serves 13,402 registers in place of
-  about 8,100. Balance the mean arrival below against the sibling channels, or
-  take the derivative's own timing views.
+* The clock arrives a little later, since the tree serves 13,402 registers in
+  place of about 8,100. Balance the mean arrival below against the sibling
+  channels, or take the derivative's own timing views. The figures below are
+  those of release 1.2.1, whose spine reaches every register within 3.5 ns.
 
-.. list-table:: Figures of release 1.1 and the derivative from their sign-off
-   runs, dense-run IR and clock reports
+.. list-table:: Figures of release 1.1 and the derivative (release 1.2.1) from
+   their sign-off runs, dense-run IR and clock reports
    :header-rows: 1
 
    * - Figure
@@ -94,37 +95,40 @@ floorplan in place of a four-lane channel. For the chip, the following holds:
      - Derivative
    * - Setup slack, functional mode, slow corner (ns)
      - +0.375
-     - +1.680
+     - +1.653
    * - Hold slack, fast corner (ns)
      - +0.098
-     - +0.006
+     - +0.126
    * - ``clk`` arrival at the slow corner, minimum, mean, maximum (ns)
      - 1.656, 2.764, 3.303
-     - 1.756, 3.147, 3.624
+     - 1.746, 2.959, 3.394
    * - ``clk`` arrival at the fast corner, minimum, mean, maximum (ns)
      - 0.628, 1.070, 1.284
-     - 0.660, 1.220, 1.433
+     - 0.654, 1.080, 1.258
    * - Port registers from the mean, slow corner (ns)
      - -0.221
-     - -0.284
+     - -0.072
    * - Power on the workload, typical corner (mW)
      - 74.9
-     - 113.7
+     - 114.2
    * - Power on the dense run, typical corner (mW)
      - not run
-     - 118.8
+     - 119.3
    * - Static IR drop, workload and dense run (%)
      - 1.25
      - 1.25, 1.25
 
-The latest register of the derivative is 0.124 ns over the 3.5 ns that the
-project's clock report allows, while the mean arrival, which sign-off holds to
-3.5 ns, meets it. The latest registers sit in the lanes, inside the block, and
-no port register is among them. Take the timing views and parasitics of the
-derivative from ``build/full_rate/handoff/``, which ``make handoff`` builds after
-the views of releases 1.0 and 1.1. Their port timing moves with the later
-clock, by about 0.3 ns at the stream ports and little at the register port,
-and every port still meets its budget of the interface specification:
+The derivative's latest register takes the clock 3.394 ns after the pin at the
+slow corner, and its mean arrival, which sign-off holds to 3.5 ns, is
+2.959 ns. Release 1.2's layout reached 3.624 ns and 3.147 ns, so take the views
+of release 1.2.1 when you balance the chip. The latest registers sit in the
+packer and the lanes, inside the block, and no port register is among them.
+Take the timing views and parasitics of the derivative from
+``build/full_rate/handoff/``, which ``make handoff`` builds after the views of
+releases 1.0 and 1.1. Their port timing differs from release 1.1's by up to
+1 ns at the stream ports (most at the hold of ``out_ready``) and by little at the
+register port, and every port still meets its budget of the interface
+specification:
 
 .. list-table:: Slow-corner timing views at the smallest input slew and load,
    relative to the block's clock pin (ns)
@@ -135,25 +139,25 @@ and every port still meets its budget of the interface specification:
      - Derivative
    * - ``pix_data[0]`` setup, hold
      - -1.122, 1.517
-     - -1.428, 1.852
+     - -1.438, 1.866
    * - ``pix_ready`` clock to output
      - 3.676
-     - 3.971
+     - 4.146
    * - ``out_data[0]`` clock to output
      - 4.044
-     - 4.356
+     - 4.115
    * - ``out_valid`` clock to output
      - 4.977
-     - 4.997
+     - 4.748
    * - ``out_ready`` setup, hold
      - 2.090, 0.555
-     - 1.450, 1.899
+     - 1.723, 1.541
    * - ``ctl_req`` setup, hold (``ctl_clk``)
      - -0.067, 0.316
-     - -0.164, 0.387
+     - -0.187, 0.407
    * - ``ctl_ack`` clock to output (``ctl_clk``)
      - 2.041
-     - 1.982
+     - 1.997
 
 Hand-off views
 --------------
@@ -238,11 +242,12 @@ may see less of the 1.5 fF of wire on ``clk``, which is worth up to 13 ps at the
 registers at the slow corner. The earliest ``clk`` sinks are SRAM clock pins,
 which the clock report counts for this reason. On the release build the views
 agree with the clock report within 3 ps at every corner, for both clocks. The
-derivative's views, built on the release build of release 1.2 by ``make
-handoff`` from commit ``9734791``, agree with its clock report within 3 ps as
-well (``clk`` at the slow corner: 1.759 to 3.627 ns in the view, 1.756 to 3.624 ns
-in the report; at the fast corner 0.662 to 1.434 ns in the view, 0.660 to
-1.433 ns in the report).
+derivative's views, built on the release build of release 1.2.1 by ``make
+handoff`` from commit ``76f15bf`` (with the record run's ``runs/signoff.csv`` in
+the work tree), agree with its clock report within 3 ps as well (``clk`` at the
+slow corner: 1.748 to 3.397 ns in the view, 1.746 to 3.394 ns in the report; at
+the fast corner 0.655 to 1.259 ns in the view, 0.654 to 1.258 ns in the
+report).
 
 .. list-table:: Self-tests, each of which must be refused by the check
    :header-rows: 1

@@ -784,6 +784,8 @@ corner. The port taps start early. The timing repair stage then adds
 within about half a stage (0.12 ns) of the mean arrival of the whole tree. The
 spine and its branches are routed on met3 and met4 at triple spacing, since
 their stages are slowed by the wire's capacitance rather than its resistance.
+The derivative routes them at the layers' own spacing instead, for the reason
+given in its section on placement and clock tree.
 
 The plan's budget of 1.6 ns from the pin to the farthest tap is met by the spine
 (about 1.5 ns to the last segment at the slow corner), and the limit is applied
@@ -1207,7 +1209,7 @@ the value it holds after reset, so no output changes. A proof on the packer show
 that its mutated ``last_word`` loads only values that the packer holds or rewrites
 before the body reads them, as long as no descriptor or lane result reaches the
 slot being sent. A simulation monitor checks that condition, but no proof covers
-it (run record Control mutant survivors 99 and 110).
+it (``runs/mutant_tests.rst``).
 
 Known limitations
 -----------------

@@ -180,3 +180,13 @@ near an SRAM rests on its typical-only view.
      - 0 (router)
      -
      - ``clock_closure.rst``
+   * - Release 1.2.1 build, clean checkout, derivative, record and release runs
+     - ``76f15bf``
+     - full sign-off
+     - +1.653
+     - 0
+     - +0.126
+     - 28 tracks over the adjusted capacity on 25 edges, all with free tracks
+     - 0
+     - 715,425 (routed, floorplan check)
+     - ``release_121_signoff.rst``
