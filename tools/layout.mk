@@ -51,7 +51,7 @@ LAYOUT_FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_CONFIG) $(LAY
   $(LAYOUT_CELL_DIR)/dont_use.txt $(LAYOUT_CELL_DIR)/cts_buffers.txt \
   $(addprefix flow/,floorplan.tcl sram_grid.tcl pins.tcl scan_swap.tcl macro_place.tcl pdn.tcl sram_power.tcl power_sources.tcl)
 LAYOUT_GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl flow/lane_guide.tcl
-LAYOUT_DETAIL_PLACE_INPUTS = flow/padding.tcl flow/lane_release.tcl
+LAYOUT_DETAIL_PLACE_INPUTS = flow/padding.tcl flow/lane_release.tcl flow/spares.tcl
 LAYOUT_REPORT_INPUTS = flow/place_report.tcl flow/clock_trunk.tcl
 LAYOUT_CTS_INPUTS = flow/clock_tree.tcl flow/post_cts.tcl flow/padding.tcl tools/net_layers.tcl
 LAYOUT_GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/antennas.tcl tools/net_layers.tcl

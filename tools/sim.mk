@@ -14,6 +14,7 @@ SCAN_SIMULATOR ?= verilator
 # Four-state run from unknown state, with the kit's models for the clock gate cell and the SRAMs
 RESET_X_DIR = $(BUILD)/reset_x
 RESET_X_SEED ?= 1
+RESET_X_BENCH ?= tb/reset_x_tb.sv
 RESET_X_MODELS = -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
     -v $(SIM_KIT)/sky130_fd_sc_hd/verilog/primitives.v -v $(SIM_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
     $(foreach name,$(SIM_SRAMS),-v $(SIM_KIT)/sky130_sram_macros/verilog/$(name).v)
@@ -21,7 +22,7 @@ RESET_X_MODELS = -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
 # $(1) folder, $(2) design sources; leaves the exit code in $(1)/status
 define reset_x_run
 	@mkdir -p $(1)
-	@printf '%s\n' $(RESET_X_MODELS) $(2) tb/reset_x_tb.sv > $(1)/files.f
+	@printf '%s\n' $(RESET_X_MODELS) $(2) $(RESET_X_BENCH) > $(1)/files.f
 	@echo "reset-x: simulating $(words $(2)) files in four states, log in $(1)/sim.log"
 	@status=0; poppy sim -f $(1)/files.f --top reset_x_tb --seed $(RESET_X_SEED) --threads 1 --build-threads 2 > $(1)/sim.log 2>&1 || status=$$?; \
 	echo $$status > $(1)/status; \
@@ -132,3 +133,44 @@ mutant-slot-monitor-selftest:
 	@if grep -q ' [1-9][0-9]* flagged' $(MONITOR_DIR)/selftest/summary.txt; then \
 	    echo "slot-monitor-selftest: PASS, the monitor flagged the faulty window"; \
 	else echo "slot-monitor-selftest: FAIL, no violation was flagged"; exit 1; fi
+
+# Revision runs: the ID read on copies of a netlist, each with one revision bit moved to HI
+REVISION_SIMULATOR ?= poppy sim --top revision_id_tb --seed 1 --threads 1 --build-threads 1 -nospecify
+REVISION_NETLIST ?= $(FULL_RATE_FINAL_DIR)/photon_compressor.v
+REVISION_RUNS = $(PYTHON) flow/revision_runs.py --netlist $(REVISION_NETLIST) --simulator "$(REVISION_SIMULATOR)" --jobs 2
+
+.PHONY: revision-runs revision-runs-selftest
+revision-runs:
+	$(REVISION_RUNS) --work $(abspath $(BUILD))/revision/runs
+
+revision-runs-selftest:
+	$(REVISION_RUNS) --work $(abspath $(BUILD))/revision/runs_selftest --selftest
+
+# Long run of the ECO's bench: FRAME_ERRORS driven past 255, about 560,000 core cycles
+SATURATE_LONG_DIR = $(BUILD)/saturate/long_run
+.PHONY: saturate-long-run
+saturate-long-run: $(SATURATE_DESIGN)
+	@mkdir -p $(SATURATE_LONG_DIR)
+	@printf '%s\n' $(RESET_X_MODELS) $(addprefix -D,$(FULL_RATE_DEFINES)) $(SATURATE_SOURCES) \
+	    $(SATURATE_SRC)/tb/photon_compressor_tb.sv > $(SATURATE_LONG_DIR)/files.f
+	@echo "saturate-long-run: +test=saturate_frames in the simulator, log in $(SATURATE_LONG_DIR)/sim.log"
+	@status=0; poppy sim -f $(SATURATE_LONG_DIR)/files.f --top photon_compressor_tb --timescale 1ns/1ps --seed 1 \
+	    --threads 1 --build-threads 2 +test=saturate_frames +period_ns=13.333 > $(SATURATE_LONG_DIR)/sim.log 2>&1 || status=$$?; \
+	grep -E '^(FIGURE|ERROR|BENCH)' $(SATURATE_LONG_DIR)/sim.log | tail -5; \
+	if [ $$status = 0 ] && grep -q '^BENCH PASS' $(SATURATE_LONG_DIR)/sim.log && ! grep -q 'BENCH FAIL' $(SATURATE_LONG_DIR)/sim.log; then \
+	    echo "saturate-long-run: PASS"; \
+	else echo "saturate-long-run: FAIL, exit $$status"; exit 1; fi
+
+# The long run must fail on the base's RTL, whose counts wrap and whose ID is release 1.3's
+.PHONY: saturate-long-run-selftest
+saturate-long-run-selftest: $(SATURATE_DESIGN) $(FULL_RATE_DESIGN)
+	@mkdir -p $(SATURATE_LONG_DIR)/selftest
+	@printf '%s\n' $(RESET_X_MODELS) $(addprefix -D,$(FULL_RATE_DEFINES)) $(FULL_RATE_SOURCES) \
+	    $(SATURATE_SRC)/tb/photon_compressor_tb.sv > $(SATURATE_LONG_DIR)/selftest/files.f
+	@echo "saturate-long-run-selftest: +test=saturate_frames on release 1.3's RTL, which wraps"
+	@poppy sim -f $(SATURATE_LONG_DIR)/selftest/files.f --top photon_compressor_tb --timescale 1ns/1ps --seed 1 \
+	    --threads 1 --build-threads 2 +test=saturate_frames +period_ns=13.333 > $(SATURATE_LONG_DIR)/selftest/sim.log 2>&1; \
+	grep -E '^(ERROR|BENCH)' $(SATURATE_LONG_DIR)/selftest/sim.log | head -3; \
+	if grep -q '^BENCH FAIL' $(SATURATE_LONG_DIR)/selftest/sim.log && grep -q 'ERRORS after 5 more frame errors' $(SATURATE_LONG_DIR)/selftest/sim.log; then \
+	    echo "saturate-long-run-selftest: PASS, the wrapped count was caught"; \
+	else echo "saturate-long-run-selftest: FAIL, the run did not catch the wrapped count"; exit 1; fi
