@@ -137,3 +137,10 @@ equiv-selftest: $(SYNTH_NETLIST)
 	@status=0; $(EQUIV_ENV) bash tools/equiv.sh $(EQUIV_ROOT)/changed $(BUILD)/equiv/changed.v $(SYNTH_STAGES) || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "equiv-selftest: PASS, the difference was found"; \
 	else echo "equiv-selftest: FAIL, exit $$status"; exit 1; fi
+
+# Equivalence of a netlist that the caller has built to the sources given, in a folder by name
+EQUIV_NAME ?= netlist
+.PHONY: equiv-netlist
+equiv-netlist:
+	@test -s "$(EQUIV_NETLIST)" || { echo "equiv-netlist: no netlist '$(EQUIV_NETLIST)'"; exit 1; }
+	$(EQUIV_ENV) bash tools/equiv.sh $(EQUIV_ROOT)/$(EQUIV_NAME) $(EQUIV_NETLIST) $(SYNTH_STAGES)
