@@ -458,9 +458,13 @@ def check_scan(design):
     def output_of(inst):
         return net_of.get((inst, "Y" if INVERTER.search(master(inst)) else "X"))
 
-    flops = [inst for inst, c in components.items() if SCAN_FLOP.search(c["master"])]
+    # Spare flip-flops are unclocked and on no chain until a metal revision uses one
+    spares = [inst for inst in components if inst.startswith("spare_") and SCAN_FLOP.search(components[inst]["master"])]
+    flops = [inst for inst, c in components.items() if SCAN_FLOP.search(c["master"]) and not inst.startswith("spare_")]
     plain = [inst for inst, c in components.items()
              if PLAIN_FLOP.search(c["master"]) and not SCAN_FLOP.search(c["master"])]
+    if spares:
+        note("scan", f"{len(spares)} spare flip-flops left out of the chains")
     if plain:
         fail("scan", f"{len(plain)} flops are not scan flops, such as {plain[0]}")
     domain = {}

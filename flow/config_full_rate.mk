@@ -27,3 +27,17 @@ export CLOCK_FEED_WIDTH = 2
 export CLOCK_SCAN_ENDS_AS_PORTS = 1
 # Global routing holds the spine's other nets on met3 and met4 too
 export CLOCK_LAYER_NETS = clk clock_spine_* clock_lane_feed_*_out clock_tap_*_out clock_port_tap_*_out
+
+# Spare cells
+# Clusters of 16 gates and flops with their own tie cell, fixed before repair
+# and detailed placement on a staggered grid: rows a radius apart, points two
+# radii apart, odd rows shifted by one radius. Any row site left beyond the
+# distance below gets a cluster of its own.
+export PRE_RESIZE_TCL = $(LAYOUT_FLOW_DIR)/spares.tcl
+export SPARE_RADIUS = 108.8
+export SPARE_MAX_DISTANCE = 140
+export SPARE_TIE_CELL = sky130_fd_sc_hd__conb_1
+export SPARE_CLUSTER_CELLS = sky130_fd_sc_hd__sdfrtp_1:1 sky130_fd_sc_hd__inv_2:2 sky130_fd_sc_hd__buf_2:2 \
+  sky130_fd_sc_hd__nand2_1:2 sky130_fd_sc_hd__nand3_1:1 sky130_fd_sc_hd__sdfrtp_1:1 sky130_fd_sc_hd__nor2_1:2 \
+  sky130_fd_sc_hd__nor3_1:1 sky130_fd_sc_hd__a21oi_1:1 sky130_fd_sc_hd__o21ai_1:1 sky130_fd_sc_hd__mux2_1:1 \
+  sky130_fd_sc_hd__xor2_1:1

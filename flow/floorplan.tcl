@@ -120,3 +120,10 @@ puts [format "Floorplan: SRAMs shifted at most %.2f um off the core edges to mee
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_x1 $die_y1]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $core_y1]
+
+# Keep the revision tie cells, which the tie repair would otherwise replace by new ones
+foreach inst [$block getInsts] {
+  if {[string match {*g_revision*u_revision_bit.u_tie} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
