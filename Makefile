@@ -74,6 +74,9 @@ signoff-full-rate: $(LAYOUT_FINAL) $(LAYOUT_RESULTS)/3_3_place_gp.def
 	-$(MAKE) --no-print-directory full-rate-signoff || touch $(FULL_RATE_FAILED)
 	-$(MAKE) --no-print-directory full-rate-checks || touch $(FULL_RATE_FAILED)
 	-$(MAKE) --no-print-directory full-rate-dense-ir || touch $(FULL_RATE_FAILED)
+	-$(MAKE) --no-print-directory saturate-signoff || touch $(FULL_RATE_FAILED)
+	-$(MAKE) --no-print-directory saturate-checks || touch $(FULL_RATE_FAILED)
+	-$(MAKE) --no-print-directory saturate-dense-ir || touch $(FULL_RATE_FAILED)
 
 check-floorplan: $(LAYOUT_RESULTS)/3_place.def
 	$(LAYOUT_CHECK) --def $<
@@ -191,7 +194,7 @@ budget-handoff: $(BUDGET_FINAL)
 # Continuous integration, the test command of the README
 CI_OUT = $(BUILD)/signoff/ci
 .PHONY: ci ci-model ci-function ci-selftests ci-early
-ci: ci-model ci-function ci-selftests mutant-proofs mutant-slot-monitor mutant-slot-monitor-selftest ci-flow offlist equiv-placed ci-early ci-budget ci-full-rate
+ci: ci-model ci-function ci-selftests mutant-proofs mutant-slot-monitor mutant-slot-monitor-selftest ci-flow offlist equiv-placed ci-early ci-budget ci-full-rate ci-saturate
 	@echo "ci: PASS"
 
 ci-model:
@@ -213,15 +216,30 @@ ci-budget: budget-model
 	    -D build=$(BUILD) --out $(CI_OUT)/budget
 	$(MAKE) --no-print-directory budget-hold
 
-# The derivative's dense case, bench, flow through global placement with its
-# floorplan and scan check, equivalence of the placed netlist and early checks
+# The derivative's dense case, its design check, the flow through detailed
+# placement with the floorplan and scan check, equivalence of the placed
+# netlist, early checks, the spare check and the revision checks. Its bench
+# runs in make signoff; CI runs the ECO's bench, which holds every run of it.
 .PHONY: ci-full-rate
 ci-full-rate: full-rate-copy dense-case-check dense-case-selftest
-	signoff run $(FULL_RATE_CONFIG) --only lock,design,bench -j $(NUM_CORES) \
+	signoff run $(FULL_RATE_CONFIG) --only lock,design -j $(NUM_CORES) \
 	    -D build=$(BUILD) --out $(CI_OUT)/full_rate
-	$(FULL_RATE_MAKE) ci-flow equiv-placed
+	$(FULL_RATE_MAKE) ci-flow equiv-placed place
 	signoff run $(FULL_RATE_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) \
 	    --early $(abspath $(FULL_RATE))/layout/results/sky130hd/photon_compressor/base/3_3_place_gp.def --out $(CI_OUT)/full_rate_early
+	$(MAKE) --no-print-directory spare-check spare-check-selftest SPARE_DEF=$(FULL_RATE_PLACED_DEF)
+	$(MAKE) --no-print-directory revision-check revision-check-selftest revision-runs revision-runs-selftest \
+	    REVISION_NETLIST=$(FULL_RATE)/place/photon_compressor.v
+
+# The ECO's bench on its patched copy, its long run with the self-test, and
+# sign-off's early checks of its configuration on release 1.3's placement
+FULL_RATE_PLACED_DEF = $(abspath $(FULL_RATE))/layout/results/sky130hd/photon_compressor/base/3_place.def
+.PHONY: ci-saturate
+ci-saturate: saturate-copy
+	signoff run $(SATURATE_CONFIG) --only lock,design,bench -j $(NUM_CORES) \
+	    -D build=$(BUILD) --out $(CI_OUT)/saturate
+	$(MAKE) --no-print-directory saturate-long-run saturate-long-run-selftest
+	signoff run $(SATURATE_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) --early $(FULL_RATE_PLACED_DEF) --out $(CI_OUT)/saturate_early
 
 ci-early: $(LAYOUT_RESULTS)/3_3_place_gp.def
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) --early $< --out $(CI_OUT)/early
@@ -313,7 +331,9 @@ FULL_RATE_DEFINES = PHOTON_COMPRESSOR_LANES=8
 FULL_RATE_DESIGN = $(FULL_RATE_SRC)/design.json
 FULL_RATE_DENSE_DESIGN = $(FULL_RATE_SRC)/design_dense.json
 FULL_RATE_CONFIG = signoff/photon_compressor_full_rate.toml
-FULL_RATE_SOURCES = $(addprefix $(FULL_RATE_SRC)/,$(SYNTH_DESIGN_FILES))
+# The revision patch adds the revision bit's own file ahead of the register block
+FULL_RATE_FILES = $(patsubst rtl/control_regs.sv,rtl/revision_bit.sv rtl/control_regs.sv,$(SYNTH_DESIGN_FILES))
+FULL_RATE_SOURCES = $(addprefix $(FULL_RATE_SRC)/,$(FULL_RATE_FILES))
 FULL_RATE_FINAL_DIR = $(abspath $(FULL_RATE))/final
 FULL_RATE_LAYOUT_CONFIG ?= $(abspath flow/config_full_rate.mk)
 FULL_RATE_MAKE = $(MAKE) --no-print-directory BUILD=$(FULL_RATE) LAYOUT_CONFIG=$(FULL_RATE_LAYOUT_CONFIG) \
@@ -367,10 +387,132 @@ full-rate-checks: $(FULL_RATE_DESIGN)
 	-$(FULL_RATE_MAKE) check-final || touch $(FULL_RATE_CHECKS_FAILED)
 	-$(FULL_RATE_MAKE) scan-shift SCAN_NETLIST=$(FULL_RATE_FINAL_DIR)/photon_compressor.v || touch $(FULL_RATE_CHECKS_FAILED)
 	-$(FULL_RATE_MAKE) reset-x-netlist RESET_X_NETLIST=$(FULL_RATE_FINAL_DIR)/photon_compressor.v || touch $(FULL_RATE_CHECKS_FAILED)
+	-$(MAKE) --no-print-directory spare-check || touch $(FULL_RATE_CHECKS_FAILED)
+	-$(MAKE) --no-print-directory revision-check || touch $(FULL_RATE_CHECKS_FAILED)
+	-$(MAKE) --no-print-directory revision-runs || touch $(FULL_RATE_CHECKS_FAILED)
+	-$(MAKE) --no-print-directory base-fingerprint-check || touch $(FULL_RATE_CHECKS_FAILED)
 	@test ! -e $(FULL_RATE_CHECKS_FAILED) && echo "full-rate-checks: PASS" || { echo "full-rate-checks: FAIL"; exit 1; }
 
 full-rate-%: $(FULL_RATE_DESIGN)
 	$(FULL_RATE_MAKE) $*
+
+# Revision bits of the derivative: each read bit's tie output reaches the read
+# data register of its own bit in the routed netlist
+REVISION_VALUE ?= 0x00
+.PHONY: revision-check revision-check-selftest
+revision-check:
+	$(PYTHON) flow/revision_check.py --netlist $(REVISION_NETLIST) --revision $(REVISION_VALUE)
+
+revision-check-selftest:
+	$(PYTHON) flow/revision_check.py --netlist $(REVISION_NETLIST) --revision $(REVISION_VALUE) \
+	    --selftest --work $(BUILD)/revision/check_selftest
+
+# Equivalence of the placed netlist of release 1.3 to the RTL of release 1.2.1,
+# the derivative's sources without the revision patch: the revision cells
+# change no function
+.PHONY: revision-equiv
+revision-equiv: $(FULL_RATE_DESIGN) $(BUDGET_DESIGN)
+	$(FULL_RATE_MAKE) $(FULL_RATE)/place/photon_compressor.v
+	$(FULL_RATE_MAKE) equiv-netlist SYNTH_SOURCES="$(BUDGET_SOURCES)" EQUIV_NAME=release_121 \
+	    EQUIV_NETLIST=$(FULL_RATE)/place/photon_compressor.v
+
+# Spare clusters: their count by type and every standard cell's distance to a complete one
+SPARE_DEF ?= $(FULL_RATE_FINAL_DIR)/photon_compressor.def
+SPARE_CHECK = $(PYTHON) flow/spare_check.py --config flow/config_full_rate.mk \
+  --lef $(LAYOUT_PLATFORM_LEFS) $(foreach name,$(MACRO_NAMES),$(KIT)/sky130_sram_macros/lef/$(name).lef)
+.PHONY: spare-check spare-check-selftest
+spare-check:
+	$(SPARE_CHECK) --def $(SPARE_DEF)
+
+spare-check-selftest:
+	$(SPARE_CHECK) --def $(SPARE_DEF) --selftest --work $(BUILD)/spare_check/selftest
+
+# Base fingerprint of release 1.3: instances and base layers of the routed layout
+# make base-fingerprint writes the committed file from the layout as built.
+BASE_FINGERPRINT = runs/base_fingerprint.txt
+BASE_LAYOUT = --def $(FULL_RATE_FINAL_DIR)/photon_compressor.def --gds $(FULL_RATE_FINAL_DIR)/photon_compressor.gds
+.PHONY: base-fingerprint base-fingerprint-check base-fingerprint-selftest
+base-fingerprint:
+	$(PYTHON) flow/base_fingerprint.py --write $(BASE_FINGERPRINT) $(BASE_LAYOUT)
+
+base-fingerprint-check:
+	$(PYTHON) flow/base_fingerprint.py --check $(BASE_FINGERPRINT) $(BASE_LAYOUT)
+
+base-fingerprint-selftest:
+	$(PYTHON) flow/base_fingerprint.py --selftest --work $(BUILD)/base_fingerprint/selftest $(BASE_LAYOUT)
+
+# Metal-only ECO saturate: the derivative's sources with the saturate patch in a
+# copy of their own, synthesized for the equivalence check, and mapped onto the
+# spare cells of release 1.3's routed layout by the stage in tools/eco.mk
+SATURATE = $(BUILD)/saturate
+SATURATE_SRC = $(SATURATE)/src
+SATURATE_PATCH = eco/saturate/saturate.patch
+SATURATE_TREES = $(BUDGET_TREES) tests/dense
+SATURATE_DESIGN = $(SATURATE_SRC)/design.json
+SATURATE_DENSE_DESIGN = $(SATURATE_SRC)/design_dense.json
+SATURATE_CONFIG = signoff/photon_compressor_saturate.toml
+SATURATE_SOURCES = $(addprefix $(SATURATE_SRC)/,$(FULL_RATE_FILES))
+
+$(SATURATE)/src.sha256: $(BUDGET_PATCH) $(FULL_RATE_PATCHES) $(SATURATE_PATCH) flow/patched_design.py $(BUDGET_BASE) \
+  tests/dense/photon_compressor_dense_tb.sv FORCE
+	$(call content_stamp,saturate copy $(FULL_RATE_DEFINES))
+
+$(SATURATE_DESIGN): $(SATURATE)/src.sha256
+	rm -rf $(SATURATE_SRC)
+	mkdir -p $(SATURATE_SRC)
+	cp -r --parents design.json $(SATURATE_TREES) $(SATURATE_SRC)/
+	for patch in $(BUDGET_PATCH) $(FULL_RATE_PATCHES) $(SATURATE_PATCH); do \
+	  patch -d $(SATURATE_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON) flow/patched_design.py $(SATURATE_DESIGN) --prefix $(SATURATE_SRC) $(addprefix --define ,$(FULL_RATE_DEFINES)) \
+	    --variant $(SATURATE_DENSE_DESIGN) photon_compressor_dense_tb $(SATURATE_SRC)/tests/dense/photon_compressor_dense_tb.sv \
+	    --variant-plusargs +test=dense
+	@echo "saturate: $(BUDGET_PATCH) $(FULL_RATE_PATCHES) $(SATURATE_PATCH) applied to a copy in $(SATURATE_SRC)"
+
+SATURATE_MAKE = $(MAKE) --no-print-directory BUILD=$(SATURATE) SYNTH_SOURCES="$(SATURATE_SOURCES)" \
+  SYNTH_DEFINES="$(FULL_RATE_DEFINES)" NUM_CORES=$(NUM_CORES)
+
+.PHONY: saturate-copy saturate-synth
+saturate-copy: $(SATURATE_DESIGN)
+
+# Synthesis of the patched RTL, for the equivalence of the ECO's netlist
+saturate-synth: $(SATURATE_DESIGN)
+	$(SATURATE_MAKE) synth
+
+# The base's routed layout, the patched netlist, then the ECO stage and its views
+.PHONY: saturate-gds
+saturate-gds: $(SATURATE_DESIGN)
+	$(FULL_RATE_MAKE) gds
+	$(SATURATE_MAKE) synth
+	$(MAKE) --no-print-directory saturate-final
+
+# Sign-off of the ECO, then power and IR from the dense run's activity
+SATURATE_SIGNOFF = signoff run $(SATURATE_CONFIG) -j $(NUM_CORES) -D build=$(BUILD)
+.PHONY: saturate-signoff saturate-dense-ir
+saturate-signoff: $(SATURATE_DESIGN)
+	$(MAKE) --no-print-directory saturate-gds
+	$(SATURATE_SIGNOFF) $(SIGNOFF_ARGS)
+
+saturate-dense-ir: $(SATURATE_DESIGN)
+	$(MAKE) --no-print-directory saturate-gds
+	$(SATURATE_SIGNOFF) -D design_file=design_dense.json --only power,ir --out $(BUILD)/signoff/saturate_dense
+
+# Project checks of the ECO's layout: clock report, floorplan and scan check,
+# off-list count, scan shift, the four-state reset run with the ECO's bench,
+# the revision bits, and the spare count and distance
+SATURATE_CHECKS_FAILED = $(SATURATE)/checks.failed
+SATURATE_NETLIST = $(abspath $(SATURATE))/final/photon_compressor.v
+.PHONY: saturate-checks
+saturate-checks: $(SATURATE_DESIGN)
+	@rm -f $(SATURATE_CHECKS_FAILED)
+	-$(MAKE) --no-print-directory saturate-clock-report || touch $(SATURATE_CHECKS_FAILED)
+	-$(FULL_RATE_MAKE) check-final LAYOUT_FINAL_DIR=$(abspath $(SATURATE))/final || touch $(SATURATE_CHECKS_FAILED)
+	-$(FULL_RATE_MAKE) scan-shift SCAN_NETLIST=$(SATURATE_NETLIST) SCAN_DIR=$(SATURATE)/scan_shift || touch $(SATURATE_CHECKS_FAILED)
+	-$(FULL_RATE_MAKE) reset-x-netlist RESET_X_NETLIST=$(SATURATE_NETLIST) RESET_X_DIR=$(SATURATE)/reset_x \
+	    RESET_X_BENCH=$(SATURATE_SRC)/tb/reset_x_tb.sv || touch $(SATURATE_CHECKS_FAILED)
+	-$(MAKE) --no-print-directory revision-check REVISION_NETLIST=$(SATURATE_NETLIST) REVISION_VALUE=0x01 || touch $(SATURATE_CHECKS_FAILED)
+	-$(MAKE) --no-print-directory spare-check SPARE_DEF=$(abspath $(SATURATE))/final/photon_compressor.def || touch $(SATURATE_CHECKS_FAILED)
+	-$(MAKE) --no-print-directory saturate-long-run || touch $(SATURATE_CHECKS_FAILED)
+	@test ! -e $(SATURATE_CHECKS_FAILED) && echo "saturate-checks: PASS" || { echo "saturate-checks: FAIL"; exit 1; }
 
 # Dense case of the derivative: generator check and simulation
 include tests/dense/dense.mk

@@ -283,8 +283,9 @@ two address bits are part of the address, so only the listed addresses decode.
    * - 0x00
      - ``ID``
      - RO
-     - ``0x5043_0100``
-     - block identifier and version
+     - ``0x5043_0100``; ``0x5043_0101`` from release 1.3.1
+     - block identifier and version; bits 7:0 are the minor revision, which a
+       metal revision of the derivative sets
    * - 0x04
      - ``CTRL``
      - RW
@@ -315,10 +316,16 @@ two address bits are part of the address, so only the listed addresses decode.
      - ``ERRORS``
      - RO
      - 0
-     - bits 7:0 ``ROW_ERRORS``, bits 15:8 ``FRAME_ERRORS``, bits 31:16 ``DROPPED``
+     - bits 7:0 ``ROW_ERRORS``, bits 15:8 ``FRAME_ERRORS``, bits 31:16 ``DROPPED``;
+       from release 1.3.1 each field saturates at all ones
 
 Counters live in the core domain, are cleared only by ``rst_n``, wrap at their
-width, and are copied to the register port at least every 64 core cycles. After
+width, and are copied to the register port at least every 64 core cycles. From
+release 1.3.1 the three fields of ``ERRORS`` stop at all ones (``0xFF``,
+``0xFF`` and ``0xFFFF``) instead of wrapping, so a storm of errors never reads
+as a few, while ``BYTES`` and ``COUNTS`` still wrap. A field held at all ones no
+longer changes from copy to copy, so it sets no new ``STATUS`` bit once software
+has cleared its bit. After
 ``ctl_rst_n`` the counter registers read zero until the first copy arrives. After
 ``rst_n`` they keep the last copy until the next one, which holds the cleared
 counters. ``BYTES`` counts four bytes for each word sent.
