@@ -197,6 +197,10 @@ def box_distance(x, y, box):
     return max(box[0] - x, 0, x - box[2]) + max(box[1] - y, 0, y - box[3])
 
 
+def box_extent(box):
+    return box[2] - box[0] + box[3] - box[1]
+
+
 # Nearest boxes through a bucket grid
 
 class BoxGrid:
@@ -226,13 +230,13 @@ class BoxGrid:
                 if low_column <= step_column <= high_column:
                     yield step_column, step_row
 
-    def nearest(self, x, y, count=1, skip=None):
+    def nearest(self, x, y, count=1):
         if not self.boxes:
             return []
         column, row = x // self.step, y // self.step
         low_column, low_row, high_column, high_row = self.limits
         last_radius = max(column - low_column, high_column - column, row - low_row, high_row - row)
-        seen = set() if skip is None else {skip}
+        seen = set()
         best = []
         radius = 0
         while radius <= last_radius:
@@ -252,7 +256,7 @@ class BoxGrid:
 
 # Spare clusters
 
-def find_clusters(components, mix, problems):
+def find_clusters(components, problems):
     clusters = defaultdict(list)
     for component in components:
         name = component["name"]
@@ -363,7 +367,7 @@ def run_check(arguments):
     limit = round(arguments.max_distance * units)
 
     # Count the spares
-    clusters = find_clusters(components, mix, problems)
+    clusters = find_clusters(components, problems)
     spares = Counter(component["master"] for members in clusters.values() for component in members)
     print("\nSpare cells by master")
     for master, count in sorted(spares.items()):
@@ -390,10 +394,11 @@ def run_check(arguments):
     if not complete:
         problems.append("no complete cluster")
     if complete:
-        widest = max(complete, key=lambda number: (complete[number][2] - complete[number][0]) + (complete[number][3] - complete[number][1]))
+        widest = max(complete, key=lambda number: box_extent(complete[number]))
         box = complete[widest]
         row_count, row_gaps, column_gaps = cluster_pitch(list(complete.values()), units)
-        print(f"  largest cluster box: spare_{widest}, {(box[2] - box[0]) / units:.2f} x {(box[3] - box[1]) / units:.2f} um")
+        print(f"  largest cluster box: spare_{widest},"
+              f" {(box[2] - box[0]) / units:.2f} x {(box[3] - box[1]) / units:.2f} um")
         print(f"  cluster rows: {row_count}, row pitch {spread(row_gaps)}")
         print(f"  pitch along a row: {spread(column_gaps)}")
 
@@ -489,9 +494,9 @@ def selftest(arguments):
     log(f"self-test on {arguments.def_file}")
     mix = parse_mix(arguments.mix)
     cells = read_lefs(arguments.lef)
-    design, units, components = read_def(arguments.def_file)
+    _, units, components = read_def(arguments.def_file)
     problems = []
-    clusters = find_clusters(components, mix, problems)
+    clusters = find_clusters(components, problems)
     complete = {number: members for number, members in sorted(clusters.items())
                 if not cluster_lacks(members, mix) and cluster_box(members, cells, units)}
     if len(complete) < 2:
