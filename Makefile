@@ -254,7 +254,7 @@ HANDOFF_LEF = $(HANDOFF_DIR)/photon_compressor.lef
 HANDOFF_BUDGET ?= 1
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CLOCK_REPORT)
 	$(HANDOFF_CHECK) --lef $(HANDOFF_LEF) --liberty $(HANDOFF_LIBERTY) --stamped $(HANDOFF_STAMPED)
-	$(if $(filter 1,$(HANDOFF_BUDGET)),$(MAKE) --no-print-directory budget-handoff full-rate-handoff)
+	$(if $(filter 1,$(HANDOFF_BUDGET)),$(MAKE) --no-print-directory budget-handoff full-rate-handoff saturate-handoff)
 
 # Run the view check on a damaged copy, which it must refuse with the given message
 HANDOFF_SELFTEST = $(HANDOFF_WORK)/selftest
@@ -495,6 +495,17 @@ saturate-signoff: $(SATURATE_DESIGN)
 saturate-dense-ir: $(SATURATE_DESIGN)
 	$(MAKE) --no-print-directory saturate-gds
 	$(SATURATE_SIGNOFF) -D design_file=design_dense.json --only power,ir --out $(BUILD)/signoff/saturate_dense
+
+# Hand-off views of release 1.3.1, by the release's rules in folders of its own
+SATURATE_HANDOFF = HANDOFF_DIR=$(abspath $(SATURATE))/handoff HANDOFF_WORK=$(SATURATE_LAYOUT_DIR)/handoff \
+  HANDOFF_FINAL_DIR=$(SATURATE_FINAL_DIR) HANDOFF_CLOCK_REPORT=$(SATURATE_REPORTS)/7_eco_clock.rpt \
+  HANDOFF_SIGNOFF="$(SATURATE_CONFIG) signoff/photon_compressor_full_rate.limits.toml" \
+  HANDOFF_STAMP=$(SATURATE_STAMPS)/handoff.sha LAYOUT_LOGS=$(SATURATE_LOGS)
+.PHONY: saturate-handoff
+saturate-handoff: $(SATURATE_DESIGN)
+	$(MAKE) --no-print-directory saturate-gds
+	$(MAKE) --no-print-directory saturate-clock-report
+	$(MAKE) --no-print-directory handoff HANDOFF_BUDGET=0 $(SATURATE_HANDOFF)
 
 # Project checks of the ECO's layout: clock report, floorplan and scan check,
 # off-list count, scan shift, the four-state reset run with the ECO's bench,

@@ -317,3 +317,94 @@ sections named are those of the specification's "Full-rate derivative".
      - Equivalence of the derivative's placed netlist to its RTL in CI (``make
        full-rate-equiv-placed``, run by ``make ci-full-rate``), and sign-off's
        ``equiv`` and ``rtl`` checks of its final netlist in ``make signoff``.
+
+Review of the spare cells and the metal-only ECO saturate
+---------------------------------------------------------
+
+Release 1.3 adds spare cells and revision tie cells to the derivative's base,
+and release 1.3.1 makes the functional change ``saturate`` on it in the metal
+layers alone. Rows S1 to S6 are the faults shown in that plan, fixed as they
+say. The sections named are those of the specification's "Spare cells and
+revision bits" and "Metal-only ECO saturate".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The ECO's ``[frozen]`` base-layer check compares with a rebuild of
+       release 1.3, not with the base on the wafers. A rebuild that places one
+       filler or spare a site away still passes, and the ECO's vias then miss
+       the cells on the wafers, for release 1.3.1 and every later revision.
+     - high
+     - Release 1.3 commits ``runs/base_fingerprint.txt`` (section "Base
+       fingerprint"): instance counts by class, a hash of every instance with
+       master, location and orientation, and a hash of the merged polygons of
+       each base layer. ``make base-fingerprint-check`` and the ECO stage fail
+       when the rebuilt base differs.
+     - ``make base-fingerprint-check`` in ``make signoff`` on the rebuilt
+       release 1.3, and the same comparison at the start of the ECO stage.
+       ``make base-fingerprint-selftest`` moves one filler by a site, and the
+       check fails on the instance hash of every class and of the fill.
+   * - S2
+     - ``dont_touch`` keeps the revision tie cell but not the logic that it
+       feeds. Synthesis can fold the known LO value into the read multiplexer,
+       so the LO pin drives nothing. Equivalence, structure and every bench still
+       pass, and the fault shows only at the first metal change.
+     - high
+     - A check on the routed netlist traces each revision cell's output to the
+       read data register of its own bit, and gate-level runs on copies of the
+       routed netlist, each with one bit moved to HI, read the ID with exactly
+       that bit set (section "Revision bits").
+     - ``make revision-check`` and ``make revision-runs`` (eight copies and the
+       netlist as routed) in ``make signoff`` for release 1.3, and on the placed
+       netlist in CI. Their self-tests fold bit 3, swap the read logic of bits 5
+       and 6, and run bit 2 against bit 3's ID, and must fail.
+   * - S3
+     - On a square 150 um grid a cell at the centre of a square is exactly
+       150 um from four clusters, and at the core edges, beside halos and in the
+       channel between macro rows only one or two clusters cover it, so any
+       legalization shift fails the distance check.
+     - low
+     - Clusters on a staggered grid of 217.6 by 108.8 um, with a cluster added
+       wherever a row site lies beyond 140 um (section "Spare clusters"). The
+       routed release 1.3 has its worst cell 117.9 um from a complete cluster.
+     - ``make spare-check`` on the placed release 1.3 in CI and on the routed
+       one in ``make signoff``, and on release 1.3.1's layout.
+   * - S4
+     - A spare flip-flop cannot be used under the ECO's frozen clock tree:
+       clocking it adds a sink, loads a leaf, and leaves it outside every chain
+       or unbalances one.
+     - low
+     - The specification states how a later ECO uses one (section "Using a spare
+       flip-flop"). ``saturate`` needs no register.
+     - Not run: ``saturate`` does not exercise it. The method is listed in the
+       specification and has not been tried.
+   * - S5
+     - The plan said that the clock tree, its figures and the chains are
+       unchanged, but fixed clusters placed before the tree make a new
+       placement, tree and stitching, with 106 ps left to the 3.5 ns insertion
+       limit.
+     - medium
+     - The figures are read again at placement, after the tree and on the
+       routed layout. Only the absence of new sinks and chain members is kept:
+       the spare flip-flops are unclocked and on no chain.
+     - Clock report of release 1.3 after the tree (``STAGE=4_cts``) and on the
+       routed layout (``STAGE=7_eco``, in ``make full-rate-checks``), and on
+       release 1.3.1 (``make saturate-checks``). The floorplan and scan check
+       leaves the spare flip-flops out of the chains.
+   * - S6
+     - Release 1.3 still reads ``0x5043_0100``, as do releases 1.0 to 1.2.1,
+       four-lane and eight-lane alike.
+     - low
+     - Kept: the base's function and its locked bench are release 1.2.1's, and a
+       chip carries four channels of one kind. The minor revision byte tells
+       metal revisions apart from release 1.3.1 on, and the integration notes
+       state which releases share an ID.
+     - Integration notes (section "Revision and ID"). The ECO's bench reads
+       ``0x5043_0101`` in ``+test=saturate`` and ``+test=saturate_frames``.

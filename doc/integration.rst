@@ -159,6 +159,117 @@ specification:
      - 2.041
      - 1.997
 
+Spare cells and metal revisions
+-------------------------------
+
+From release 1.3 the derivative carries spare cells and a settable minor
+revision in its base layers, and release 1.3.1 is the first metal revision of
+that base: the ECO ``saturate``, which makes the error counts of ``ERRORS``
+saturate (interface, section "Register port"). Release 1.3.1 is the derivative's
+layout for the chip. For the chip, the following holds:
+
+* The outline, pins, pin order, layers, macro places, power grid and feed points
+  are those of release 1.2.1, and so of release 1.0. The abstract is
+  interchangeable with the channel's.
+* 138 spare clusters lie on a staggered grid of 217.6 by 108.8 um over the
+  standard-cell rows, each with two scan flip-flops (``sdfrtp_1``), inverters,
+  buffers, NAND and NOR gates of two and three inputs, an AOI21, an OAI21, a
+  2:1 mux, an XOR and its own tie cell (specification, section "Spare
+  clusters"). Every standard cell lies within 118 um of a cluster. The spare
+  flip-flops are unclocked and on no scan chain, so the chains and the clock
+  tree are those of the logic alone.
+* A metal revision changes only mcon and the layers above it: the base layers
+  of every release of this base are those recorded in
+  ``runs/base_fingerprint.txt``, and the layout flow refuses to start a revision
+  from a base that differs. Release 1.3.1 used 23 spare cells in 8 clusters
+  near the register block, all in the west end of the block, and rerouted 67
+  nets. No other net moved.
+* A revision that needs a register takes a spare flip-flop as the
+  specification describes (section "Using a spare flip-flop"). That changes the
+  clock tree's load and a scan chain's length, so the block's timing views and
+  the chain lengths below change with it.
+
+Revision and ID
+~~~~~~~~~~~~~~~
+
+Software tells a metal revision by the minor revision byte, bits 7:0 of ``ID``.
+Bits 31:8 tell nothing about the lane count, so a chip carries four channels of
+one kind and firmware knows which.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Block
+     - ``ID``
+   * - 1.0, 1.1
+     - four-lane channel
+     - ``0x5043_0100``
+   * - 1.2, 1.2.1, 1.3
+     - eight-lane derivative
+     - ``0x5043_0100``
+   * - 1.3.1
+     - eight-lane derivative, ECO ``saturate``
+     - ``0x5043_0101``
+
+Releases up to 1.3 read the same ``ID``, so software must not use it to tell
+them apart. Releases 1.2.1 and 1.3 have the same function, and 1.3.1 differs
+from them only in the error counts and ``ID``.
+
+Timing of release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare clusters moved the placement, so release 1.3 has a new clock tree,
+which release 1.3.1 keeps. Take the views of release 1.3.1 from
+``build/saturate/handoff/``, which ``make handoff`` builds last.
+
+.. list-table:: Figures of the derivative's releases 1.2.1 and 1.3.1 from their
+   clock reports and slow-corner timing views
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2.1
+     - Release 1.3.1
+   * - ``clk`` arrival at the slow corner, minimum, mean, maximum (ns)
+     - 1.746, 2.959, 3.394
+     - 1.658, 2.937, 3.308
+   * - ``clk`` arrival at the fast corner, minimum, mean, maximum (ns)
+     - 0.654, 1.080, 1.258
+     - 0.622, 1.077, 1.227
+   * - ``ctl_clk`` arrival at the slow corner, minimum, mean, maximum (ns)
+     - 1.019, 1.084, 1.157
+     - 1.025, 1.087, 1.154
+   * - Port registers from the mean, slow corner (ns)
+     - -0.072
+     - -0.241
+   * - ``pix_data[0]`` setup, hold
+     - -1.438, 1.866
+     - -1.246, 1.654
+   * - ``pix_ready`` clock to output
+     - 4.146
+     - 3.961
+   * - ``out_data[0]`` clock to output
+     - 4.115
+     - 4.180
+   * - ``out_valid`` clock to output
+     - 4.748
+     - 4.329
+   * - ``out_ready`` setup, hold
+     - 1.723, 1.541
+     - 1.588, 1.315
+   * - ``ctl_req`` setup, hold (``ctl_clk``)
+     - -0.187, 0.407
+     - 0.028, 0.195
+   * - ``ctl_ack`` clock to output (``ctl_clk``)
+     - 1.997
+     - 1.824
+
+The arcs are at the smallest input slew and load, relative to the block's clock
+pin. Every port still meets its budget of the interface specification. The
+port registers of ``clk`` now lie up to 0.241 ns before the mean arrival,
+within the 300 ps that the block holds them to, where release 1.2.1 had them
+within 0.072 ns.
+
 Hand-off views
 --------------
 

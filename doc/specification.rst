@@ -874,12 +874,12 @@ The derivative is built from a copy, as release 1.1 is. ``make`` copies the
 design into ``build/full_rate/src``, applies ``eco/budget/budget.patch`` and
 then any derivative patch in ``eco/full_rate/``, and adds the define
 ``PHOTON_COMPRESSOR_LANES=8`` to the copy's design and bench, so that
-synthesis, simulation and equivalence all see eight lanes. No derivative patch
-exists, so the RTL is release 1.1's. ``rtl/``, ``tb/`` and ``eco/budget/`` are
-not edited for the derivative, and releases 1.0 and 1.1 still rebuild from the
-same checkout. An RTL change that the derivative needs would be a patch in
-``eco/full_rate/`` with a reason from a report, and the main testbench must
-still pass on it.
+synthesis, simulation and equivalence all see eight lanes. Up to release
+1.2.1 no derivative patch existed, so the RTL was release 1.1's. From release
+1.3 the one derivative patch, ``eco/full_rate/revision.patch``, reads the minor
+revision byte of ``ID`` from tie cells (see `Revision bits`_). ``rtl/``,
+``tb/`` and ``eco/budget/`` are not edited for the derivative, and releases 1.0
+and 1.1 still rebuild from the same checkout.
 
 Every build product of the derivative is under ``build/full_rate``. Its layout
 takes the channel's settings with the changes in ``flow/config_full_rate.mk``.
@@ -1210,6 +1210,217 @@ that its mutated ``last_word`` loads only values that the packer holds or rewrit
 before the body reads them, as long as no descriptor or lane result reaches the
 slot being sent. A simulation monitor checks that condition, but no proof covers
 it (``runs/mutant_tests.rst``).
+
+Spare cells and revision bits
+-----------------------------
+
+Release 1.3 puts spare cells and a settable minor revision into the
+derivative's base layers, so that a fix after tape-out needs only new metal and
+via masks. Its function, outline, pins, macro places, clocks, modes and limits
+are those of release 1.2.1, and ``ID`` still reads ``0x5043_0100``.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+A cluster holds 16 cells of a generic mix, chosen before any change was known,
+and its own tie cell. Every spare input is on the tie cell's LO output, so that
+each output is static, and every spare output is left open. The flip-flops are
+the scan twin of the design's registers, with their clock, reset and data tied
+low. They are not clocked and are on no chain, so the clock tree gets no new sink
+and the chains no new member.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - ``sdfrtp_1``
+     - 2
+     - 62.56
+   * - ``inv_2``, ``buf_2``
+     - 2 each
+     - 17.52
+   * - ``nand2_1``, ``nor2_1``
+     - 2 each
+     - 15.02
+   * - ``nand3_1``, ``nor3_1``, ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - 20.02
+   * - ``mux2_1``, ``xor2_1``
+     - 1 each
+     - 20.02
+   * - ``conb_1`` (the cluster's tie cell)
+     - 1
+     - 3.75
+   * - Cluster
+     - 17
+     - 138.88
+
+A cluster is laid out on two rows, about 28 um wide, and its tie cell keeps a
+free site on each side (npc.2). The stage ``flow/spares.tcl`` places the
+clusters after global placement and before repair and detailed placement, as
+fixed instances that legalization and every repair leave in place.
+
+The clusters lie on a staggered grid. With a Manhattan reach ``r`` each
+cluster covers a diamond, and diamonds tile the plane when the points of a row
+are ``2r`` apart and alternate rows, ``r`` apart, are shifted by ``r``. Each
+point then serves ``2r^2`` of core. The standard-cell area of the core outside
+the macros is about 2.7 mm2, so for a worst case near 110 um:
+
+.. code-block:: text
+
+   r = 108.8 um (40 rows), points 217.6 um apart in a row
+   area per point = 2 x 108.8^2 = 23,675 um2
+   2.7 mm2 / 23,675 um2 = 114 clusters over the free core
+
+The grid over the whole core has 198 points. A point over a macro takes the
+nearest room for a cluster within ``r / 2``, and is dropped where there is none,
+which leaves 134. The stage then samples every fifth row every 10 um and adds a
+cluster at the worst site while any lies beyond 140 um (``SPARE_MAX_DISTANCE``),
+which added four at the west end, beside the macros of segment 0. The layout
+has 138 clusters, 2,346 spare cells and 19,166 um2 of spare area:
+
+.. code-block:: text
+
+   cell area (1.2.1)          671,909 um2, every flop as its scan twin
+   spare area                  19,166 um2 (138 x 138.88)
+   (691,075 + 1,522,640) / 4,226,490 = 52.4% against 51.9%
+
+so utilization rises by half a point. The check ``flow/spare_check.py``
+(``make spare-check``) counts the clusters by cell and measures every standard
+cell's Manhattan distance from its centre to the box of the nearest complete
+cluster. It fails on a cell beyond 150 um, on an incomplete cluster and on a
+spare that is not fixed. On the routed layout of release 1.3 the worst cell is
+117.9 um from a cluster, with 33 um of margin. CI runs it on the placed layout,
+and ``make signoff`` on the routed one.
+
+Revision bits
+~~~~~~~~~~~~~
+
+Bits 7:0 of ``ID`` come from eight ``revision_bit`` cells
+(``u_control.g_revision[i].u_revision_bit.u_tie``), each one ``conb_1`` that
+synthesis and layout keep (``dont_touch``). A bit reads the cell's LO output for
+a 0 and its HI output for a 1, so a metal revision sets a bit by moving one
+connection. The equivalence check sees a constant either way. The revision
+patch changes no function: ``make revision-equiv`` proves the placed netlist of
+release 1.3 equal to release 1.2.1's RTL.
+
+Synthesis could still fold a known LO value into the read logic and leave the
+pin driving nothing, which no equivalence check or bench would see. Two checks
+guard against that, and both run in ``make signoff`` on the routed netlist:
+
+* ``make revision-check`` traces each bit's tie output through the read logic
+  and fails unless it reaches the read data register of its own bit
+  (``ctl_rdata[i]``) and no other.
+* ``make revision-runs`` simulates nine copies of the routed netlist: one with
+  each bit moved from LO to HI, which must read ``0x5043_0100`` with exactly
+  that bit set, and the copy as routed, which must read ``0x5043_0100``.
+
+Base fingerprint
+~~~~~~~~~~~~~~~~
+
+The base layers of release 1.3 go to the wafers, and a later metal revision must
+start from exactly that base. Routed databases and GDS are not committed, so the
+release commits ``runs/base_fingerprint.txt``, which ``make base-fingerprint``
+writes with ``flow/base_fingerprint.py`` from the routed DEF and GDS. It holds
+the count of instances by class, a hash of the sorted list of every instance
+with master, location and orientation (fill, taps and spares included), and for
+each base layer the number and a hash of the merged polygons of the flattened
+layout. The base layers are every layer of the GDS below mcon, li1 included.
+The router's mcon vias draw an li1 pad the size of the cut on a cell's li1 pin,
+inside the pin, so a metal revision that adds vias on spare pins leaves the
+merged li1 as it is. ``make base-fingerprint-check`` compares a rebuilt layout
+with the file in ``make signoff``, and the ECO stage runs the same comparison
+and does not start on a base that differs.
+
+Metal-only ECO saturate
+-----------------------
+
+Release 1.3.1 is the functional change ``saturate`` made on the routed layout of
+release 1.3 in the metal and via layers alone. The three error fields of
+``ERRORS`` (``ROW_ERRORS``, ``FRAME_ERRORS`` and ``DROPPED``) stop at all ones
+instead of wrapping, and ``ID`` reads ``0x5043_0101``. The interface gives the
+register behaviour.
+
+Patch and bench
+~~~~~~~~~~~~~~~
+
+``eco/saturate/saturate.patch`` holds the RTL change and the bench's, and
+``make saturate-copy`` applies it to a copy of the derivative's sources in
+``build/saturate/src``. The RTL gates each count's increment with the inverse
+of its all-ones state and sets ``REVISION`` bit 0. The bench models the
+saturation and reads the new ID, and two runs drive the fields past all ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Core cycles
+   * - ``+test=saturate``
+     - ``DROPPED`` to 65,530, 65,535 and 40 past it, ``ROW_ERRORS`` to 252,
+       255 and 5 past it, three frame errors with the other two fields held,
+       then a core reset in the middle of a padded stripe and counting again.
+       ``STATUS`` is checked at each step, and is set again by no field held at
+       all ones.
+     - 234,444
+   * - ``+test=saturate_frames``
+     - ``FRAME_ERRORS`` to 252, 255 and 5 past it, a row error with the frame
+       count held, a core reset and counting again
+     - 558,736
+
+A frame error costs at least one padded stripe, 2,048 cycles, so the second
+run is too long for the sign-off command, which repeats every run at gate level
+and for mutants. It runs in the simulator (``make saturate-long-run``, about 7
+seconds) in CI and in ``make signoff``, and its self-test must fail on release
+1.3's RTL, which wraps. The first run is an extra bench of the ECO's sign-off
+configuration. Every run of the derivative's benches also passes on the copy.
+
+Gate plan and stage
+~~~~~~~~~~~~~~~~~~~
+
+No tool computes a metal-only patch, so ``eco/saturate/saturate.plan`` states
+it at gate level and ``flow/eco_spares.py`` maps it onto the nearest unused
+spares of the routed layout. For each count the plan detects all ones with
+NAND3 and NAND2 gates of three and two bits and a NOR3 (two levels of them for
+``DROPPED``), gates the event with it, and moves every pin that read the event,
+but the scan data pin of the next chain flop, to the gated event. The stage
+``flow/eco_saturate.tcl`` (``make saturate-gds``) first compares the base with
+its fingerprint, then reconnects the spare pins, moves revision bit 0 from LO to
+HI, takes the wires of every touched net off and routes them again, and stops if
+any cell was added, removed, moved or resized. It adds no cell for timing, hold
+or antennas: a fault there would be mended with spare cells or wiring alone.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/photon_compressor_saturate.toml`` includes the derivative's locked
+limits. Its ``[frozen]`` table keeps release 1.3's base layers, clock tree,
+ports, pins, pin order and outline, and its goals hold cells added, removed,
+moved and resized to zero and record the nets rerouted. Equivalence compares the
+ECO's netlist with the synthesized patched RTL. ``make saturate-checks`` reruns
+the clock report, the floorplan and scan check with the off-list count, the
+scan shift, the four-state reset run with the ECO's bench, the revision check
+(``0x01``), the spare check and the long run on the ECO's layout, and
+``make saturate-dense-ir`` the IR drop on the dense run.
+
+Using a spare flip-flop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``saturate`` needs no register, so this method has not been exercised. A later
+metal ECO that needs one takes a spare flip-flop near the logic that it joins and:
+
+#. clocks it from a leaf net of the clock gate that clocks that logic, and
+   names the new sink under ``except`` of the ``[frozen]`` table, with the
+   reason, since the clock tree gains a sink;
+#. connects its reset to the domain's synchronized reset and its data as the
+   change needs;
+#. stitches it into the nearest chain of its clock domain by metal, between two
+   flops of that chain, and connects its scan enable to that chain's enable net;
+#. reruns the clock report (insertion delay and port registers), hold at both
+   corners and the scan shift simulation, since the leaf's load and the chain's
+   length have changed.
 
 Known limitations
 -----------------

@@ -164,8 +164,13 @@ def trace(design):
         flops, inverted, fault = trace_chain(design, chain)
         on_chain.update(flops)
         results.append({"chain": chain, "flops": flops, "inverted": inverted, "fault": fault})
+    # Spare flip-flops are unclocked and on no chain until a metal revision uses one
+    spares = [name for name, (master, _) in design.instances.items()
+              if SCAN_FLOP.search(master) and name.startswith("spare_") and name not in on_chain]
     off_chain = sorted(name for name, (master, _) in design.instances.items()
-                       if SCAN_FLOP.search(master) and name not in on_chain)
+                       if SCAN_FLOP.search(master) and name not in on_chain and not name.startswith("spare_"))
+    if spares:
+        log(f"{len(spares)} spare flip-flops left out of the chains")
     return results, off_chain
 
 
