@@ -312,11 +312,17 @@ $(BUDGET_PICTURE): $(BUDGET_FINAL) flow/picture.tcl
 doc/layout.png: $(BUDGET_PICTURE)
 	convert $< -resize 1000x -strip $@
 
-# Picture of the derivative's routed layout, scaled down
+# Picture of the derivative's routed layout of release 1.3.1, with each spare
+# cluster marked, scaled down
+SATURATE_PICTURE = $(abspath $(SATURATE))/final/photon_compressor.png
 .PHONY: doc/layout_full_rate.png
-doc/layout_full_rate.png: full-rate-copy
-	$(FULL_RATE_MAKE) $(FULL_RATE_FINAL_DIR)/photon_compressor.png
-	convert $(FULL_RATE_FINAL_DIR)/photon_compressor.png -resize 1000x -strip $@
+doc/layout_full_rate.png: saturate-copy
+	$(MAKE) --no-print-directory saturate-gds
+	LEF_FILES="$(LAYOUT_PLATFORM_LEFS) $(LAYOUT_SRAM_LEFS)" DEF_FILE=$(abspath $(SATURATE))/final/photon_compressor.def \
+	  PICTURE=$(SATURATE_PICTURE) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/picture.tcl
+	$(PYTHON) flow/picture_marks.py --def $(abspath $(SATURATE))/final/photon_compressor.def \
+	  --picture $(SATURATE_PICTURE) --out $(SATURATE_PICTURE:.png=_spares.png)
+	convert $(SATURATE_PICTURE:.png=_spares.png) -resize 1000x -strip $@
 
 .PHONY: doc-picture
 doc-picture: doc/layout.png doc/layout_full_rate.png

@@ -1380,12 +1380,23 @@ configuration. Every run of the derivative's benches also passes on the copy.
 Gate plan and stage
 ~~~~~~~~~~~~~~~~~~~
 
-No tool computes a metal-only patch, so ``eco/saturate/saturate.plan`` states
-it at gate level and ``flow/eco_spares.py`` maps it onto the nearest unused
-spares of the routed layout. For each count the plan detects all ones with
-NAND3 and NAND2 gates of three and two bits and a NOR3 (two levels of them for
-``DROPPED``), gates the event with it, and moves every pin that read the event,
-but the scan data pin of the next chain flop, to the gated event. The stage
+No tool computes a metal-only patch, so ``eco/saturate/saturate.plan`` names
+the change by count and ``flow/eco_spares.py`` builds each count's gates in the
+nearest clusters that still hold the cells they need. A cluster holds one NAND3
+and one NOR3, so each gate group is laid out to fit one cluster:
+
+* An 8-bit count takes one cluster. A NAND3, two NAND2 and a NOR3 detect bits
+  0 to 6 all ones, and an AOI21 with the inverted event gives
+  ``E and not (ones and b7)``.
+* ``DROPPED`` takes three clusters: the same group for bits 0 to 6 and for bits
+  7 to 13, two inverters and a NOR2 for bits 14 and 15, and a NAND3, two
+  inverters and a NOR2 that gate the event.
+* Every net that leaves a cluster is driven by one of the cluster's buffers,
+  since the nearest clusters lie up to 230 um apart and a NOR3 of drive 1 may
+  load only 29 fF at the slow corner.
+
+Every pin that read the event, but the scan data pin of the next chain flop,
+moves to the gated event. The stage
 ``flow/eco_saturate.tcl`` (``make saturate-gds``) first compares the base with
 its fingerprint, then reconnects the spare pins, moves revision bit 0 from LO to
 HI, takes the wires of every touched net off and routes them again, and stops if

@@ -107,24 +107,31 @@ class Design:
         component = self.components[inst]
         return component["x"], component["y"]
 
-    def spare(self, kind, near):
-        """Nearest unused spare cell of a kind to a point"""
-        best = None
-        for name, component in self.components.items():
+    def cluster(self, needs, near):
+        """Nearest cluster with every cell kind of a gate group still unused"""
+        clusters = defaultdict(lambda: defaultdict(list))
+        for name in self.components:
             match = SPARE.match(name)
-            if not match or match.group(2) != kind or name in self.used:
+            if match and name not in self.used:
+                clusters[match.group(1)][match.group(2)].append(name)
+        best = None
+        for number, cells in clusters.items():
+            if any(len(cells[kind]) < count for kind, count in needs.items()):
                 continue
-            distance = abs(component["x"] - near[0]) + abs(component["y"] - near[1])
+            places = [self.where(name) for names in cells.values() for name in names]
+            x = sum(place[0] for place in places) / len(places)
+            y = sum(place[1] for place in places) / len(places)
+            distance = abs(x - near[0]) + abs(y - near[1])
             if best is None or distance < best[0]:
-                best = (distance, name)
+                best = (distance, number)
         if best is None:
-            fail(f"no spare {kind} left")
-        self.used.add(best[1])
-        return best[1]
+            fail(f"no cluster has {dict(needs)} unused")
+        return {kind: sorted(names) for kind, names in clusters[best[1]].items()}
 
-    def gate(self, kind, inputs, output, near):
-        """Connect a spare gate's inputs and output, in pin order"""
-        inst = self.spare(kind, near)
+    def gate(self, cells, kind, inputs, output):
+        """Connect the next unused gate of a kind in a cluster, inputs in pin order"""
+        inst = cells[kind].pop(0)
+        self.used.add(inst)
         master = self.components[inst]["master"]
         input_pins = sorted(pin for pin, direction in self.directions[master].items() if direction == "input")
         if len(input_pins) != len(inputs):
@@ -137,6 +144,13 @@ class Design:
         x, y = self.where(inst)
         self.report.append(f"  {inst:24s} {master:26s} at ({x / 1000:8.2f}, {y / 1000:8.2f}) drives {output}")
         return output
+
+    def all_ones_of_seven(self, cells, bits, label):
+        """NAND3, two NAND2 and a NOR3 of one cluster: high when seven bits are all ones"""
+        low = [self.gate(cells, "nand3", bits[0:3], f"{label}_nand_0"),
+               self.gate(cells, "nand2", bits[3:5], f"{label}_nand_1"),
+               self.gate(cells, "nand2", bits[5:7], f"{label}_nand_2")]
+        return self.gate(cells, "nor3", low, f"{label}_ones")
 
     def saturate(self, event, count, width):
         """Gate a counter's increment with the inverse of its all-ones state"""
@@ -174,32 +188,42 @@ class Design:
         self.report.append(f"{plain(count)}: {len(sinks)} pins read {event} on {len(on_nets)} nets; "
                            f"the gated event starts from {plain(source)}")
 
-        # Detect all ones, then gate the event
+        # Gate the event in clusters near the count's flip-flops
         flops = [inst for bit in bits for inst, pin in self.nets[bit]
                  if inst != "PIN" and self.direction(inst, pin) == "output"]
-        centre = (sum(self.where(inst)[0] for inst in flops) // len(flops),
-                  sum(self.where(inst)[1] for inst in flops) // len(flops))
-        sizes = {8: [3, 3, 2], 16: [3, 3, 3, 3, 2, 2]}
-        if width not in sizes:
+        centre = (sum(self.where(inst)[0] for inst in flops) / len(flops),
+                  sum(self.where(inst)[1] for inst in flops) / len(flops))
+        # Every net that leaves a cluster is driven by one of its buffers
+        if width == 8:
+            # G = E and not (b0..b6 all ones and b7): one cluster
+            cells = self.cluster({"nand3": 1, "nand2": 2, "nor3": 1, "inv": 1, "a21oi": 1, "buf": 1}, centre)
+            ones = self.all_ones_of_seven(cells, bits[0:7], label)
+            event_low = self.gate(cells, "inv", [source], f"{label}_event_n")
+            gated = self.gate(cells, "a21oi", [ones, bits[7], event_low], f"{label}_gated")
+            gated = self.gate(cells, "buf", [gated], f"{label}_event")
+        elif width == 16:
+            # G = E and not (b0..b6, b7..b13, b14 and b15 all ones): three clusters
+            cells = self.cluster({"nand3": 1, "nand2": 2, "nor3": 1, "inv": 2, "nor2": 1, "buf": 2}, centre)
+            ones_low = self.all_ones_of_seven(cells, bits[0:7], f"{label}_low")
+            ones_low = self.gate(cells, "buf", [ones_low], f"{label}_low_out")
+            top = [self.gate(cells, "inv", [bits[14]], f"{label}_bit14_n"),
+                   self.gate(cells, "inv", [bits[15]], f"{label}_bit15_n")]
+            ones_top = self.gate(cells, "nor2", top, f"{label}_top_ones")
+            ones_top = self.gate(cells, "buf", [ones_top], f"{label}_top_out")
+            cells = self.cluster({"nand3": 1, "nand2": 2, "nor3": 1, "buf": 1}, centre)
+            ones_middle = self.all_ones_of_seven(cells, bits[7:14], f"{label}_middle")
+            ones_middle = self.gate(cells, "buf", [ones_middle], f"{label}_middle_out")
+            cells = self.cluster({"nand3": 1, "inv": 2, "nor2": 1, "buf": 1}, centre)
+            not_full = self.gate(cells, "nand3", [ones_low, ones_middle, ones_top], f"{label}_not_full")
+            full = self.gate(cells, "inv", [not_full], f"{label}_full")
+            event_low = self.gate(cells, "inv", [source], f"{label}_event_n")
+            gated = self.gate(cells, "nor2", [event_low, full], f"{label}_gated")
+            gated = self.gate(cells, "buf", [gated], f"{label}_event")
+        else:
             fail(f"no gate plan for {width} bits")
-        groups = []
-        for size in sizes[width]:
-            start = sum(len(group) for group in groups)
-            groups.append(bits[start:start + size])
-        partial = []
-        for number, group in enumerate(groups):
-            kind = "nand3" if len(group) == 3 else "nand2"
-            partial.append(self.gate(kind, group, f"{label}_not_full_{number}", centre))
-        if len(partial) == 3:
-            full = self.gate("nor3", partial, f"{label}_full", centre)
-            event_low = self.gate("inv", [source], f"{label}_event_n", centre)
-            gated = self.gate("nor2", [event_low, full], f"{label}_event", centre)
-        elif len(partial) == 6:
-            full_low = self.gate("nor3", partial[:3], f"{label}_full_0", centre)
-            full_high = self.gate("nor3", partial[3:], f"{label}_full_1", centre)
-            not_full = self.gate("nand2", [full_low, full_high], f"{label}_not_full", centre)
-            gated_low = self.gate("nand2", [source, not_full], f"{label}_event_n", centre)
-            gated = self.gate("inv", [gated_low], f"{label}_event", centre)
+        for inst, pin, _ in sinks:
+            x, y = self.where(inst)
+            self.report.append(f"  reader {plain(inst)}/{pin} at ({x / 1000:8.2f}, {y / 1000:8.2f})")
 
         # Move every reader of the event to the gated event
         for inst, pin, net in sinks:
