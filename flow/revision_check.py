@@ -256,6 +256,9 @@ class Design:
         for name in sorted(self.outputs):
             self.loads[self.find(name)].append((None, name))
         for name, instance in self.instances.items():
+            # Tap and fill cells of a placed netlist have no pins and no Liberty
+            if not instance.pins:
+                continue
             cell = self.cells[instance.master]
             for pin, (_, nets) in instance.pins.items():
                 direction = cell.direction.get(pin)
