@@ -324,8 +324,10 @@ Review of the spare cells and the metal-only ECO saturate
 Release 1.3 adds spare cells and revision tie cells to the derivative's base,
 and release 1.3.1 makes the functional change ``saturate`` on it in the metal
 layers alone. Rows S1 to S6 are the faults shown in that plan, fixed as they
-say. The sections named are those of the specification's "Spare cells and
-revision bits" and "Metal-only ECO saturate".
+say. They keep the names that the plan's review gave them, so S1 and S2 here
+are not the rows S1 and S2 of the first table. The sections named are those of
+the specification's "Spare cells and revision bits" and "Metal-only ECO
+saturate".
 
 .. list-table::
    :header-rows: 1

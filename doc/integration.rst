@@ -181,9 +181,9 @@ layout for the chip. For the chip, the following holds:
 * A metal revision changes only mcon and the layers above it: the base layers
   of every release of this base are those recorded in
   ``runs/base_fingerprint.txt``, and the layout flow refuses to start a revision
-  from a base that differs. Release 1.3.1 used 23 spare cells in 8 clusters
-  near the register block, all in the west end of the block, and rerouted 67
-  nets. No other net moved.
+  from a base that differs. Release 1.3.1 used 33 spare cells in 5 clusters
+  near the register block, all in the west end of the block, and 76 nets have
+  new wires, two of them moved by the router to make room. No other net moved.
 * A revision that needs a register takes a spare flip-flop as the
   specification describes (section "Using a spare flip-flop"). That changes the
   clock tree's load and a scan chain's length, so the block's timing views and
@@ -224,7 +224,9 @@ which release 1.3.1 keeps. Take the views of release 1.3.1 from
 ``build/saturate/handoff/``, which ``make handoff`` builds last.
 
 .. list-table:: Figures of the derivative's releases 1.2.1 and 1.3.1 from their
-   clock reports and slow-corner timing views
+   clock reports and slow-corner timing views (release 1.3.1:
+   ``make saturate-handoff`` on a build of ``af5c719`` whose routed DEF equals
+   the record build's)
    :header-rows: 1
 
    * - Figure
@@ -232,41 +234,41 @@ which release 1.3.1 keeps. Take the views of release 1.3.1 from
      - Release 1.3.1
    * - ``clk`` arrival at the slow corner, minimum, mean, maximum (ns)
      - 1.746, 2.959, 3.394
-     - 1.658, 2.937, 3.308
+     - 1.657, 2.937, 3.308
    * - ``clk`` arrival at the fast corner, minimum, mean, maximum (ns)
      - 0.654, 1.080, 1.258
      - 0.622, 1.077, 1.227
    * - ``ctl_clk`` arrival at the slow corner, minimum, mean, maximum (ns)
      - 1.019, 1.084, 1.157
-     - 1.025, 1.087, 1.154
+     - 1.023, 1.085, 1.151
    * - Port registers from the mean, slow corner (ns)
      - -0.072
-     - -0.241
+     - -0.242
    * - ``pix_data[0]`` setup, hold
      - -1.438, 1.866
-     - -1.246, 1.654
+     - -1.244, 1.652
    * - ``pix_ready`` clock to output
      - 4.146
-     - 3.961
+     - 3.957
    * - ``out_data[0]`` clock to output
      - 4.115
-     - 4.180
+     - 4.179
    * - ``out_valid`` clock to output
      - 4.748
-     - 4.329
+     - 4.328
    * - ``out_ready`` setup, hold
      - 1.723, 1.541
-     - 1.588, 1.315
+     - 1.588, 1.314
    * - ``ctl_req`` setup, hold (``ctl_clk``)
      - -0.187, 0.407
-     - 0.028, 0.195
+     - 0.030, 0.192
    * - ``ctl_ack`` clock to output (``ctl_clk``)
      - 1.997
-     - 1.824
+     - 1.821
 
 The arcs are at the smallest input slew and load, relative to the block's clock
 pin. Every port still meets its budget of the interface specification. The
-port registers of ``clk`` now lie up to 0.241 ns before the mean arrival,
+port registers of ``clk`` now lie up to 0.242 ns before the mean arrival,
 within the 300 ps that the block holds them to, where release 1.2.1 had them
 within 0.072 ns.
 

@@ -910,7 +910,9 @@ takes the channel's settings with the changes in ``flow/config_full_rate.mk``.
        placed netlist to the RTL and sign-off's early checks
 
 ``make signoff`` runs ``full-rate-signoff``, ``full-rate-checks`` and
-``full-rate-dense-ir`` after releases 1.0 and 1.1.
+``full-rate-dense-ir`` beside releases 1.0 and 1.1, then the ECO ``saturate``'s
+``saturate-signoff``, ``saturate-checks`` and ``saturate-dense-ir`` (see
+`Metal-only ECO saturate`_).
 
 Size
 ~~~~
@@ -1574,3 +1576,10 @@ The full-rate derivative has the following known limitations.
   the probe as written.
 * Five mutants survive the main testbench at eight lanes, three of them new in
   lanes 4 and 6 (see `Mutants at eight lanes`_).
+* The spare check counts placed spare cells and does not tell one in use from a
+  free one, so after release 1.3.1 it still counts every cluster complete.
+* ``FRAME_ERRORS`` past 255 is driven only by the long run
+  ``+test=saturate_frames``, outside the sign-off bench, and no test reaches the
+  wrap of ``BYTES`` or ``COUNTS``. Sign-off's gate-level runs take the design's
+  own bench, so the saturation runs are not simulated on the ECO's netlist,
+  whose equivalence to the patched RTL sign-off proves.

@@ -190,3 +190,43 @@ near an SRAM rests on its typical-only view.
      - 0
      - 715,425 (routed, floorplan check)
      - ``release_121_signoff.rst``
+   * - Release 1.3, spare clusters and revision bits, working build
+     - ``9d39106``
+     - full sign-off (all passed but ``record``, 2.1% more cell area)
+     - +1.718
+     - 0
+     - +0.126
+     -
+     - 0
+     - 730,232 (53.3% routed, floorplan check)
+     - ``spares_and_saturate.rst``
+   * - ECO ``saturate``, first gate plan (nearest spare of each kind)
+     - working tree after ``a6f35e2``
+     - sign-off to ``electrical`` (stopped)
+     - +1.555 (stage's own estimate)
+     - 0
+     - +0.131 (stage's own estimate)
+     -
+     - 0 (router)
+     - 730,232
+     - ``spares_and_saturate.rst``
+   * - ECO ``saturate``, gate plan by cluster
+     - ``c38ddd8``
+     - sign-off to ``lvs`` (stopped before ``drc`` and ``gatesim`` for memory)
+     - +1.565 (stage's own estimate)
+     - 0
+     - +0.131 (stage's own estimate)
+     -
+     - 0 (router)
+     - 730,232
+     - ``spares_and_saturate.rst``
+   * - Releases 1.3 and 1.3.1 build, clean checkout, record and release runs
+     - ``af5c719``
+     - full sign-off of releases 1.0, 1.1, 1.3 and 1.3.1
+     - +1.718 (1.3 and 1.3.1)
+     - 0
+     - +0.126
+     -
+     - 0
+     - 730,232 (53.3% routed, floorplan check)
+     - ``release_131_signoff.rst``

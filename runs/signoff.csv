@@ -38,18 +38,36 @@ photon_compressor_budget,wire_length_um,1.92576e+06
 photon_compressor_full_rate,bench_cycles,35350
 photon_compressor_full_rate,bench_lanes,8
 photon_compressor_full_rate,bench_pixels_per_cycle,1
-photon_compressor_full_rate,cell_area_um2,715425
+photon_compressor_full_rate,cell_area_um2,730232
 photon_compressor_full_rate,core_area_um2,4.22649e+06
 photon_compressor_full_rate,die_area_um2,4.37518e+06
 photon_compressor_full_rate,excepted_endpoints,9648
 photon_compressor_full_rate,exceptions,26
-photon_compressor_full_rate,hold_slack_ns,0.126013
+photon_compressor_full_rate,hold_slack_ns,0.126266
 photon_compressor_full_rate,max_delays_ns,13.333
 photon_compressor_full_rate,multicycles,3
 photon_compressor_full_rate,period_ns,13.333
-photon_compressor_full_rate,power_mw,114.18
-photon_compressor_full_rate,setup_slack_ns,1.65271
+photon_compressor_full_rate,power_mw,114.457
+photon_compressor_full_rate,setup_slack_ns,1.71847
 photon_compressor_full_rate,sustained_throughput_ratio,1
-photon_compressor_full_rate,synth_cells,58426
+photon_compressor_full_rate,synth_cells,58206
 photon_compressor_full_rate,timed_endpoints,89894
-photon_compressor_full_rate,wire_length_um,3.01686e+06
+photon_compressor_full_rate,wire_length_um,3.05817e+06
+photon_compressor_saturate,bench_cycles,35350
+photon_compressor_saturate,bench_lanes,8
+photon_compressor_saturate,bench_pixels_per_cycle,1
+photon_compressor_saturate,cell_area_um2,730232
+photon_compressor_saturate,core_area_um2,4.22649e+06
+photon_compressor_saturate,die_area_um2,4.37518e+06
+photon_compressor_saturate,excepted_endpoints,9648
+photon_compressor_saturate,exceptions,26
+photon_compressor_saturate,hold_slack_ns,0.126266
+photon_compressor_saturate,max_delays_ns,13.333
+photon_compressor_saturate,multicycles,3
+photon_compressor_saturate,period_ns,13.333
+photon_compressor_saturate,power_mw,114.458
+photon_compressor_saturate,setup_slack_ns,1.71847
+photon_compressor_saturate,sustained_throughput_ratio,1
+photon_compressor_saturate,synth_cells,58422
+photon_compressor_saturate,timed_endpoints,89894
+photon_compressor_saturate,wire_length_um,3.06216e+06
