@@ -292,9 +292,11 @@ HANDOFF_STAMPED = $(addprefix $(HANDOFF_DIR)/photon_compressor,.gds .lef .v) $(H
 HANDOFF_VIEWS = $(HANDOFF_STAMPED) $(addprefix $(HANDOFF_DIR)/signoff/,$(notdir $(filter %.limits.toml,$(HANDOFF_SIGNOFF)))) \
   $(HANDOFF_DIR)/README.rst
 HANDOFF_STAMP = $(LAYOUT_STAMPS)/handoff.sha
-HANDOFF_VIEW_SDC = $(abspath constraints/func.sdc)
+# Constraints by mode, from the release's own folder of them
+HANDOFF_SDC_DIR ?= constraints
+HANDOFF_VIEW_SDC = $(abspath $(HANDOFF_SDC_DIR)/func.sdc)
 HANDOFF_INPUTS = flow/handoff.tcl flow/handoff_check.py doc/interface.rst $(HANDOFF_SIGNOFF) \
-  $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(mode).sdc)
 HANDOFF_PORT_ORDER = $(HANDOFF_WORK)/port_order.txt
 HANDOFF_SCRIPT = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_COMMIT=$(HANDOFF_COMMIT) PDK_ROOT=$(PDK_ROOT) \
   LEF_FILES="$(LAYOUT_PLATFORM_LEFS) $(LAYOUT_SRAM_LEFS)" DEF_FILE=$(word 1,$(HANDOFF_FINAL)) \
@@ -315,7 +317,7 @@ endef
 handoff_corner = HANDOFF_CORNER=$(1) SDC_FILE=$(HANDOFF_VIEW_SDC) HANDOFF_PARASITICS=$(HANDOFF_WORK)/photon_compressor_$(1).spef
 
 # A mode's constraints, timed on the slow corner's parasitics
-handoff_mode_sdc = SDC_FILE=$(abspath constraints/$(1).sdc) HANDOFF_SPEF=$(HANDOFF_DIR)/photon_compressor_ss_100C_1v60.spef
+handoff_mode_sdc = SDC_FILE=$(abspath $(HANDOFF_SDC_DIR)/$(1).sdc) HANDOFF_SPEF=$(HANDOFF_DIR)/photon_compressor_ss_100C_1v60.spef
 
 $(HANDOFF_VIEWS) &: $(HANDOFF_FINAL) $(MACRO_LEFS) $(MACRO_LIBERTY) $(HANDOFF_STAMP)
 	@test -n "$(HANDOFF_COMMIT)" || (echo "handoff: no commit from git describe"; exit 1)

@@ -137,7 +137,9 @@ mutant-slot-monitor-selftest:
 # Revision runs: the ID read on copies of a netlist, each with one revision bit moved to HI
 REVISION_SIMULATOR ?= poppy sim --top revision_id_tb --seed 1 --threads 1 --build-threads 1 -nospecify
 REVISION_NETLIST ?= $(FULL_RATE_FINAL_DIR)/photon_compressor.v
-REVISION_RUNS = $(PYTHON) flow/revision_runs.py --netlist $(REVISION_NETLIST) --simulator "$(REVISION_SIMULATOR)" --jobs 2
+# ID of the netlist with every revision bit on LO
+REVISION_ID ?= 0x50430100
+REVISION_RUNS = $(PYTHON) flow/revision_runs.py --netlist $(REVISION_NETLIST) --simulator "$(REVISION_SIMULATOR)" --jobs 2 --id $(REVISION_ID)
 
 .PHONY: revision-runs revision-runs-selftest
 revision-runs:
@@ -148,6 +150,8 @@ revision-runs-selftest:
 
 # Long run of the ECO's bench: FRAME_ERRORS driven past 255, about 560,000 core cycles
 SATURATE_LONG_DIR = $(BUILD)/saturate/long_run
+# The bench's clock period, that of the release the run is for
+SATURATE_LONG_PERIOD_NS ?= 13.333
 .PHONY: saturate-long-run
 saturate-long-run: $(SATURATE_DESIGN)
 	@mkdir -p $(SATURATE_LONG_DIR)
@@ -155,7 +159,7 @@ saturate-long-run: $(SATURATE_DESIGN)
 	    $(SATURATE_SRC)/tb/photon_compressor_tb.sv > $(SATURATE_LONG_DIR)/files.f
 	@echo "saturate-long-run: +test=saturate_frames in the simulator, log in $(SATURATE_LONG_DIR)/sim.log"
 	@status=0; poppy sim -f $(SATURATE_LONG_DIR)/files.f --top photon_compressor_tb --timescale 1ns/1ps --seed 1 \
-	    --threads 1 --build-threads 2 +test=saturate_frames +period_ns=13.333 > $(SATURATE_LONG_DIR)/sim.log 2>&1 || status=$$?; \
+	    --threads 1 --build-threads 2 +test=saturate_frames +period_ns=$(SATURATE_LONG_PERIOD_NS) > $(SATURATE_LONG_DIR)/sim.log 2>&1 || status=$$?; \
 	grep -E '^(FIGURE|ERROR|BENCH)' $(SATURATE_LONG_DIR)/sim.log | tail -5; \
 	if [ $$status = 0 ] && grep -q '^BENCH PASS' $(SATURATE_LONG_DIR)/sim.log && ! grep -q 'BENCH FAIL' $(SATURATE_LONG_DIR)/sim.log; then \
 	    echo "saturate-long-run: PASS"; \
