@@ -41,16 +41,19 @@ picture: $(LAYOUT_PICTURE) $(LAYOUT_FINAL_PICTURE)
 
 # Sign-off of every layout, then the project's own checks on it
 # Release 1.0 and the ECO budget on its layout are signed off in turn. The
-# full-rate derivative follows them, or runs beside them under make -j2 once
-# release 1.0's routed layout, which its frozen check reads, is built. Every
-# check runs, and the target fails if any of them failed. SIGNOFF_ARGS passes
+# full-rate derivative with its ECO saturate, and the 90 MHz speed grade,
+# follow them, or run beside them under make -j once release 1.0's routed
+# layout, which their frozen checks read, is built. Every check runs, and the
+# target fails if any of them failed. SIGNOFF_ARGS passes
 # options such as --record or --release to the sign-off command.
 SIGNOFF_CONFIG = signoff/photon_compressor.toml
 SIGNOFF_FAILED = $(BUILD)/signoff.failed
 FULL_RATE_FAILED = $(BUILD)/signoff_full_rate.failed
-.PHONY: signoff-channel signoff-full-rate
-signoff: signoff-channel signoff-full-rate
-	@test ! -e $(SIGNOFF_FAILED) && test ! -e $(FULL_RATE_FAILED) && echo "signoff: every layout and check passed" \
+SPEED_FAILED = $(BUILD)/signoff_speed_90mhz.failed
+.PHONY: signoff-channel signoff-full-rate signoff-speed
+signoff: signoff-channel signoff-full-rate signoff-speed
+	@test ! -e $(SIGNOFF_FAILED) && test ! -e $(FULL_RATE_FAILED) && test ! -e $(SPEED_FAILED) \
+	    && echo "signoff: every layout and check passed" \
 	    || { echo "signoff: a check failed, see above"; exit 1; }
 
 signoff-channel: $(LAYOUT_FINAL) $(CELLS_LISTS)
@@ -77,6 +80,14 @@ signoff-full-rate: $(LAYOUT_FINAL) $(LAYOUT_RESULTS)/3_3_place_gp.def
 	-$(MAKE) --no-print-directory saturate-signoff || touch $(FULL_RATE_FAILED)
 	-$(MAKE) --no-print-directory saturate-checks || touch $(FULL_RATE_FAILED)
 	-$(MAKE) --no-print-directory saturate-dense-ir || touch $(FULL_RATE_FAILED)
+
+# The 90 MHz speed grade, release 1.4: its sign-off, project checks and dense IR
+signoff-speed: $(LAYOUT_FINAL) $(LAYOUT_RESULTS)/3_3_place_gp.def
+	@rm -f $(SPEED_FAILED)
+	-$(MAKE) --no-print-directory speed-signoff || touch $(SPEED_FAILED)
+	-$(MAKE) --no-print-directory speed-checks || touch $(SPEED_FAILED)
+	-$(MAKE) --no-print-directory speed-equiv || touch $(SPEED_FAILED)
+	-$(MAKE) --no-print-directory speed-dense-ir || touch $(SPEED_FAILED)
 
 check-floorplan: $(LAYOUT_RESULTS)/3_place.def
 	$(LAYOUT_CHECK) --def $<
@@ -194,7 +205,7 @@ budget-handoff: $(BUDGET_FINAL)
 # Continuous integration, the test command of the README
 CI_OUT = $(BUILD)/signoff/ci
 .PHONY: ci ci-model ci-function ci-selftests ci-early
-ci: ci-model ci-function ci-selftests mutant-proofs mutant-slot-monitor mutant-slot-monitor-selftest ci-flow offlist equiv-placed ci-early ci-budget ci-full-rate ci-saturate
+ci: ci-model ci-function ci-selftests mutant-proofs mutant-slot-monitor mutant-slot-monitor-selftest ci-flow offlist equiv-placed ci-early ci-budget ci-full-rate ci-saturate ci-speed
 	@echo "ci: PASS"
 
 ci-model:
@@ -231,15 +242,32 @@ ci-full-rate: full-rate-copy dense-case-check dense-case-selftest
 	$(MAKE) --no-print-directory revision-check revision-check-selftest revision-runs revision-runs-selftest \
 	    REVISION_NETLIST=$(FULL_RATE)/place/photon_compressor.v
 
-# The ECO's bench on its patched copy, its long run with the self-test, and
-# sign-off's early checks of its configuration on release 1.3's placement
+# The ECO's design check, its long run with the self-test, and sign-off's early
+# checks of its configuration on release 1.3's placement. The ECO's bench runs
+# in make signoff; CI runs the speed grade's, which holds every run of it with
+# the grade's ID.
 FULL_RATE_PLACED_DEF = $(abspath $(FULL_RATE))/layout/results/sky130hd/photon_compressor/base/3_place.def
 .PHONY: ci-saturate
 ci-saturate: saturate-copy
-	signoff run $(SATURATE_CONFIG) --only lock,design,bench -j $(NUM_CORES) \
+	signoff run $(SATURATE_CONFIG) --only lock,design -j $(NUM_CORES) \
 	    -D build=$(BUILD) --out $(CI_OUT)/saturate
 	$(MAKE) --no-print-directory saturate-long-run saturate-long-run-selftest
 	signoff run $(SATURATE_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) --early $(FULL_RATE_PLACED_DEF) --out $(CI_OUT)/saturate_early
+
+# The speed grade's bench with the dense and saturate benches, its flow through
+# detailed placement with the floorplan and scan check, sign-off's early
+# checks, the spare check and the revision checks on the placed netlist. The
+# equivalence of its netlists runs in make signoff.
+SPEED_PLACED = $(abspath $(SPEED))/layout/results/sky130hd/photon_compressor/base
+.PHONY: ci-speed
+ci-speed: speed-copy
+	signoff run $(SPEED_CONFIG) --only lock,design,bench -j $(NUM_CORES) \
+	    -D build=$(BUILD) --out $(CI_OUT)/speed_90mhz
+	$(SPEED_MAKE) ci-flow place
+	signoff run $(SPEED_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) --early $(SPEED_PLACED)/3_3_place_gp.def --out $(CI_OUT)/speed_90mhz_early
+	$(MAKE) --no-print-directory spare-check SPARE_DEF=$(SPEED_PLACED)/3_place.def
+	$(MAKE) --no-print-directory revision-check REVISION_NETLIST=$(SPEED)/place/photon_compressor.v
+	$(MAKE) --no-print-directory revision-runs BUILD=$(SPEED) REVISION_NETLIST=$(SPEED)/place/photon_compressor.v REVISION_ID=0x50430200
 
 ci-early: $(LAYOUT_RESULTS)/3_3_place_gp.def
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) --early $< --out $(CI_OUT)/early
@@ -324,8 +352,20 @@ doc/layout_full_rate.png: saturate-copy
 	  --picture $(SATURATE_PICTURE) --out $(SATURATE_PICTURE:.png=_spares.png)
 	convert $(SATURATE_PICTURE:.png=_spares.png) -resize 1000x -strip $@
 
+# Picture of the speed grade's routed layout of release 1.4, with each spare
+# cluster marked, scaled down
+SPEED_PICTURE = $(SPEED_FINAL_DIR)/photon_compressor.png
+.PHONY: doc/layout_90mhz.png
+doc/layout_90mhz.png: speed-copy
+	$(SPEED_MAKE) gds
+	LEF_FILES="$(LAYOUT_PLATFORM_LEFS) $(LAYOUT_SRAM_LEFS)" DEF_FILE=$(SPEED_FINAL_DIR)/photon_compressor.def \
+	  PICTURE=$(SPEED_PICTURE) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/picture.tcl
+	$(PYTHON) flow/picture_marks.py --def $(SPEED_FINAL_DIR)/photon_compressor.def \
+	  --picture $(SPEED_PICTURE) --out $(SPEED_PICTURE:.png=_spares.png)
+	convert $(SPEED_PICTURE:.png=_spares.png) -resize 1000x -strip $@
+
 .PHONY: doc-picture
-doc-picture: doc/layout.png doc/layout_full_rate.png
+doc-picture: doc/layout.png doc/layout_full_rate.png doc/layout_90mhz.png
 
 # Full-rate derivative: release 1.1's sources at eight lanes, laid out anew in
 # the frozen outline, in a build folder of its own. Derivative patches, if
@@ -530,6 +570,150 @@ saturate-checks: $(SATURATE_DESIGN)
 	-$(MAKE) --no-print-directory spare-check SPARE_DEF=$(abspath $(SATURATE))/final/photon_compressor.def || touch $(SATURATE_CHECKS_FAILED)
 	-$(MAKE) --no-print-directory saturate-long-run || touch $(SATURATE_CHECKS_FAILED)
 	@test ! -e $(SATURATE_CHECKS_FAILED) && echo "saturate-checks: PASS" || { echo "saturate-checks: FAIL"; exit 1; }
+
+# Speed grade photon_compressor_90mhz, release 1.4: release 1.3.1's sources
+# with the grade's own patch, laid out anew at 11.111 ns in a build folder of
+# its own, with the grade's constraints by mode
+SPEED = $(BUILD)/speed_90mhz
+SPEED_SRC = $(SPEED)/src
+SPEED_PATCH = eco/speed_90mhz/speed_90mhz.patch
+SPEED_PATCHES = $(BUDGET_PATCH) $(FULL_RATE_PATCHES) $(SATURATE_PATCH) $(SPEED_PATCH)
+SPEED_DESIGN = $(SPEED_SRC)/design.json
+SPEED_DENSE_DESIGN = $(SPEED_SRC)/design_dense.json
+SPEED_CONFIG = signoff/photon_compressor_90mhz.toml
+SPEED_LIMITS = signoff/photon_compressor_90mhz.limits.toml
+SPEED_SOURCES = $(addprefix $(SPEED_SRC)/,$(FULL_RATE_FILES))
+SPEED_SDC_DIR = constraints/speed_90mhz
+SPEED_LAYOUT_CONFIG = $(abspath flow/config_90mhz.mk)
+SPEED_FINAL_DIR = $(abspath $(SPEED))/final
+# The layout of a set of sources at the grade's period, by build folder and
+# sources. The routed repair also brings each port tap's registers to within
+# 90 ps below the mean clock arrival on extracted parasitics, half a clkbuf_2
+# stage, since the tree stage's estimate left them up to 0.24 ns early, and
+# then repairs hold to 100 ps on the inputs that those registers capture.
+SPEED_PORT_TAP_WINDOW = 0.09
+SPEED_PORT_TAP_HOLD_MARGIN = 0.1
+speed_make = $(MAKE) --no-print-directory BUILD=$(1) LAYOUT_CONFIG=$(SPEED_LAYOUT_CONFIG) \
+  SYNTH_SOURCES="$(2)" SYNTH_DEFINES="$(FULL_RATE_DEFINES)" NUM_CORES=$(NUM_CORES) \
+  SYNTH_SDC=$(SPEED_SDC_DIR)/func.sdc LAYOUT_SDC=$(abspath $(SPEED_SDC_DIR)/func.sdc) \
+  HANDOFF_SDC_DIR=$(SPEED_SDC_DIR) LAYOUT_CHECK_ARGS="--macros-like $(FULL_RATE_MACRO_REFERENCE)" ECO_SCAN_ENABLE_FANOUT=32 \
+  ECO_PORT_TAP_WINDOW=$(SPEED_PORT_TAP_WINDOW) ECO_PORT_TAP_HOLD_MARGIN=$(SPEED_PORT_TAP_HOLD_MARGIN)
+SPEED_MAKE = $(call speed_make,$(SPEED),$(SPEED_SOURCES))
+
+$(SPEED)/src.sha256: $(SPEED_PATCHES) flow/patched_design.py $(BUDGET_BASE) tests/dense/photon_compressor_dense_tb.sv FORCE
+	$(call content_stamp,speed grade copy $(FULL_RATE_DEFINES))
+
+$(SPEED_DESIGN): $(SPEED)/src.sha256
+	rm -rf $(SPEED_SRC)
+	mkdir -p $(SPEED_SRC)
+	cp -r --parents design.json $(SATURATE_TREES) $(SPEED_SRC)/
+	for patch in $(SPEED_PATCHES); do patch -d $(SPEED_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON) flow/patched_design.py $(SPEED_DESIGN) --prefix $(SPEED_SRC) $(addprefix --define ,$(FULL_RATE_DEFINES)) \
+	    --variant $(SPEED_DENSE_DESIGN) photon_compressor_dense_tb $(SPEED_SRC)/tests/dense/photon_compressor_dense_tb.sv \
+	    --variant-plusargs +test=dense
+	@echo "speed grade: $(SPEED_PATCHES) applied to a copy in $(SPEED_SRC)"
+
+.PHONY: speed-copy speed-baseline speed-release13-endpoints speed-endpoints
+speed-copy: $(SPEED_DESIGN)
+
+# Setup endpoints of a saved stage at the slow corner below ENDPOINT_SLACK_MAX,
+# grouped by unit: a placed stage on the placement estimate, a routed one on
+# the parasitics named by ENDPOINT_SPEF
+ENDPOINT_SLACK_MAX ?= 1.0
+ENDPOINT_SPEF ?=
+ENDPOINT_REPORT = $(LAYOUT_REPORTS)/$(STAGE)_endpoints$(ENDPOINT_SUFFIX).rpt
+.PHONY: endpoint-report
+endpoint-report:
+	@mkdir -p $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
+	cd $(LAYOUT_DIR) && STAGE=$(STAGE) RESULTS_DIR=$(LAYOUT_RESULTS) REPORTS_DIR=$(LAYOUT_REPORTS) SDC_FILE=$(LAYOUT_SDC) \
+	  ENDPOINT_REPORT=$(ENDPOINT_REPORT) ENDPOINT_SLACK_MAX=$(ENDPOINT_SLACK_MAX) SPEF_FILE=$(ENDPOINT_SPEF) \
+	  SLOW_LIB_FILES="$(LAYOUT_SLOW_LIB) $(LAYOUT_SRAM_LIBS)" $(LAYOUT_SCRIPT) $(CURDIR)/flow/endpoint_report.tcl \
+	  > $(LAYOUT_LOGS)/$(STAGE)_endpoints$(ENDPOINT_SUFFIX).log 2>&1 || (tail -20 $(LAYOUT_LOGS)/$(STAGE)_endpoints$(ENDPOINT_SUFFIX).log; exit 1)
+	$(PYTHON) flow/endpoints_by_unit.py --report $(ENDPOINT_REPORT)
+
+# Release 1.3.1's sources, without the grade's patch, placed at the grade's
+# period with its constraints: the endpoints within 1 ns of missing before any
+# RTL change
+SPEED_BASELINE = $(BUILD)/speed_90mhz_baseline
+speed-baseline: $(SATURATE_DESIGN)
+	$(call speed_make,$(SPEED_BASELINE),$(SATURATE_SOURCES)) place
+	$(call speed_make,$(SPEED_BASELINE),$(SATURATE_SOURCES)) endpoint-report STAGE=3_place
+
+# Release 1.3's routed layout, as built at 13.333 ns, timed at the grade's
+# period on its own extracted parasitics: the endpoints that miss
+speed-release13-endpoints: $(FULL_RATE_DESIGN)
+	$(FULL_RATE_MAKE) gds
+	$(FULL_RATE_MAKE) clock-parasitics STAGE=7_eco NUM_CORES=2
+	$(FULL_RATE_MAKE) endpoint-report STAGE=7_eco ENDPOINT_SLACK_MAX=0 ENDPOINT_SUFFIX=_90mhz \
+	    LAYOUT_SDC=$(abspath $(SPEED_SDC_DIR)/func.sdc) ENDPOINT_SPEF=$(abspath $(FULL_RATE))/layout/reports/sky130hd/photon_compressor/base/7_eco_clock_slow.spef
+
+# The grade's own endpoints within 1 ns of missing, placed and routed
+speed-endpoints: $(SPEED_DESIGN)
+	$(SPEED_MAKE) place
+	$(SPEED_MAKE) endpoint-report STAGE=3_place
+	$(SPEED_MAKE) gds
+	$(SPEED_MAKE) clock-parasitics STAGE=7_eco NUM_CORES=2
+	$(SPEED_MAKE) endpoint-report STAGE=7_eco \
+	    ENDPOINT_SPEF=$(abspath $(SPEED))/layout/reports/sky130hd/photon_compressor/base/7_eco_clock_slow.spef
+
+# Sign-off of the grade, then power and IR from the dense run's activity
+SPEED_SIGNOFF = signoff run $(SPEED_CONFIG) -j $(NUM_CORES) -D build=$(BUILD)
+.PHONY: speed-signoff speed-dense-ir speed-checks speed-handoff speed-equiv speed-long-run
+speed-signoff: $(SPEED_DESIGN)
+	$(SPEED_MAKE) gds cells
+	$(SPEED_SIGNOFF) $(SIGNOFF_ARGS)
+
+speed-dense-ir: $(SPEED_DESIGN)
+	$(SPEED_MAKE) gds
+	$(SPEED_SIGNOFF) -D design_file=design_dense.json --only power,ir --out $(BUILD)/signoff/speed_90mhz_dense
+
+# Hand-off views of release 1.4, with the grade's constraints by mode
+speed-handoff: $(SPEED_DESIGN)
+	$(SPEED_MAKE) handoff HANDOFF_BUDGET=0 HANDOFF_SIGNOFF="$(SPEED_CONFIG) $(SPEED_LIMITS)"
+
+# Equivalence of the synthesized, placed and routed netlists to the grade's patched RTL
+speed-equiv: $(SPEED_DESIGN)
+	$(SPEED_MAKE) equiv equiv-placed
+	$(SPEED_MAKE) gds
+	$(SPEED_MAKE) equiv-netlist EQUIV_NAME=final EQUIV_NETLIST=$(SPEED_FINAL_DIR)/photon_compressor.v
+
+# The saturate ECO's long run on the grade's sources, at the grade's period
+speed-long-run: $(SPEED_DESIGN)
+	$(MAKE) --no-print-directory saturate-long-run SATURATE_SOURCES="$(SPEED_SOURCES)" SATURATE_SRC=$(SPEED_SRC) \
+	    SATURATE_LONG_DIR=$(SPEED)/long_run SATURATE_LONG_PERIOD_NS=11.111
+
+# Base fingerprint of release 1.4, which a metal-only ECO of the grade keeps
+SPEED_FINGERPRINT = BASE_FINGERPRINT=runs/base_fingerprint_90mhz.txt FULL_RATE_FINAL_DIR=$(SPEED_FINAL_DIR)
+.PHONY: speed-fingerprint speed-fingerprint-check
+speed-fingerprint:
+	$(MAKE) --no-print-directory base-fingerprint $(SPEED_FINGERPRINT)
+
+speed-fingerprint-check:
+	$(MAKE) --no-print-directory base-fingerprint-check $(SPEED_FINGERPRINT)
+
+# Project checks of the grade's layout: clock report, floorplan and scan check,
+# off-list count, scan shift of every chain, the four-state reset run with the
+# grade's bench, the spare clusters, the revision bits and their nine ID runs,
+# the base fingerprint and the saturate long run
+SPEED_CHECKS_FAILED = $(SPEED)/checks.failed
+SPEED_NETLIST = $(SPEED_FINAL_DIR)/photon_compressor.v
+speed-checks: $(SPEED_DESIGN)
+	@rm -f $(SPEED_CHECKS_FAILED)
+	-$(SPEED_MAKE) clock-report STAGE=7_eco || touch $(SPEED_CHECKS_FAILED)
+	-$(SPEED_MAKE) check-final || touch $(SPEED_CHECKS_FAILED)
+	-$(SPEED_MAKE) scan-shift SCAN_NETLIST=$(SPEED_NETLIST) || touch $(SPEED_CHECKS_FAILED)
+	-$(SPEED_MAKE) reset-x-netlist RESET_X_NETLIST=$(SPEED_NETLIST) RESET_X_DIR=$(SPEED)/reset_x \
+	    RESET_X_BENCH=$(SPEED_SRC)/tb/reset_x_tb.sv || touch $(SPEED_CHECKS_FAILED)
+	-$(MAKE) --no-print-directory spare-check SPARE_DEF=$(SPEED_FINAL_DIR)/photon_compressor.def || touch $(SPEED_CHECKS_FAILED)
+	-$(MAKE) --no-print-directory revision-check REVISION_NETLIST=$(SPEED_NETLIST) REVISION_VALUE=0x00 || touch $(SPEED_CHECKS_FAILED)
+	-$(MAKE) --no-print-directory revision-runs BUILD=$(SPEED) REVISION_NETLIST=$(SPEED_NETLIST) REVISION_ID=0x50430200 \
+	    || touch $(SPEED_CHECKS_FAILED)
+	-$(MAKE) --no-print-directory speed-fingerprint-check || touch $(SPEED_CHECKS_FAILED)
+	-$(MAKE) --no-print-directory speed-long-run || touch $(SPEED_CHECKS_FAILED)
+	@test ! -e $(SPEED_CHECKS_FAILED) && echo "speed-checks: PASS" || { echo "speed-checks: FAIL"; exit 1; }
+
+speed-%: $(SPEED_DESIGN)
+	$(SPEED_MAKE) $*
 
 # Dense case of the derivative: generator check and simulation
 include tests/dense/dense.mk

@@ -66,6 +66,110 @@ foreach inst [$block getInsts] {
 # Each repair is kept to the failing paths, so that the routed cells stay where they are.
 remove_fillers
 global_route -start_incremental
+
+# Bring each port tap's registers to the mean arrival on the routed parasitics
+# The tree stage delays each port tap to the mean with clkbuf_2 stages, timed
+# on the placement estimate. That estimate puts the long wires of the port
+# taps' trees about 0.18 ns slower at the slow corner than extraction does,
+# and the lane trees about right, so the port registers end up early once
+# routed. Where ECO_PORT_TAP_WINDOW is set, stages of the same kind go ahead
+# of the tap until its registers lie within that window below the mean.
+if {[info exists ::env(ECO_PORT_TAP_WINDOW)] && $::env(ECO_PORT_TAP_WINDOW) ne ""} {
+  proc port_tap_registers {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__clk(buf|inv)_} $master]} {
+        set output [$inst findITerm [expr {[string match *clkinv* $master] ? "Y" : "X"}]]
+        lappend pins {*}[port_tap_registers [$output getNet]]
+      } else {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    return $pins
+  }
+  proc port_tap_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+      with_output_to_variable text {report_arrival -scene slow -digits 4 [get_pins $pin]}
+      if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        utl::error FLW 993 "no clk arrival at $pin"
+      }
+      set sum [expr {$sum + ($early + $late) / 2}]
+    }
+    return [expr {$sum / [llength $pins]}]
+  }
+  set pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+  foreach edge {west middle east} {
+    set net [$block findNet clock_port_tap_${edge}_out]
+    if {$net eq "NULL"} continue
+    set pins [port_tap_registers $net]
+    for {set stage 1} {$stage <= 4} {incr stage} {
+      set target [mean_clock_arrival clk slow]
+      set arrival [port_tap_arrival $pins]
+      puts [format "ECO: port tap %s, %d registers at %.3f ns, mean of the tree %.3f ns" $edge [llength $pins] $arrival $target]
+      if {$arrival > $target - $::env(ECO_PORT_TAP_WINDOW)} break
+      set tap [$block findInst clock_port_tap_$edge]
+      set tap_input [$tap findITerm A]
+      set source [$tap_input getNet]
+      set pad [odb::dbInst_create $block $pad_master port_pad_${edge}_eco_$stage]
+      set pad_net [odb::dbNet_create $block port_pad_${edge}_eco_${stage}_out]
+      $tap setDoNotTouch 0
+      $source setDoNotTouch 0
+      $tap_input disconnect
+      [$pad findITerm A] connect $source
+      [$pad findITerm X] connect $pad_net
+      $tap_input connect $pad_net
+      $pad setLocation {*}[$tap getLocation]
+      $pad setPlacementStatus PLACED
+      $pad_net setSigType CLOCK
+      foreach cell [list $pad $tap] {
+        $cell setDoNotTouch 1
+      }
+      $source setDoNotTouch 1
+      $pad_net setDoNotTouch 1
+      puts "ECO: port tap $edge, stage [$pad getName] ahead of the tap"
+    }
+  }
+  timing_line taps
+  # The later port registers take hold time from the inputs that they capture,
+  # whose earliest input delay is zero. The new stages' wires have no
+  # parasitics here yet, which read hold about 50 ps better than the routed
+  # result did, and a repair of every end to a wider margin cost 0.37 ns of
+  # setup. So each data pin of a port tap's registers whose hold slack lies
+  # below ECO_PORT_TAP_HOLD_MARGIN gets one buf_1, about 60 ps at the fast
+  # corner and 0.2 ns at the slow one, where its setup slack leaves room.
+  set delay_cell [get_lib_cells */sky130_fd_sc_hd__buf_1]
+  set delays 0
+  foreach edge {west middle east} {
+    set net [$block findNet clock_port_tap_${edge}_out]
+    if {$net eq "NULL"} continue
+    foreach clock_pin [port_tap_registers $net] {
+      set inst_name [file dirname $clock_pin]
+      foreach data {D SCD} {
+        set pin [get_pins -quiet "$inst_name/$data"]
+        if {$pin eq "" || [get_property $pin slack_min] >= $::env(ECO_PORT_TAP_HOLD_MARGIN)} continue
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$setup < 0.35} {
+          puts [format "ECO: port tap %s, %s/%s hold %.3f ns, setup %.3f ns leaves no room for a buffer" \
+            $edge $inst_name $data $hold $setup]
+          continue
+        }
+        set box [[$block findInst $inst_name] getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name port_hold_$delays -net_name port_hold_${delays}_net \
+          -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+        puts [format "ECO: port tap %s, buffer before %s/%s, hold %.3f ns, setup %.3f ns" $edge $inst_name $data $hold $setup]
+        incr delays
+      }
+    }
+  }
+  puts "ECO: $delays buffers before port tap registers"
+  timing_line delays
+}
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
   repair_design
 }
