@@ -278,11 +278,11 @@ HANDOFF_CHECK = $(PYTHON) flow/handoff_check.py --interface doc/interface.rst --
   --clock-report $(HANDOFF_CLOCK_REPORT) --sdc $(HANDOFF_VIEW_SDC) \
   --kit-liberty $(LAYOUT_SLOW_LIB) $(LAYOUT_TYPICAL_LIB) $(LAYOUT_FAST_LIB)
 HANDOFF_LEF = $(HANDOFF_DIR)/photon_compressor.lef
-# The views of release 1.0 come first, then those of the ECO budget.
+# The views of release 1.0 come first, then those of releases 1.1, 1.3, 1.3.1 and 1.4.
 HANDOFF_BUDGET ?= 1
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CLOCK_REPORT)
 	$(HANDOFF_CHECK) --lef $(HANDOFF_LEF) --liberty $(HANDOFF_LIBERTY) --stamped $(HANDOFF_STAMPED)
-	$(if $(filter 1,$(HANDOFF_BUDGET)),$(MAKE) --no-print-directory budget-handoff full-rate-handoff saturate-handoff)
+	$(if $(filter 1,$(HANDOFF_BUDGET)),$(MAKE) --no-print-directory budget-handoff full-rate-handoff saturate-handoff speed-handoff)
 
 # Run the view check on a damaged copy, which it must refuse with the given message
 HANDOFF_SELFTEST = $(HANDOFF_WORK)/selftest
@@ -609,6 +609,7 @@ $(SPEED_DESIGN): $(SPEED)/src.sha256
 	cp -r --parents design.json $(SATURATE_TREES) $(SPEED_SRC)/
 	for patch in $(SPEED_PATCHES); do patch -d $(SPEED_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
 	$(PYTHON) flow/patched_design.py $(SPEED_DESIGN) --prefix $(SPEED_SRC) $(addprefix --define ,$(FULL_RATE_DEFINES)) \
+	    --flow-config flow/config_90mhz.mk --flow-sdc $(SPEED_SDC_DIR)/func.sdc \
 	    --variant $(SPEED_DENSE_DESIGN) photon_compressor_dense_tb $(SPEED_SRC)/tests/dense/photon_compressor_dense_tb.sv \
 	    --variant-plusargs +test=dense
 	@echo "speed grade: $(SPEED_PATCHES) applied to a copy in $(SPEED_SRC)"
@@ -665,7 +666,8 @@ speed-signoff: $(SPEED_DESIGN)
 
 speed-dense-ir: $(SPEED_DESIGN)
 	$(SPEED_MAKE) gds
-	$(SPEED_SIGNOFF) -D design_file=design_dense.json --only power,ir --out $(BUILD)/signoff/speed_90mhz_dense
+	$(SPEED_SIGNOFF) -D design_file=design_dense.json -D power_workload="test=dense +period_ns=11.111" \
+	    --only power,ir --out $(BUILD)/signoff/speed_90mhz_dense
 
 # Hand-off views of release 1.4, with the grade's constraints by mode
 speed-handoff: $(SPEED_DESIGN)

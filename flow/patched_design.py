@@ -19,6 +19,8 @@ def main():
     parser.add_argument("--variant", nargs=3, metavar=("OUT", "TOP", "FILE"),
                         help="also write OUT, the same design with this bench top and file as its only bench")
     parser.add_argument("--variant-plusargs", action="append", default=[], help="the variant bench's runs")
+    parser.add_argument("--flow-config", help="the layout settings of the copy's flow, if not the design's")
+    parser.add_argument("--flow-sdc", action="append", help="the constraints of the copy's flow, if not the design's")
     arguments = parser.parse_args()
 
     with open(arguments.design, encoding="utf-8") as handle:
@@ -33,6 +35,12 @@ def main():
     for key in ("spec", "model"):
         if key in design:
             design[key] = prefixed(design[key], arguments.prefix)
+
+    # Name the copy's own layout settings and constraints
+    if arguments.flow_config:
+        design.setdefault("flow", {})["config"] = arguments.flow_config
+    if arguments.flow_sdc:
+        design.setdefault("flow", {})["sdc"] = arguments.flow_sdc
 
     # Add the defines to the design and to its bench alike
     for define in arguments.define:

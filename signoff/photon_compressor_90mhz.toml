@@ -6,6 +6,9 @@ design = "$build/speed_90mhz/src/$design_file"
 build = "build"
 # design_dense.json runs the dense bench alone, for power and IR from its activity
 design_file = "design.json"
+# The run whose activity gives power and IR, at the grade's period: the benches
+# default to 13.333 ns; make speed-dense-ir names the dense run
+power_workload = "test=workload +period_ns=11.111"
 
 [files]
 synth = "$build/speed_90mhz/final/photon_compressor_synth.v"
@@ -105,6 +108,7 @@ reason = "the speed grade drops into the concentrator's floorplan in place of th
 # Feed points where the chip's met5 straps cross the block's met4 straps,
 # written by flow/power_sources.tcl when the grid is built
 [power]
+workload = "$power_workload"
 sources.VDD = [
   ["met4", 37.260, 45.00], ["met4", 64.400, 45.00], ["met4", 91.540, 45.00], ["met4", 118.680, 45.00], ["met4", 145.820, 45.00], ["met4", 172.960, 45.00], ["met4", 200.100, 45.00], ["met4", 715.760, 45.00], ["met4", 742.900, 45.00], ["met4", 1231.420, 45.00], ["met4", 1258.560, 45.00], ["met4", 1285.700, 45.00], ["met4", 1312.840, 45.00], ["met4", 1339.980, 45.00], ["met4", 1367.120, 45.00], ["met4", 1394.260, 45.00], ["met4", 1421.400, 45.00], ["met4", 1448.540, 45.00], ["met4", 1475.680, 45.00], ["met4", 1502.820, 45.00], ["met4", 1529.960, 45.00], ["met4", 1557.100, 45.00], ["met4", 1584.240, 45.00], ["met4", 1611.380, 45.00], ["met4", 1638.520, 45.00], ["met4", 1665.660, 45.00], ["met4", 1692.800, 45.00], ["met4", 1719.940, 45.00], ["met4", 1747.080, 45.00], ["met4", 1774.220, 45.00], ["met4", 1801.360, 45.00], ["met4", 1828.500, 45.00], ["met4", 1855.640, 45.00], ["met4", 1882.780, 45.00], ["met4", 1909.920, 45.00], ["met4", 1937.060, 45.00], ["met4", 1964.200, 45.00], ["met4", 1991.340, 45.00], ["met4", 2018.480, 45.00], ["met4", 2045.620, 45.00], ["met4", 2072.760, 45.00], ["met4", 2099.900, 45.00], ["met4", 2127.040, 45.00], ["met4", 2154.180, 45.00], ["met4", 2181.320, 45.00], ["met4", 2208.460, 45.00], ["met4", 2235.600, 45.00], ["met4", 2262.740, 45.00], ["met4", 2289.880, 45.00], ["met4", 2317.020, 45.00], ["met4", 2344.160, 45.00], ["met4", 2371.300, 45.00], ["met4", 2398.440, 45.00], ["met4", 2425.580, 45.00], ["met4", 2452.720, 45.00], ["met4", 2479.860, 45.00], ["met4", 2507.000, 45.00], ["met4", 2534.140, 45.00], ["met4", 2561.280, 45.00], ["met4", 2588.420, 45.00], ["met4", 2615.560, 45.00], ["met4", 2642.700, 45.00], ["met4", 2669.840, 45.00], ["met4", 2696.980, 45.00], ["met4", 2724.120, 45.00], ["met4", 2751.260, 45.00], ["met4", 2778.400, 45.00], ["met4", 2805.540, 45.00], ["met4", 2832.680, 45.00], ["met4", 2859.820, 45.00], ["met4", 2886.960, 45.00], ["met4", 2914.100, 45.00], ["met4", 2941.240, 45.00], ["met4", 2968.380, 45.00], ["met4", 2995.520, 45.00], ["met4", 3022.660, 45.00], ["met4", 3049.800, 45.00], ["met4", 3076.940, 45.00], ["met4", 3104.080, 45.00], ["met4", 3131.220, 45.00], ["met4", 3158.360, 45.00],
   ["met4", 37.260, 225.00], ["met4", 64.400, 225.00], ["met4", 91.540, 225.00], ["met4", 118.680, 225.00], ["met4", 145.820, 225.00], ["met4", 172.960, 225.00], ["met4", 200.100, 225.00], ["met4", 715.760, 225.00], ["met4", 742.900, 225.00], ["met4", 1231.420, 225.00], ["met4", 1258.560, 225.00], ["met4", 1285.700, 225.00], ["met4", 1312.840, 225.00], ["met4", 1339.980, 225.00], ["met4", 1367.120, 225.00], ["met4", 1394.260, 225.00], ["met4", 1421.400, 225.00], ["met4", 1448.540, 225.00], ["met4", 1475.680, 225.00], ["met4", 1502.820, 225.00], ["met4", 1529.960, 225.00], ["met4", 1557.100, 225.00], ["met4", 1584.240, 225.00], ["met4", 1611.380, 225.00], ["met4", 1638.520, 225.00], ["met4", 1665.660, 225.00], ["met4", 1692.800, 225.00], ["met4", 1719.940, 225.00], ["met4", 1747.080, 225.00], ["met4", 1774.220, 225.00], ["met4", 1801.360, 225.00], ["met4", 1828.500, 225.00], ["met4", 1855.640, 225.00], ["met4", 1882.780, 225.00], ["met4", 1909.920, 225.00], ["met4", 1937.060, 225.00], ["met4", 1964.200, 225.00], ["met4", 1991.340, 225.00], ["met4", 2018.480, 225.00], ["met4", 2045.620, 225.00], ["met4", 2072.760, 225.00], ["met4", 2099.900, 225.00], ["met4", 2127.040, 225.00], ["met4", 2154.180, 225.00], ["met4", 2181.320, 225.00], ["met4", 2208.460, 225.00], ["met4", 2235.600, 225.00], ["met4", 2262.740, 225.00], ["met4", 2289.880, 225.00], ["met4", 2317.020, 225.00], ["met4", 2344.160, 225.00], ["met4", 2371.300, 225.00], ["met4", 2398.440, 225.00], ["met4", 2425.580, 225.00], ["met4", 2452.720, 225.00], ["met4", 2479.860, 225.00], ["met4", 2507.000, 225.00], ["met4", 2534.140, 225.00], ["met4", 2561.280, 225.00], ["met4", 2588.420, 225.00], ["met4", 2615.560, 225.00], ["met4", 2642.700, 225.00], ["met4", 2669.840, 225.00], ["met4", 2696.980, 225.00], ["met4", 2724.120, 225.00], ["met4", 2751.260, 225.00], ["met4", 2778.400, 225.00], ["met4", 2805.540, 225.00], ["met4", 2832.680, 225.00], ["met4", 2859.820, 225.00], ["met4", 2886.960, 225.00], ["met4", 2914.100, 225.00], ["met4", 2941.240, 225.00], ["met4", 2968.380, 225.00], ["met4", 2995.520, 225.00], ["met4", 3022.660, 225.00], ["met4", 3049.800, 225.00], ["met4", 3076.940, 225.00], ["met4", 3104.080, 225.00], ["met4", 3131.220, 225.00], ["met4", 3158.360, 225.00],
