@@ -24,8 +24,9 @@ ASPECT_TOLERANCE = 0.1
 CORE_CHAINS = 7
 CORE_CLOCK, CONTROL_CLOCK = "clk", "ctl_clk"
 ENABLE_FANOUT = 32
-THROUGH_BUFFER = re.compile(r"__(clk)?(buf|inv)_\d+$|__dlygate|__dlymetal|__clkdlybuf4s\d+_\d+$")
-INVERTER = re.compile(r"__(clk)?inv_\d+$")
+# Repair uses the two-stage bufbuf and bufinv cells too
+THROUGH_BUFFER = re.compile(r"__(clk)?(buf|inv|bufbuf|bufinv)_\d+$|__dlygate|__dlymetal|__clkdlybuf4s\d+_\d+$")
+INVERTER = re.compile(r"__((clk)?inv|bufinv)_\d+$")
 CLOCK_THROUGH = re.compile(r"__(clk)?(buf|inv)_\d+$|__clkinvlp|__s?dlclkp")
 SCAN_FLOP = re.compile(r"__se?df")
 PLAIN_FLOP = re.compile(r"__e?df")
