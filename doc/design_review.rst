@@ -410,3 +410,81 @@ saturate".
        state which releases share an ID.
      - Integration notes (section "Revision and ID"). The ECO's bench reads
        ``0x5043_0101`` in ``+test=saturate`` and ``+test=saturate_frames``.
+
+Review of the 90 MHz speed grade
+--------------------------------
+
+Release 1.4 is the derivative of release 1.3.1 laid out anew at 90 MHz
+(11.111 ns) as its own sign-off level, ``photon_compressor_90mhz``. Rows G1 to
+G5 are the faults shown in that plan, fixed as they say. The sections named are
+those of the specification's "90 MHz speed grade" and the run record
+``runs/speed_90mhz_timing.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The plan counted three failing path groups at about -0.55 ns, but the
+       derivative's first placement had a worst slack of +1.334 ns on a path
+       that its record does not name, -0.89 ns at 11.111 ns, past the 5%
+       placement bound of -0.556 ns; the routed release 1.3 gives -0.50 ns.
+     - high
+     - Release 1.3.1's sources were placed at 11.111 ns with the grade's
+       constraints before any patch was written, and every endpoint within
+       1 ns of missing is listed by unit with its cause (section "Paths by
+       unit"). No endpoint had negative slack: synthesis and placement
+       repair at the grade's own period closed the groups that a layout made
+       at 13.333 ns leaves negative. The grade's patch therefore holds no
+       timing change.
+     - ``make speed-baseline`` (the endpoint list by unit before the patch),
+       ``make speed-release13-endpoints`` (release 1.3's routed layout at
+       11.111 ns), ``make speed-endpoints`` (the grade, placed and routed),
+       and sign-off setup at the slow corner on the routed grade.
+   * - G2
+     - The ``saturate`` patch sets ``BLOCK_ID`` to ``0x5043_0101`` and the
+       expected ID in the main, dense and four-state reset benches, so a grade
+       that reads ``0x5043_0200`` fails ``registers``, ``resets``,
+       ``saturate``, ``saturate_frames``, the dense bench and the reset run.
+     - high
+     - ``eco/speed_90mhz/speed_90mhz.patch`` changes the ID in the RTL and the
+       expected ID in the copies of those three benches, with the speed grade
+       as its reason, and nothing else in them. The revision cells read 00.
+     - Sign-off ``bench`` on the grade (every run of the main bench, the dense
+       bench with its gap run and ``+test=saturate``), the saturate long run
+       and the four-state reset run on the routed netlist in ``make
+       speed-checks``, ``make revision-check`` and the nine ID runs expecting
+       ``0x5043_02xx`` on the routed netlist.
+   * - G3
+     - The plan allowed a stage that moves the budget rule's byte count or
+       reserve, "proved again"; a stage there forces a larger reserve and
+       changes the stream.
+     - high
+     - No stage was added anywhere: the keep test's path from the code
+       register's carry met timing within its cycle, and the rule, its
+       reserve and its proof are release 1.1's.
+     - The locked bench's expected streams and the dense bench compared word
+       for word on the grade (sign-off ``bench``); equivalence of the
+       synthesized and placed netlists to the grade's RTL (``make
+       speed-equiv``) and of the routed one (sign-off ``equiv``); the RTL has
+       no retimed stage.
+   * - G4
+     - The draft limits raised ``cells`` to 134,000 while the plan kept
+       130,000.
+     - low
+     - ``cells = 130000`` in the locked limits, as the derivative's.
+     - Sign-off ``size`` on the grade.
+   * - G5
+     - A registered grant that idles a cycle when it changes lane falls below
+       the specification's burst bound of 32 words in 32 cycles for eight
+       lanes.
+     - low
+     - The arbiter is release 1.3.1's: its grant moves one word every cycle
+       with no idle cycle between lanes, and its path met timing at 11.111 ns.
+     - The ``fifo`` case of the main bench and the dense run (throughput and
+       full-FIFO assertions) in sign-off ``bench`` on the grade.

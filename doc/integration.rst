@@ -211,9 +211,14 @@ one kind and firmware knows which.
    * - 1.3.1
      - eight-lane derivative, ECO ``saturate``
      - ``0x5043_0101``
+   * - 1.4
+     - eight-lane 90 MHz speed grade, function of release 1.3.1
+     - ``0x5043_0200``
 
 Releases up to 1.3 read the same ``ID``, so software must not use it to tell
-them apart. Releases 1.2.1 and 1.3 have the same function, and 1.3.1 differs
+them apart. The major byte, bits 15:8, is 02 for the 90 MHz grade, so firmware
+tells it from the 75 MHz part; its revision byte starts at 00 from its own
+revision cells. Releases 1.2.1 and 1.3 have the same function, and 1.3.1 differs
 from them only in the error counts and ``ID``.
 
 Timing of release 1.3.1
@@ -271,6 +276,72 @@ pin. Every port still meets its budget of the interface specification. The
 port registers of ``clk`` now lie up to 0.242 ns before the mean arrival,
 within the 300 ps that the block holds them to, where release 1.2.1 had them
 within 0.072 ns.
+
+Timing of release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4, the 90 MHz speed grade, has a layout of its own with the same
+outline, pins, macros, spine and port taps as the derivative. Clock it at
+11.111 ns; the scan modes and ``ctl_clk`` stay at 40 ns. Take its views, with
+the constraints of ``constraints/speed_90mhz/``, from
+``build/speed_90mhz/handoff/`` (``make speed-handoff``). Its routed repair
+brings the port taps' registers to the mean clock arrival on extracted
+parasitics, so its port registers lie within 81 ps of the mean where release
+1.3.1's lie within 242 ps.
+
+.. list-table:: Figures of releases 1.3.1 and 1.4 from their clock reports and
+   slow-corner timing views (``make saturate-handoff`` and ``make
+   speed-handoff`` on the working builds of ``af5c719`` and ``eaa9621``; each
+   arc is the larger of rise and fall at the first entry of its table, the
+   smallest input slew and load, relative to the block's clock pin)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3.1
+     - Release 1.4
+   * - ``clk`` period (ns)
+     - 13.333
+     - 11.111
+   * - ``clk`` arrival at the slow corner, minimum, mean, maximum (ns)
+     - 1.657, 2.937, 3.308
+     - 1.779, 2.899, 3.370
+   * - ``clk`` arrival at the fast corner, minimum, mean, maximum (ns)
+     - 0.622, 1.077, 1.227
+     - 0.661, 1.064, 1.250
+   * - ``ctl_clk`` arrival at the slow corner, minimum, mean, maximum (ns)
+     - 1.023, 1.085, 1.151
+     - 1.058, 1.125, 1.192
+   * - Port registers from the mean, slow corner (ns)
+     - -0.242
+     - -0.081
+   * - ``pix_data[0]`` setup, hold
+     - -1.124, 1.655
+     - -1.289, 1.833
+   * - ``pix_ready`` clock to output
+     - 3.960
+     - 4.103
+   * - ``out_data[0]`` clock to output
+     - 4.243
+     - 3.948
+   * - ``out_valid`` clock to output
+     - 4.335
+     - 4.305
+   * - ``out_ready`` setup, hold
+     - 1.588, 1.513
+     - 0.730, 1.739
+   * - ``ctl_req`` setup, hold (``ctl_clk``)
+     - 0.409, 0.192
+     - 0.058, 0.474
+   * - ``ctl_ack`` clock to output (``ctl_clk``)
+     - 1.849
+     - 2.172
+
+Release 1.3.1's arcs here are read from its views by the same rule as release
+1.4's, so some differ from the table above, which was read by an earlier one.
+Every port of release 1.4 meets the budgets of the interface specification at
+11.111 ns, counted from the mean clock arrival: the pixel and stream inputs have
+5.8 ns in the block and the outputs 5.1 ns. Sign-off's slowest stream output,
+``out_last``, has +2.34 ns of slack at the slow corner.
 
 Hand-off views
 --------------
@@ -614,7 +685,11 @@ typical corner, for a power of 74.8 mW at 75 MHz on the testbench's workload,
 3% covers the block and the chip together, because their drops add, so 1.75% is
 left for your own grid. The full-rate derivative draws 113.7 mW on the workload
 and 118.8 mW on the dense run, in which all eight lanes code, and reads 1.25% of
-the supply with either activity, so it leaves your grid the same share. If your straps cannot run on those rows, run the block's
+the supply with either activity, so it leaves your grid the same share. The
+90 MHz speed grade, release 1.4, draws 137.3 mW on the workload and 143.4 mW on
+the dense run at 11.111 ns, with the SRAMs estimated at 6.0 and 8.4 mW each, and
+reads 1.50% on ``VDD`` and 1.35% on ``VSS`` with either activity (27 mV at
+``u_segment1``), which leaves your grid 1.5%. If your straps cannot run on those rows, run the block's
 drop analysis again with your positions.
 
 Neighbours

@@ -3,7 +3,10 @@ Release history
 
 The four-lane channel was released as release 1.0 and its functional ECO
 release 1.1. The eight-lane full-rate derivative followed as releases 1.2 and
-1.2.1, then release 1.3 and its metal-only ECO release 1.3.1.
+1.2.1, then release 1.3 and its metal-only ECO release 1.3.1, and the 90 MHz
+speed grade as release 1.4. The README holds the tables of the current releases
+1.3.1 and 1.4; release 1.1's, the four-lane channel's current release, is
+below.
 
 Release 1.3: spare cells and revision bits
 ------------------------------------------
@@ -539,6 +542,19 @@ block carries none, and sign-off's ``[decks] density`` stays off.
 
 Closed in each release
 ----------------------
+
+Closed in release 1.4:
+
+* The 90 MHz speed grade ``photon_compressor_90mhz`` with release 1.3.1's
+  stream, laid out anew in the frozen outline with its own spare clusters,
+  revision cells and base fingerprint (``runs/speed_90mhz_timing.rst``).
+* The endpoint lists by unit before the grade's patch: release 1.3.1's sources
+  placed at 11.111 ns had none with negative slack, so the patch holds only the
+  ID.
+* The port taps balanced to the mean clock arrival on extracted parasitics in
+  the grade's routed repair: port registers within 81 ps of the mean, against
+  235 ps before the fix.
+* The floorplan and scan check follows a chain through bufbuf and bufinv cells.
 
 Closed in releases 1.3 and 1.3.1:
 

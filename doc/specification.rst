@@ -1435,6 +1435,238 @@ metal ECO that needs one takes a spare flip-flop near the logic that it joins an
    corners and the scan shift simulation, since the leaf's load and the chain's
    length have changed.
 
+90 MHz speed grade
+------------------
+
+The speed grade ``photon_compressor_90mhz`` (release 1.4) is the derivative of
+release 1.3.1 at 90 MHz (11.111 ns): the eight-lane channel with release
+1.3.1's function, laid out anew in the frozen outline with the pins of release
+1.0. A concentrator whose calibration block and link framer run at 90 MHz takes
+20% more pixels per second from the same channel. It is a sign-off level of its
+own, configured by ``signoff/photon_compressor_90mhz.toml``, which includes the
+locked ``signoff/photon_compressor_90mhz.limits.toml``. Releases 1.0, 1.1, 1.3
+and 1.3.1 stay as they are and still sign off from the same checkout.
+
+Sources and build
+~~~~~~~~~~~~~~~~~
+
+``make speed-copy`` copies the design into ``build/speed_90mhz/src`` and
+applies, in order, ``eco/budget/budget.patch``, ``eco/full_rate/revision.patch``,
+``eco/saturate/saturate.patch`` and the grade's own
+``eco/speed_90mhz/speed_90mhz.patch``, with the define
+``PHOTON_COMPRESSOR_LANES=8``. The grade's patch changes ``BLOCK_ID`` to
+``0x5043_0200`` in the RTL and the expected ID in the copies of the main, dense
+and four-state reset benches, and nothing else: the placement below left no
+endpoint that needed an RTL change. The output stream is therefore release
+1.3.1's for every input, word for word, and the reference model is unchanged.
+``rtl/``, ``tb/``, ``model/``, ``tests/cases/``, ``tests/dense/`` and the
+patches of the earlier releases are not edited.
+
+The constraints of the three modes are in ``constraints/speed_90mhz/``: the
+channel's, with ``clk`` at 11.111 ns in functional mode and the reset and
+crossing bounds at one core period of 11.111 ns. The pixel and stream ports
+keep 5.3 ns of input and 6.0 ns of output delay, which leaves the block 5.8 and
+5.1 ns; the scan modes and ``ctl_clk`` stay at 40 ns. The layout takes the
+derivative's settings unchanged (``flow/config_90mhz.mk``): the same macro
+places, spine, lane feeds, port taps, eight chains and spare grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``make speed-TARGET``
+     - runs the channel's make target ``TARGET`` (for example ``synth``,
+       ``place``, ``gds``, ``clock-report``) on the grade
+   * - ``make speed-baseline``
+     - places release 1.3.1's sources at 11.111 ns with the grade's
+       constraints and lists the endpoints within 1 ns of missing by unit
+   * - ``make speed-release13-endpoints``
+     - times release 1.3's routed layout at 11.111 ns and lists the endpoints
+       that miss by unit
+   * - ``make speed-endpoints``
+     - lists the grade's endpoints within 1 ns of missing, placed and routed
+   * - ``make speed-signoff``, ``speed-checks``, ``speed-dense-ir``,
+       ``speed-equiv``, ``speed-handoff``
+     - sign-off, the project's checks on the routed layout, power and IR of
+       the dense run, equivalence of the synthesized and placed netlists to
+       the grade's RTL (sign-off's ``equiv`` proves the routed one), and the
+       hand-off views
+   * - ``make ci-speed``
+     - the grade's part of ``make ci``: sign-off's lock, design and bench
+       checks, the flow through detailed placement with the floorplan and scan
+       check, sign-off's early checks, the spare check and the revision checks
+       on the placed netlist
+
+Paths by unit
+~~~~~~~~~~~~~
+
+At 11.111 ns every full-period path has 2.222 ns less than at 13.333 ns.
+Release 1.3, laid out at 13.333 ns, misses by up to 0.53 ns when its routed
+layout is timed at 11.111 ns (``make speed-release13-endpoints``, slow corner,
+extracted parasitics, 234 endpoints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start unit to end unit
+     - Endpoints
+     - Worst slack (ns)
+   * - ``scan_in`` ports to the chain heads in ``u_ingest``
+     - 7
+     - -0.530
+   * - ``u_ingest`` to the multiplier of ``u_round`` (``product``)
+     - 13
+     - -0.505
+   * - inside the MQ coder of each lane
+     - 156
+     - -0.407
+   * - coder register stage to the lane's ``coded_bytes`` and ``hold``
+     - 25
+     - -0.374
+   * - ``u_round`` offset to its sum
+     - 5
+     - -0.303
+   * - lane FIFO count to the lane's own count and ``hold``
+     - 5
+     - -0.210
+   * - lane ``coded_bytes`` to the coder's keep test (``final_interval``)
+     - 10
+     - -0.125
+   * - lane FIFO count to the segment write word (arbiter)
+     - 5
+     - -0.114
+   * - ``u_packer`` slot to its last word
+     - 8
+     - -0.044
+
+The same sources synthesized, placed and repaired at 11.111 ns close all of
+them. Release 1.3.1's sources placed with the grade's constraints
+(``make speed-baseline``, placement estimate, ideal clocks) had no endpoint
+with negative setup slack; the worst was +0.348 ns, and 102 endpoints lay
+within 1 ns, in the groups that the plan names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start unit to end unit
+     - Endpoints
+     - Worst slack (ns)
+     - Cause
+   * - lane FIFO count to the segment write word (arbiter)
+     - 41
+     - +0.348
+     - the round-robin grant decodes eight FIFO counts and selects one lane's
+       word for the write register, across the lanes' span
+   * - core reset synchronizer to ``u_packer``
+     - 1
+     - +0.435
+     - the reset release fans out to the packer's registers
+   * - lane FIFO count to the lane's own count and ``hold``
+     - 18
+     - +0.503
+     - the grant returns to each lane's FIFO pointer and hold threshold
+   * - coder register stage to the lane's ``hold``
+     - 5
+     - +0.571
+     - the shift count of the decision in the register stage feeds the hold
+       threshold
+   * - ``u_ingest`` to the multiplier of ``u_round``
+     - 12
+     - +0.780
+     - a 16 by 16 multiplication in one stage
+   * - lane ``coded_bytes`` to the coder's keep test
+     - 18
+     - +0.911
+     - the budget rule's sum of the finished bytes and the register stage's
+       step against 256
+   * - ``scan_in`` ports to the chain heads
+     - 7
+     - +0.959
+     - the ports' wires to the first scan flop of each chain
+
+The RTL fixes that the plan held ready (a registered grant that still moves one
+word every cycle, a fourth multiplier stage and a ``hold`` computed one cycle
+early) were therefore not needed, and none was made: each would change latency
+and add registers for no reported miss. The grade's own placement had a worst
+slack of +0.290 ns (coder register stage to ``hold``), within the 5% bound of
+-0.556 ns, and the tree and routing were built on it.
+
+Routed, the grade has 8 endpoints within 1 ns of missing at the slow corner
+(``make speed-endpoints``, OpenROAD's extraction, propagated clocks): the seven
+chain heads behind ``scan_in`` (+0.334 ns, after the hold buffers of `Port
+taps at 90 MHz`_) and one arbiter path (+0.921 ns). The other groups have more
+than 1 ns.
+
+Coder loop and budget rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The MQ coder loop (interval update, renormalization and the context
+read-modify-write) stays one cycle, because the next decision may use the same
+context. On the routed grade its worst path, inside each lane's coder, has
++1.343 ns at the slow corner, so the state table needs no further extension.
+The budget rule's keep test for decision j adds the bytes of decision j - 2,
+which is in the register stage; its path from the lane's ``coded_bytes`` to the
+coder's keep test has +1.242 ns, and the path from the register stage's step to
+``coded_bytes`` +1.191 ns. No stage was added, and the rule, its reserve of 6
+and its proof are release 1.1's (`Budget rule of release 1.1`_).
+
+Arbiter burst bound
+~~~~~~~~~~~~~~~~~~~
+
+The segment arbiter is release 1.3.1's: a round-robin grant that writes one
+word every cycle and moves to the next requesting lane with no idle cycle. Up
+to sample 511 the sustained load at the bound is 32 words in 32 cycles for
+eight lanes, the arbiter's full rate (`Bursts and FIFO depth`_), so a grant
+that idled a cycle on a change of lane would fall below it. Its path from the
+lane FIFO counts to the segment write word has +0.921 ns on the routed grade.
+The ``fifo`` case of the main bench and the dense run with its full-FIFO
+assertions run on the grade in sign-off's ``bench`` check.
+
+Port taps at 90 MHz
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 put the pixel-input registers 242 ps before the mean clock arrival
+at the slow corner, where release 1.2.1 had 69 ps. The grade's first layout
+showed the cause in its clock reports: after the tree, on the placement
+estimate, the west port tap's registers were 79 ps or less from the mean; on
+the routed layout ``pix_valid``'s register was 235 ps before it, while the mean
+moved by 2 ps. The clock path of that register read 2.972 ns on the estimate
+and 2.796 ns extracted: the spine inverter, the tap's clkbuf_2 stages and the
+tap's tree each came out faster once routed, and the lane trees did not. The
+tree stage balances the port taps on the estimate, so the cause lay in the
+scripts.
+
+The grade's routed repair (``flow/eco.tcl``, enabled by
+``ECO_PORT_TAP_WINDOW``) therefore times the port taps again on the extracted
+parasitics and puts a clkbuf_2 ahead of a tap whose registers are more than
+90 ps before the mean: one stage on the west tap, from 2.649 to 2.807 ns
+against a mean of 2.854 ns in that session. The later registers capture the
+chain heads' ``scan_in`` inputs, which have no earliest input delay, with less
+hold margin; each tap register input whose hold slack is under 100 ps there
+gets one buf_1 where its setup slack is at least 0.35 ns (seven chain-head
+inputs). On the routed grade the port registers lie within 81 ps of the mean at
+the slow corner (the first layout had 235), and the scan and reset port
+registers within 112 ps (283). Releases 1.3 and 1.3.1 keep their layouts and
+figures.
+
+ID
+~~
+
+``ID`` reads ``0x5043_0200``. The major byte 02 names the grade, so firmware
+tells it from the 75 MHz part, and the revision byte 00 comes from the eight
+revision cells with every bit on LO (`Revision bits`_). ``BYTES``, ``ERRORS``,
+``COUNTS`` and ``STATUS`` behave as in release 1.3.1.
+
+Spares, revision cells and base fingerprint
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is a new base, so its layout carries its own spare clusters (the
+stage and mix of `Spare clusters`_), its eight revision cells, and its own base
+fingerprint, ``runs/base_fingerprint_90mhz.txt``, written by ``make
+speed-fingerprint`` and compared in ``make signoff``. A metal-only ECO of the
+grade starts from that fingerprint.
+
 Known limitations
 -----------------
 

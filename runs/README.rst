@@ -230,3 +230,43 @@ near an SRAM rests on its typical-only view.
      - 0
      - 730,232 (53.3% routed, floorplan check)
      - ``release_131_signoff.rst``
+   * - Speed grade: release 1.3.1's sources placed at 11.111 ns, no patch
+     - ``eaa9621`` (``make speed-baseline``)
+     - detailed placement
+     - +0.348 (placement estimate)
+     - 0
+     -
+     -
+     -
+     -
+     - ``speed_90mhz_timing.rst``
+   * - Release 1.3's routed layout timed at 11.111 ns
+     - ``eaa9621`` (``make speed-release13-endpoints``)
+     - routed (release 1.3 as built)
+     - -0.530 (OpenROAD's extraction)
+     - 234 endpoints below 0
+     -
+     -
+     -
+     -
+     - ``speed_90mhz_timing.rst``
+   * - Speed grade, first layout, port taps as the tree left them
+     - working tree before ``eaa9621``
+     - sign-off to ``structure`` (stopped for the port-tap fix)
+     - +0.286 (routed repair's estimate)
+     - 0
+     - +0.092 (routed repair's estimate)
+     - 0
+     - 0 (router)
+     - 736,713
+     - ``speed_90mhz_timing.rst``
+   * - Speed grade with the port taps on extracted parasitics
+     - ``eaa9621``
+     - full sign-off, failed power and IR (benches at 13.333 ns) and record
+     - +0.333
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 736,713 (53.5% routed, floorplan check)
+     - ``speed_90mhz_timing.rst``
