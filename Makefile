@@ -268,6 +268,7 @@ ci-speed: speed-copy
 	$(MAKE) --no-print-directory spare-check SPARE_DEF=$(SPEED_PLACED)/3_place.def
 	$(MAKE) --no-print-directory revision-check REVISION_NETLIST=$(SPEED)/place/photon_compressor.v
 	$(MAKE) --no-print-directory revision-runs BUILD=$(SPEED) REVISION_NETLIST=$(SPEED)/place/photon_compressor.v REVISION_ID=0x50430200
+	$(MAKE) --no-print-directory endpoint-report-selftest
 
 ci-early: $(LAYOUT_RESULTS)/3_3_place_gp.def
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) --early $< --out $(CI_OUT)/early
@@ -631,6 +632,24 @@ endpoint-report:
 	  SLOW_LIB_FILES="$(LAYOUT_SLOW_LIB) $(LAYOUT_SRAM_LIBS)" $(LAYOUT_SCRIPT) $(CURDIR)/flow/endpoint_report.tcl \
 	  > $(LAYOUT_LOGS)/$(STAGE)_endpoints$(ENDPOINT_SUFFIX).log 2>&1 || (tail -20 $(LAYOUT_LOGS)/$(STAGE)_endpoints$(ENDPOINT_SUFFIX).log; exit 1)
 	$(PYTHON) flow/endpoints_by_unit.py --report $(ENDPOINT_REPORT)
+
+# The grouping must refuse a report with a line it cannot read, and with
+# --fail-below an endpoint under that slack
+ENDPOINT_SELFTEST = $(BUILD)/endpoint_selftest
+.PHONY: endpoint-report-selftest
+endpoint-report-selftest:
+	@mkdir -p $(ENDPOINT_SELFTEST)
+	@printf '%s\n' '# stage 3_place, slow corner, placement estimate, ideal clocks, constraints speed_90mhz/func.sdc' \
+	    '# worst slack -0.100 ns, endpoints below 1.0 ns: 2' '# slack_ns start end' \
+	    '-0.100 g_lane[2].u_lane.fifo_count[3]$$_DFF_PP0_/Q u_segment_buffer.word_addr[5]$$_DFF_P_/D' \
+	    > $(ENDPOINT_SELFTEST)/negative.rpt
+	@{ cat $(ENDPOINT_SELFTEST)/negative.rpt; echo 'garbled line'; } > $(ENDPOINT_SELFTEST)/garbled.rpt
+	@out=$$($(PYTHON) flow/endpoints_by_unit.py --report $(ENDPOINT_SELFTEST)/garbled.rpt 2>&1); status=$$?; echo "$$out" | tail -1; \
+	if [ $$status -eq 1 ] && echo "$$out" | grep -q 'line 5 not understood'; then echo "endpoint-report-selftest: the garbled line was caught"; \
+	else echo "endpoint-report-selftest: FAIL, exit $$status on the garbled report"; exit 1; fi
+	@out=$$($(PYTHON) flow/endpoints_by_unit.py --report $(ENDPOINT_SELFTEST)/negative.rpt --fail-below 0 2>&1); status=$$?; echo "$$out" | tail -1; \
+	if [ $$status -eq 1 ] && echo "$$out" | grep -q 'FAIL, 1 endpoints below 0'; then echo "endpoint-report-selftest: PASS, the negative endpoint was caught"; \
+	else echo "endpoint-report-selftest: FAIL, exit $$status on the negative endpoint"; exit 1; fi
 
 # Release 1.3.1's sources, without the grade's patch, placed at the grade's
 # period with its constraints: the endpoints within 1 ns of missing before any
