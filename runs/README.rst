@@ -270,3 +270,14 @@ near an SRAM rests on its typical-only view.
      - 0
      - 736,713 (53.5% routed, floorplan check)
      - ``speed_90mhz_timing.rst``
+   * - Release 1.4 build, clean checkout, record and release runs
+     - ``4594e5a``
+     - full sign-off of releases 1.0, 1.1, 1.3, 1.3.1 and 1.4 (release 1.3's
+       a second time, after the first was stopped for memory)
+     - +0.333 (1.4); +1.718 (1.3 and 1.3.1)
+     - 0
+     - +0.051 (1.4)
+     -
+     - 0
+     - 736,713 (1.4)
+     - ``release_14_signoff.rst``
