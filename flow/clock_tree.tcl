@@ -51,12 +51,22 @@ if {[info exists ::env(CLOCK_GATES_TO_SINKS)] && $::env(CLOCK_GATES_TO_SINKS)} {
 
   # Buffer the gates' test enable for each lane
   # The moved gates spread the test enable net over the middle third, and the
-  # repairs leave it alone, since the constraints hold it constant.
+  # repairs leave it alone, since the constraints hold it constant. Gates whose
+  # test enable is another net, such as scan_en, get a buffer of their own for
+  # each lane.
   set test_pins [dict create]
+  set test_nets [dict create]
   foreach inst [$block getInsts] {
     if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
     set lane [expr {[regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> index] ? $index : 0}]
-    dict lappend test_pins $lane [$inst findITerm SCE]
+    set net [[$inst findITerm SCE] getNet]
+    if {![dict exists $test_nets $lane]} {
+      dict set test_nets $lane [list $net]
+    } elseif {$net ni [dict get $test_nets $lane]} {
+      dict lappend test_nets $lane $net
+    }
+    set group [lsearch -exact [dict get $test_nets $lane] $net]
+    dict lappend test_pins [expr {$group ? "${lane}_$group" : $lane}] [$inst findITerm SCE]
   }
   set test_buffer [$db findMaster sky130_fd_sc_hd__buf_4]
   dict for {lane pins} $test_pins {
@@ -324,9 +334,85 @@ foreach net $spine_nets {
   set_dont_touch [get_nets [$net getName]]
 }
 
+# Leave the tree builder out of each lane gate whose registers all sit behind
+# clock gates of their own
+# A lane gate that drives only other clock gates, such as the context gate over
+# the context words' gates, drives up to CLOCK_GATE_NET_FANOUT of them directly, in
+# place of the tree builder's inverter pairs; more are split by x into groups
+# of at most that many, each behind one clkbuf_8 at its middle. That saves the
+# levels of a tree on the way to the latest registers. Only layouts that set
+# CLOCK_GATE_NET_FANOUT do this.
+set gate_nets_built {}
+if {[info exists ::env(CLOCK_GATE_NET_FANOUT)]} {
+  set fanout $::env(CLOCK_GATE_NET_FANOUT)
+  set gate_buffer [$db findMaster sky130_fd_sc_hd__clkbuf_8]
+  foreach iterm $gate_pins {
+    set gate [$iterm getInst]
+    set gclk_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    set only_gates 1
+    foreach sink [$gclk_net getITerms] {
+      if {[$sink getInst] eq $gate} continue
+      if {![string match *__sdlclkp_* [[[$sink getInst] getMaster] getName]]} {
+        set only_gates 0
+        break
+      }
+      lassign [pin_center $sink] x y
+      lappend sinks [list $x $y $sink]
+    }
+    if {!$only_gates} continue
+    $gclk_net setSigType CLOCK
+    lappend gate_nets_built [$gclk_net getName]
+    if {[llength $sinks] <= $fanout} {
+      puts [format "Clock spine: %s drives %d clock gates directly" [$gate getName] [llength $sinks]]
+      continue
+    }
+    set groups [expr {int(ceil([llength $sinks] / double($fanout)))}]
+    set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+    set sinks [lsort -integer -index 0 $sinks]
+    set base [string map {\\ "" . _ [ _ ] _} [$gate getName]]
+    for {set g 0} {$g < $groups} {incr g} {
+      set group [lrange $sinks [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+      if {![llength $group]} continue
+      set xs [lsort -integer [lmap sink $group {lindex $sink 0}]]
+      set ys [lsort -integer [lmap sink $group {lindex $sink 1}]]
+      set middle [expr {[llength $group] / 2}]
+      set cell [place_cell $gate_buffer "clock_gate_net_${base}_$g" [lindex $xs $middle] [lindex $ys $middle]]
+      set net [odb::dbNet_create $block "clock_gate_net_${base}_${g}_out"]
+      foreach sink $group {
+        set pin [lindex $sink 2]
+        $pin disconnect
+        $pin connect $net
+      }
+      [$cell findITerm A] connect $gclk_net
+      [$cell findITerm X] connect $net
+      $net setSigType CLOCK
+      lappend spine_cells $cell
+      lappend spine_nets $net
+    }
+    puts [format "Clock spine: %s drives %d clock gates through %d clkbuf_8" [$gate getName] [llength $sinks] $groups]
+  }
+  foreach name $gate_nets_built {
+    set_dont_touch [get_nets $name]
+  }
+  foreach net $spine_nets {
+    if {[string match clock_gate_net_* [$net getName]]} {
+      set_dont_touch [get_nets [$net getName]]
+    }
+  }
+  foreach inst $spine_cells {
+    if {[string match clock_gate_net_* [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+}
+
 # Build trees below the taps, behind the lane clock gates and on the control clock
 foreach iterm $gate_pins {
-  lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+  set name [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+  if {$name ni $gate_nets_built} {
+    lappend tree_nets $name
+  }
 }
 lappend tree_nets [[[$block findBTerm ctl_clk] getNet] getName]
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $::env(CTS_BUF_LIST) -max_skew $::env(CTS_MAX_SKEW) \
