@@ -88,6 +88,7 @@ signoff-speed: $(LAYOUT_FINAL) $(LAYOUT_RESULTS)/3_3_place_gp.def
 	-$(MAKE) --no-print-directory speed-checks || touch $(SPEED_FAILED)
 	-$(MAKE) --no-print-directory speed-equiv || touch $(SPEED_FAILED)
 	-$(MAKE) --no-print-directory speed-dense-ir || touch $(SPEED_FAILED)
+	-$(MAKE) --no-print-directory speed-power-breakdown || touch $(SPEED_FAILED)
 
 check-floorplan: $(LAYOUT_RESULTS)/3_place.def
 	$(LAYOUT_CHECK) --def $<
@@ -572,13 +573,15 @@ saturate-checks: $(SATURATE_DESIGN)
 	-$(MAKE) --no-print-directory saturate-long-run || touch $(SATURATE_CHECKS_FAILED)
 	@test ! -e $(SATURATE_CHECKS_FAILED) && echo "saturate-checks: PASS" || { echo "saturate-checks: FAIL"; exit 1; }
 
-# Speed grade photon_compressor_90mhz, release 1.4: release 1.3.1's sources
-# with the grade's own patch, laid out anew at 11.111 ns in a build folder of
-# its own, with the grade's constraints by mode
+# Speed grade photon_compressor_90mhz, release 1.5: release 1.3.1's sources
+# with the grade's own patch (release 1.4) and the power recovery's patch,
+# laid out anew at 11.111 ns in a build folder of its own, with the grade's
+# constraints by mode. Release 1.4 builds from its tag v1.4.
 SPEED = $(BUILD)/speed_90mhz
 SPEED_SRC = $(SPEED)/src
 SPEED_PATCH = eco/speed_90mhz/speed_90mhz.patch
-SPEED_PATCHES = $(BUDGET_PATCH) $(FULL_RATE_PATCHES) $(SATURATE_PATCH) $(SPEED_PATCH)
+POWER_PATCH = eco/power/power.patch
+SPEED_PATCHES = $(BUDGET_PATCH) $(FULL_RATE_PATCHES) $(SATURATE_PATCH) $(SPEED_PATCH) $(POWER_PATCH)
 SPEED_DESIGN = $(SPEED_SRC)/design.json
 SPEED_DENSE_DESIGN = $(SPEED_SRC)/design_dense.json
 SPEED_CONFIG = signoff/photon_compressor_90mhz.toml
@@ -685,8 +688,19 @@ speed-signoff: $(SPEED_DESIGN)
 
 speed-dense-ir: $(SPEED_DESIGN)
 	$(SPEED_MAKE) gds
-	$(SPEED_SIGNOFF) -D design_file=design_dense.json -D power_workload="test=dense +period_ns=11.111" \
+	$(SPEED_SIGNOFF) -D design_file=design_dense.json -D power_workload="test=dense +period_ns=11.111" -D power_run=dense \
 	    --only power,ir --out $(BUILD)/signoff/speed_90mhz_dense
+
+# Power of the grade by unit and group, with each clock gate's open share, from
+# the instance table and activity of sign-off's power check on the workload and
+# of the dense run's check, read with the routed netlist that both ran on
+SPEED_POWER_RUNS = photon_compressor_90mhz:workload speed_90mhz_dense:dense
+.PHONY: speed-power-breakdown
+speed-power-breakdown:
+	@for run in $(SPEED_POWER_RUNS); do folder=$(BUILD)/signoff/$${run%%:*}; name=$${run##*:}; \
+	  $(PYTHON) flow/power_breakdown.py --instances $$folder/power/instances.tsv --activity $$folder/activity/activity.tcl \
+	    --netlist $(SPEED_NETLIST) --title "Power by unit and group, $$name run" > $(SPEED)/power_$$name.rst \
+	    || { cat $(SPEED)/power_$$name.rst; exit 1; }; echo "speed-power-breakdown: $(SPEED)/power_$$name.rst"; done
 
 # Hand-off views of release 1.4, with the grade's constraints by mode
 speed-handoff: $(SPEED_DESIGN)

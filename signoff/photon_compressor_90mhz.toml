@@ -1,4 +1,4 @@
-include = "signoff/photon_compressor_90mhz.limits.toml"
+include = ["signoff/photon_compressor_90mhz.limits.toml", "signoff/goals/power_90mhz_$power_run.toml"]
 design = "$build/speed_90mhz/src/$design_file"
 
 # The build folder, which make passes as BUILD
@@ -9,6 +9,8 @@ design_file = "design.json"
 # The run whose activity gives power and IR, at the grade's period: the benches
 # default to 13.333 ns; make speed-dense-ir names the dense run
 power_workload = "test=workload +period_ns=11.111"
+# The power goal of that run: workload (at most 115.0 mW) or dense (130.0 mW)
+power_run = "workload"
 
 [files]
 synth = "$build/speed_90mhz/final/photon_compressor_synth.v"
@@ -98,6 +100,12 @@ plusargs = ["+test=saturate"]
 [[goal]]
 figure = "clock_latency_ns"
 max = 3.5
+
+# A context word's clock gate enable stuck at 0 corrupts the stream, and the
+# main bench must see it, since capture goes through the functional enable
+[[fault]]
+patch = "tests/faults/word_enable_stuck.patch"
+fails = "bench"
 
 # The outline, pins and pin order of the four-lane channel
 [frozen]
