@@ -270,6 +270,7 @@ ci-speed: speed-copy
 	$(MAKE) --no-print-directory revision-check REVISION_NETLIST=$(SPEED)/place/photon_compressor.v
 	$(MAKE) --no-print-directory revision-runs BUILD=$(SPEED) REVISION_NETLIST=$(SPEED)/place/photon_compressor.v REVISION_ID=0x50430200
 	$(MAKE) --no-print-directory endpoint-report-selftest
+	$(MAKE) --no-print-directory power-breakdown-selftest
 
 ci-early: $(LAYOUT_RESULTS)/3_3_place_gp.def
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) --early $< --out $(CI_OUT)/early
@@ -653,6 +654,30 @@ endpoint-report-selftest:
 	@out=$$($(PYTHON) flow/endpoints_by_unit.py --report $(ENDPOINT_SELFTEST)/negative.rpt --fail-below 0 2>&1); status=$$?; echo "$$out" | tail -1; \
 	if [ $$status -eq 1 ] && echo "$$out" | grep -q 'FAIL, 1 endpoints below 0'; then echo "endpoint-report-selftest: PASS, the negative endpoint was caught"; \
 	else echo "endpoint-report-selftest: FAIL, exit $$status on the negative endpoint"; exit 1; fi
+
+# The breakdown must refuse an instance table with a line that it cannot read
+# and an instance that the netlist lacks, and pass a small good one
+POWER_BREAKDOWN_SELFTEST = $(BUILD)/power_breakdown_selftest
+.PHONY: power-breakdown-selftest
+power-breakdown-selftest:
+	@mkdir -p $(POWER_BREAKDOWN_SELFTEST)
+	@cd $(POWER_BREAKDOWN_SELFTEST) && printf '%s\n' 'module photon_compressor (clk);' ' input clk;' ' wire n1;' \
+	    ' sky130_fd_sc_hd__dfxtp_1 \\g_lane[0].u_lane.in_live$$_DFF_P_  (.CLK(clk), .D(n1), .Q(n2));' \
+	    ' sky130_fd_sc_hd__inv_1 _01_ (.A(n3), .Y(n1));' 'endmodule' > netlist.v && \
+	  printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n' > good.tsv && \
+	  printf 'g_lane[0].u_lane.in_live$$_DFF_P_\tsky130_fd_sc_hd__dfxtp_1\t1e-5\t0\t0\t1e-5\n' >> good.tsv && \
+	  printf '_01_\tsky130_fd_sc_hd__inv_1\t1e-6\t1e-6\t0\t2e-6\n' >> good.tsv && \
+	  { cat good.tsv; echo 'garbled line'; } > garbled.tsv && \
+	  { cat good.tsv; printf 'u_packer.lost\tsky130_fd_sc_hd__inv_1\t0\t0\t0\t0\n'; } > missing.tsv
+	@$(PYTHON) flow/power_breakdown.py --instances $(POWER_BREAKDOWN_SELFTEST)/good.tsv --netlist $(POWER_BREAKDOWN_SELFTEST)/netlist.v \
+	    > $(POWER_BREAKDOWN_SELFTEST)/good.out && grep -q '^lane 0  *1  *0.00  *0.01  *0.00  *0.00  *0.01' $(POWER_BREAKDOWN_SELFTEST)/good.out \
+	    || { cat $(POWER_BREAKDOWN_SELFTEST)/good.out; echo "power-breakdown-selftest: FAIL on the good table"; exit 1; }
+	@for bad in garbled:'line 4 not understood' missing:'u_packer.lost of the power table is not in the netlist'; do \
+	  out=$$($(PYTHON) flow/power_breakdown.py --instances $(POWER_BREAKDOWN_SELFTEST)/$${bad%%:*}.tsv \
+	    --netlist $(POWER_BREAKDOWN_SELFTEST)/netlist.v 2>&1); status=$$?; \
+	  if [ $$status -eq 1 ] && echo "$$out" | grep -q "$${bad#*:}"; then echo "power-breakdown-selftest: the $${bad%%:*} table was refused"; \
+	  else echo "$$out" | tail -3; echo "power-breakdown-selftest: FAIL, exit $$status on the $${bad%%:*} table"; exit 1; fi; done
+	@echo "power-breakdown-selftest: PASS"
 
 # Release 1.3.1's sources, without the grade's patch, placed at the grade's
 # period with its constraints: the endpoints within 1 ns of missing before any
