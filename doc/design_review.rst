@@ -488,3 +488,107 @@ those of the specification's "90 MHz speed grade" and the run record
        with no idle cycle between lanes, and its path met timing at 11.111 ns.
      - The ``fifo`` case of the main bench and the dense run (throughput and
        full-FIFO assertions) in sign-off ``bench`` on the grade.
+
+Review of the power recovery of the 90 MHz grade
+------------------------------------------------
+
+Release 1.5 is the 90 MHz grade with its power recovered, laid out anew at the
+level ``photon_compressor_90mhz`` in place of release 1.4. Rows P1 to P10 are
+the faults shown in that plan, each with the fix that release 1.5 carries and
+the run that covers it. The record named is ``runs/power_recovery.rst``; the
+section named is the specification's "Power recovery of the 90 MHz grade".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The plan took lanes 3 to 7 as gated on the workload, but a pass starts
+       about 500 cycles before its stripe is complete and emptiness was used
+       only at a pass's start, so every lane coded that part of the pass.
+     - high
+     - A lane whose plane turns out empty when its stripe completes stops
+       taking decisions for the rest of the pass, reports its result at once
+       and lets its gates close; the stream is unchanged.
+     - The gate-open tables before (92.6% in every lane) and after (27.2% in
+       lanes 5 to 7) in the record; every run of the main, dense and saturate
+       benches compared word for word (sign-off ``bench``); power on both
+       runs.
+   * - P2
+     - The baseline split was wrong: sign-off puts 60.5 mW on the SRAM
+       estimates and 25.7 mW on the clock, leaving 76.8 mW (dense 82.9 mW) to
+       the standard cells.
+     - medium
+     - Every estimate is set against sign-off's split and instance table.
+     - The breakdown of release 1.4 (``flow/power_breakdown.py`` on sign-off's
+       power check) in the record.
+   * - P3
+     - The word gates' own clock pins were left out of the estimate.
+     - medium
+     - Counted (about 0.27 mW a coding lane); a closed lane stops its word
+       gates with its context gate, so they cost nothing idle. Groups of four
+       words were weighed and not taken.
+     - Estimate against measured gain in the record.
+   * - P4
+     - With ``test_mode`` opening every new gate in both scan modes, capture
+       never observes the word-enable decode.
+     - medium
+     - The word gates take ``scan_en`` as their test enable, so capture goes
+       through the functional enable.
+     - Sign-off's capture-mode timing of the gate enables (``slack``,
+       ``clocks``); scan shift through every chain (``make speed-checks``);
+       the fault ``tests/faults/word_enable_stuck.patch`` (word 5's enable
+       stuck at 0), which the main bench must fail in sign-off ``faults``.
+   * - P5
+     - A group gate below ``fifo_clk`` or ``packer_clk`` adds about 0.3 ns
+       against 130 ps of margin to the 3.5 ns insertion limit.
+     - medium
+     - No gate sits below the FIFO or packer gate: the FIFO gate takes the
+       push as its enable instead. The word gates below the context gate are
+       the only new level.
+     - The project's clock report at the tree stage and routed: the latest
+       register is a context word at 3.732 ns routed, over 3.5 ns (open).
+   * - P7
+     - 64 word gates a lane on the lane feed would raise its load from 4 to
+       67 gate pins.
+     - high
+     - The word gates sit below the context gate, whose net is built without
+       the tree builder, through one clkbuf_8 per 16 word gates; the feed
+       keeps its four gate pins. No gate sits outside the lanes.
+     - The clock report at the tree and routed, and the clock path of the
+       latest register (feed 1.87, context gate 0.70, buffer 0.56, word gate
+       0.53 ns at the tree stage) in the record.
+   * - P8
+     - +0.2 ns of placed setup is too thin a floor for downsizing.
+     - medium
+     - No downsizing was run; placed setup is +0.330 ns at the slow corner.
+     - Placed, tree-stage and routed setup by unit (``make speed-endpoints``)
+       and sign-off ``slack``.
+   * - P9
+     - ``0x5043_0300`` would break the rule that major byte 02 is the 90 MHz
+       grade.
+     - medium
+     - ``ID`` stays ``0x5043_0200``; releases 1.4 and 1.5 share it.
+     - The nine ID runs on the routed release 1.5 (``make speed-checks``);
+       the main, dense and reset benches unchanged.
+   * - P10
+     - The word gates alone reach about 122 mW on the workload, so a 124 mW
+       target asked nothing of the other measures.
+     - medium
+     - The workload target is 115.0 mW and the dense run's 130.0 mW, goals of
+       sign-off's power check.
+     - Sign-off ``power`` on both runs: 98.16 and 116.83 mW.
+   * - P6
+     - The plan named a 150 ps clock slew without its corner.
+     - low
+     - Sign-off's 150 ps at the typical corner and the specification's
+       0.21 ns aim at the slow corner.
+     - Sign-off ``electrical`` on release 1.5: clock slew 123 ps at the
+       typical corner. At the slow corner the trees keep 0.21 ns, but the
+       spine's third stage drives the lane feeds with a 1.09 ns edge, as in
+       release 1.4 (open).

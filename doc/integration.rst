@@ -214,11 +214,17 @@ one kind and firmware knows which.
    * - 1.4
      - eight-lane 90 MHz speed grade, function of release 1.3.1
      - ``0x5043_0200``
+   * - 1.5
+     - the 90 MHz speed grade with its power recovered, function of release
+       1.3.1
+     - ``0x5043_0200``
 
 Releases up to 1.3 read the same ``ID``, so software must not use it to tell
 them apart. The major byte, bits 15:8, is 02 for the 90 MHz grade, so firmware
 tells it from the 75 MHz part; its revision byte starts at 00 from its own
-revision cells. Releases 1.2.1 and 1.3 have the same function, and 1.3.1 differs
+revision cells. Releases 1.4 and 1.5 share ``0x5043_0200``: release 1.5 has
+the grade's function and speed and draws less power, so firmware need not tell
+them apart. Releases 1.2.1 and 1.3 have the same function, and 1.3.1 differs
 from them only in the error counts and ``ID``.
 
 Timing of release 1.3.1
@@ -689,7 +695,11 @@ the supply with either activity, so it leaves your grid the same share. The
 90 MHz speed grade, release 1.4, draws 137.3 mW on the workload and 143.4 mW on
 the dense run at 11.111 ns, with the SRAMs estimated at 6.0 and 8.4 mW each, and
 reads 1.50% on ``VDD`` and 1.35% on ``VSS`` with either activity (27 mV at
-``u_segment1``), which leaves your grid 1.5%. If your straps cannot run on those rows, run the block's
+``u_segment1``), which leaves your grid 1.5%. Release 1.5, its power recovery, draws
+98.2 mW on the workload and 116.8 mW on the dense run with the same SRAM
+estimates, and reads 1.50% on the workload and on the dense run, so it leaves
+your grid the same 1.5%; budget four channels of release 1.5 at 393 mW on the
+workload and 467 mW with every lane coding. If your straps cannot run on those rows, run the block's
 drop analysis again with your positions.
 
 Neighbours

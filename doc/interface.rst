@@ -284,7 +284,7 @@ two address bits are part of the address, so only the listed addresses decode.
      - ``ID``
      - RO
      - ``0x5043_0100`` in releases 1.0 to 1.3, ``0x5043_0101`` in release
-       1.3.1, ``0x5043_0200`` in release 1.4
+       1.3.1, ``0x5043_0200`` in releases 1.4 and 1.5
      - block identifier and version; bits 15:8 are the major version, 02 for
        the 90 MHz speed grade; bits 7:0 are the minor revision, which a metal
        revision of the eight-lane releases sets

@@ -4,9 +4,114 @@ Release history
 The four-lane channel was released as release 1.0 and its functional ECO
 release 1.1. The eight-lane full-rate derivative followed as releases 1.2 and
 1.2.1, then release 1.3 and its metal-only ECO release 1.3.1, and the 90 MHz
-speed grade as release 1.4. The README holds the tables of the current releases
-1.3.1 and 1.4; release 1.1's, the four-lane channel's current release, is
-below.
+speed grade as release 1.4, whose power recovery is release 1.5. The README
+holds the tables of the current releases 1.3.1 and 1.5; release 1.1's, the
+four-lane channel's current release, is below, after release 1.4's.
+
+Release 1.4: the 90 MHz speed grade
+-----------------------------------
+
+Release 1.4 was signed off, and every project check passed. Release 1.5
+replaces it at the level ``photon_compressor_90mhz``; release 1.4 builds from
+its tag ``v1.4`` (commit ``305f17e``).
+``make -j3 signoff SIGNOFF_ARGS=--record NUM_CORES=5`` on a new clone of commit
+``4594e5a``, with an empty build folder and the locked limits beside the clone,
+signed off release 1.0 (``SIGNOFF PASS``, 29 checks passed), release 1.1 (30),
+release 1.3.1 (30) and release 1.4 (30), each with its project checks, in 122
+minutes. Release 1.3's sign-off in that run was stopped by the kernel for want
+of memory with three sign-offs at once; run again on the same build, beside the
+grade's release run, it ended in ``SIGNOFF PASS`` (30). A ``--release`` run of the grade's
+configuration on that build then ended in ``SIGNOFF PASS`` with 31 checks
+passed, lock and record among them (``runs/release_14_signoff.rst``). The
+figures below are from those runs unless the row names one of the project's own
+scripts, which ``make signoff`` runs on the same layout. Later commits add the
+endpoint list's self-test to CI and change documents. The release commit is
+tagged ``v1.4``.
+
+Release 1.4 is release 1.3.1's sources with one patch of its own
+(``eco/speed_90mhz/speed_90mhz.patch``), which sets ``ID`` to ``0x5043_0200``
+in the RTL and in the three benches that read it. Release 1.3.1's sources
+placed at 11.111 ns left no endpoint with negative setup slack, so the patch
+holds no timing change and the stream is release 1.3.1's, word for word. The
+layout has its own spare clusters, revision cells and base fingerprint
+(``runs/base_fingerprint_90mhz.txt``). Its routed repair moves the port taps'
+registers to the mean clock arrival on extracted parasitics, where releases 1.3
+and 1.3.1 leave them up to 242 ps early (``runs/speed_90mhz_timing.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.4
+     - Met
+   * - Core clock, setup at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty (ns)
+     - 11.111 ns period
+     - +0.333 (``scan_in`` to a chain head); +1.061 at tt, +1.337 at ff
+     - yes
+   * - Placed setup at ss, before the tree (``make speed-endpoints``)
+     - within 5% of the period (-0.556 ns)
+     - +0.290; release 1.3.1's sources before the patch +0.348
+     - yes
+   * - Hold at ff and ss (ns)
+     - 0
+     - +0.051, +0.292
+     - yes
+   * - Core-clock insertion delay at ss (``flow/clock_report.tcl``)
+     - 3.5 ns
+     - latest 3.370, mean 2.899 (sign-off ``clock_latency_ns`` 2.899)
+     - yes
+   * - Port registers around the mean arrival, every corner
+     - 300 ps (500 ps for scan and reset ports)
+     - 81 ps, 112 ps; sign-off's port skew 81 ps
+     - yes
+   * - Static IR drop per rail, at 90 MHz
+     - 3%
+     - 1.50% on the workload (137.3 mW) and on the dense run (143.4 mW)
+     - yes
+   * - Sustained throughput
+     - ``LANES / 8`` pixels per cycle, at least 8 lanes
+     - 1.000 on the workload, 8 lanes; the dense run and the ``fifo`` case pass
+     - yes
+   * - Stream and ``ID``
+     - release 1.3.1's stream, word for word; ``0x5043_0200``
+     - every run of the main, dense and saturate benches passes on the grade's
+       RTL, and the main bench's on its netlist (sign-off ``gatesim``); the
+       nine ID runs read ``0x5043_0200`` with each bit in turn
+     - yes
+   * - Ports, pins, pin order, outline
+     - release 1.0's
+     - sign-off ``frozen`` passes against release 1.0's routed DEF
+     - yes
+   * - Spare clusters (``make spare-check``)
+     - every standard cell within 150 um of a complete cluster
+     - 138 clusters, worst cell 117.9 um
+     - yes
+   * - Instances off the approved list, routed
+     - 0
+     - 0 of 354,635
+     - yes
+   * - Size (synthesized cells, sign-off ``size``)
+     - 65,000 planned, 130,000 at most
+     - 59,652 synthesized, 59,191 without buffers and ties
+     - yes
+   * - DRC, LVS, antennas, routing
+     - clean
+     - 0 markers; pass
+     - yes
+   * - Coverage, main bench
+     - 90% lines and branches
+     - 99.4%, 98.7%
+     - yes
+   * - Mutants, main bench (with the extra benches)
+     - 85% of 30, 70% of 20 in control
+     - 93.3%, 85.0% (100%, 90.0%)
+     - yes
+   * - Equivalence of the synthesized, placed and routed netlists to the RTL
+     - proved
+     - synthesized and placed: proved (``make speed-equiv``); routed: sign-off
+       ``equiv`` passes
+     - yes
 
 Release 1.3: spare cells and revision bits
 ------------------------------------------
@@ -542,6 +647,14 @@ block carries none, and sign-off's ``[decks] density`` stays off.
 
 Closed in each release
 ----------------------
+
+Closed in release 1.5:
+
+* Power of the 90 MHz grade at 98.16 mW on the workload and 116.83 mW on the
+  dense run, from 137.3 and 143.4 mW, with the breakdown by unit and group
+  before and after (``runs/power_recovery.rst``).
+* Lanes of planes that turn out empty gated for the rest of their pass.
+* Lane gates that drive only clock gates built without the tree builder.
 
 Closed in release 1.4:
 

@@ -1667,6 +1667,108 @@ fingerprint, ``runs/base_fingerprint_90mhz.txt``, written by ``make
 speed-fingerprint`` and compared in ``make signoff``. A metal-only ECO of the
 grade starts from that fingerprint.
 
+Power recovery of the 90 MHz grade
+----------------------------------
+
+Release 1.5 is the 90 MHz grade with its power recovered: release 1.4's
+function, speed, outline, pins, macro places and spine, laid out anew at the
+level ``photon_compressor_90mhz``, which it takes over from release 1.4.
+Release 1.4 builds from its tag ``v1.4``. The power recovery's record is
+``runs/power_recovery.rst``.
+
+Sources
+~~~~~~~
+
+``make speed-copy`` applies ``eco/power/power.patch`` after the grade's patch,
+so the grade's sources are release 1.4's plus the power recovery. ``rtl/``,
+``tb/``, ``model/``, ``tests/cases/``, ``tests/dense/`` and the earlier patches
+are not edited. The stream is release 1.3.1's for every input, word for word;
+the benches need no change and the reference model is unchanged. ``ID`` stays
+``0x5043_0200``, which releases 1.4 and 1.5 share (`ID`_).
+
+Breakdown
+~~~~~~~~~
+
+Release 1.4 draws 137.3 mW on the workload and 143.4 mW on the dense run at
+11.111 ns (sign-off's power check, typical corner, with the locked macro
+estimates of 46.8 mW over the SRAMs' Liberty power). The standard cells take
+76.8 and 82.9 mW, the eight lanes 60.3 and 64.4 mW of that, and the lanes'
+registers 38.9 and 39.5 mW. Every lane's gates were open 92.6% of the cycles on
+the workload, also in the lanes of the planes that are empty: a pass starts
+when row 3's first word is written, about 500 cycles before the stripe is
+complete, and the window uses a plane's emptiness only when a pass starts.
+
+Gates by group
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - Group
+     - Gate
+     - Enable
+     - Test enable and clock
+   * - Lane context, coder and packer registers
+     - the lane's three gates (release 1.4)
+     - lane live: a decision in the input stage, the lane busy, or the cycle
+       after a stop
+     - ``test_mode``; the lane feed
+   * - Lane FIFO storage (8 entries of 43 flops)
+     - the lane's FIFO gate (release 1.4)
+     - a push into the FIFO (release 1.4: lane live)
+     - ``test_mode``; the lane feed. The FIFO's pointers, spare word and
+       result registers move to the packer gate.
+   * - Each of the 64 context words of a lane (7 flops)
+     - a word gate, ``clock_gate`` (sdlclkp_4), below the context gate
+     - the clear at a pass's first decision, or the registered write valid
+       with the registered write label equal to the word
+     - ``scan_en``; the context gate through one clkbuf_8 per 16 word gates
+
+Each word takes the cleared or the written value, with no hold multiplexer.
+The context read-modify-write stays one cycle: the read of a context for the
+next decision takes the write register's value when the labels match (the
+bypass), as before; the word gates change only when a written value lands in
+its word, one cycle after it leaves the coding stage. The word gate's enable is
+decoded from the write register, which is launched on the coder gate's clock,
+and meets the gate's setup at its own clock edge, one context-gate and one
+buffer delay before the word registers' edge; sign-off times it in the
+functional and capture modes with the coder loop.
+
+Empty planes
+~~~~~~~~~~~~
+
+The top registers, each cycle, the planes of each stripe buffer slot that are
+empty once its stripe is complete (row 3's count has reached 128 words and the
+slot's occupancy flags are final). A lane that is coding a pass whose plane is
+flagged stops taking decisions for the rest of the pass and, one cycle later,
+reports its pass result with no codeword and no raw samples, so the packer,
+which never reads an empty plane's segment, need not wait for it. Its
+pipeline drains the decisions already taken, its FIFO writes what it holds into
+the empty plane's segment, and its gates close. The coding register returns to
+INITENC when the next pass's first decision enters the coding stage with no
+decision behind it. A slot's flags clear when a new stripe claims it, and a
+stripe takes at least 8,192 cycles to fill, so a flag never meets a later
+pass. The decision registers of a lane take only its own decisions, so an idle
+lane's coder inputs hold still.
+
+Timing and latency
+~~~~~~~~~~~~~~~~~~
+
+The stream is unchanged, and no output word comes later than in release 1.4:
+a stopped lane no longer writes its segment or closing word, so the other
+lanes wait less at the segment buffer and packets start up to a few cycles
+earlier on the workload (the record gives each run). The context words are the
+latest registers: 3.732 ns routed at the slow corner, over the 3.5 ns aim
+(`Known limitations`_).
+
+Figures
+~~~~~~~
+
+98.16 mW on the workload and 116.83 mW on the dense run (release 1.4: 137.3 and
+143.4 mW); the lanes 20.8 and 37.5 mW. The rest of release 1.5's figures are in
+the README and the sign-off record.
+
 Known limitations
 -----------------
 
@@ -1815,3 +1917,21 @@ The full-rate derivative has the following known limitations.
   wrap of ``BYTES`` or ``COUNTS``. Sign-off's gate-level runs take the design's
   own bench, so the saturation runs are not simulated on the ECO's netlist,
   whose equivalence to the patched RTL sign-off proves.
+
+Release 1.5 has the following known limitations.
+
+* Its latest registers, the context words behind their word gates, arrive at
+  3.732 ns at the slow corner on the routed layout, 232 ps over the 3.5 ns aim
+  (the mean, 3.028 ns, is within the goal on ``clock_latency_ns``). Five
+  layouts with the word gates, the FIFO gates and their trees arranged in
+  different ways all missed it (``runs/power_recovery.rst``): two gate levels
+  below the lane feed, which arrives at 1.87 ns, cost at least 1.2 ns at the
+  slow corner. The project's clock report fails on it, as a listed miss.
+* The spine's third stage drives the lane feeds with a 1.09 ns edge at the
+  slow corner, as in release 1.4 (1.05 ns), above the 0.21 ns aim, which the
+  trees below the gates keep.
+* Packets start earlier than in release 1.4 in most runs (never later), so
+  latency is shorter rather than unchanged; a bench that times its inputs
+  from the block's answers, as ``+test=r8`` does, can send another input.
+* The measures were judged on routed layouts with sign-off's power check, not
+  with the timer's power report at placement.

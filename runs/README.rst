@@ -281,3 +281,45 @@ near an SRAM rests on its typical-only view.
      - 0
      - 736,713 (1.4)
      - ``release_14_signoff.rst``
+   * - Power recovery, first layout: word gates and a gate for each FIFO entry
+     - working tree on ``305f17e``
+     - routed; power on both runs (98.86, 118.1 mW); latest register 4.056 ns
+     - +0.272 (routed repair)
+     - 0
+     - +0.072 (routed repair)
+     - 0
+     -
+     -
+     - ``power_recovery.rst``
+   * - Power recovery, word gates below the tree builder's inverters
+     - working tree on ``305f17e``
+     - routed; power on both runs (106.1, 130.2 mW); latest register 3.760 ns
+     - +0.124 (routed repair)
+     - 0
+     - +0.110 (routed repair)
+     - 0
+     -
+     -
+     - ``power_recovery.rst``
+   * - Power recovery, three more arrangements of the gates and their nets
+     - working tree on ``305f17e``
+     - routed; latest register 3.902, 3.957 and 3.723 ns
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``power_recovery.rst``
+   * - Release 1.5, working build
+     - ``cdecbf2``
+     - full sign-off (failed record, and frozen for want of release 1.0's DEF,
+       which passed alone), dense power and IR, project checks (clock report
+       failed on the latest register, 3.732 ns)
+     - +0.116
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 721,354
+     - ``power_recovery.rst``
