@@ -349,6 +349,51 @@ Every port of release 1.4 meets the budgets of the interface specification at
 5.8 ns in the block and the outputs 5.1 ns. Sign-off's slowest stream output,
 ``out_last``, has +2.34 ns of slack at the slow corner.
 
+Timing of release 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5, the grade's power recovery, replaces release 1.4 with the same
+outline, pins, macros, spine, port taps and constraints. Clock it at
+11.111 ns; the scan modes and ``ctl_clk`` stay at 40 ns. Take its views from
+``build/speed_90mhz/handoff/`` (``make speed-handoff``, checked on the working
+build of ``6364053``). Its context-word registers sit one clock gate and one
+buffer deeper than release 1.4's registers, so its latest register arrives
+later; the mean moves by 0.13 ns.
+
+.. list-table:: Figures of release 1.5 from its clock report and slow-corner
+   timing view, read by the rule of the table above
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+   * - ``clk`` arrival at the slow corner, minimum, mean, maximum (ns)
+     - 1.711, 3.028, 3.732
+   * - ``clk`` arrival at the fast corner, minimum, mean, maximum (ns)
+     - 0.645, 1.091, 1.317
+   * - ``ctl_clk`` arrival at the slow corner, minimum, mean, maximum (ns)
+     - 1.063, 1.128, 1.191
+   * - Port registers from the mean, slow corner (ns)
+     - -0.145
+   * - ``pix_data[0]`` setup, hold
+     - -1.325, 1.878
+   * - ``pix_ready`` clock to output
+     - 3.988
+   * - ``out_data[0]`` clock to output
+     - 4.180
+   * - ``out_valid`` clock to output
+     - 4.922
+   * - ``out_ready`` setup, hold
+     - 0.633, 1.714
+   * - ``ctl_req`` setup, hold (``ctl_clk``)
+     - 0.020, 0.522
+   * - ``ctl_ack`` clock to output (``ctl_clk``)
+     - 2.180
+
+Every port of release 1.5 meets the budgets of the interface specification at
+11.111 ns; sign-off's slowest stream output, ``out_valid``, has +2.08 ns of
+slack at the slow corner. Release 1.5 draws 98.2 mW on the workload and
+116.8 mW on the dense run (section Power).
+
 Hand-off views
 --------------
 
