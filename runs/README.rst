@@ -323,3 +323,15 @@ near an SRAM rests on its typical-only view.
      - 0
      - 721,354
      - ``power_recovery.rst``
+   * - Release 1.5 build, clean checkout, record and release runs
+     - ``b47a874``
+     - full sign-off of releases 1.0, 1.1 and 1.5 with their project checks
+       (the grade's clock report failed on the latest register); release run
+       of 1.5
+     - +0.116 (1.5)
+     - 0
+     - +0.099 (1.5)
+     -
+     - 0
+     - 721,354 (1.5)
+     - ``release_15_signoff.rst``

@@ -17,24 +17,24 @@ photon_compressor,sustained_throughput_ratio,1.07591
 photon_compressor,synth_cells,32361
 photon_compressor,timed_endpoints,53609
 photon_compressor,wire_length_um,1.84005e+06
-photon_compressor_90mhz,bench_cycles,35350
+photon_compressor_90mhz,bench_cycles,35344
 photon_compressor_90mhz,bench_lanes,8
 photon_compressor_90mhz,bench_pixels_per_cycle,1
-photon_compressor_90mhz,cell_area_um2,736713
+photon_compressor_90mhz,cell_area_um2,721354
 photon_compressor_90mhz,core_area_um2,4.22649e+06
 photon_compressor_90mhz,die_area_um2,4.37518e+06
-photon_compressor_90mhz,excepted_endpoints,9648
+photon_compressor_90mhz,excepted_endpoints,9744
 photon_compressor_90mhz,exceptions,26
-photon_compressor_90mhz,hold_slack_ns,0.05082
+photon_compressor_90mhz,hold_slack_ns,0.098664
 photon_compressor_90mhz,max_delays_ns,11.111
 photon_compressor_90mhz,multicycles,3
 photon_compressor_90mhz,period_ns,11.111
-photon_compressor_90mhz,power_mw,137.294
-photon_compressor_90mhz,setup_slack_ns,0.333431
+photon_compressor_90mhz,power_mw,98.1622
+photon_compressor_90mhz,setup_slack_ns,0.11612
 photon_compressor_90mhz,sustained_throughput_ratio,1
-photon_compressor_90mhz,synth_cells,59652
-photon_compressor_90mhz,timed_endpoints,89894
-photon_compressor_90mhz,wire_length_um,3.05305e+06
+photon_compressor_90mhz,synth_cells,55313
+photon_compressor_90mhz,timed_endpoints,91646
+photon_compressor_90mhz,wire_length_um,3.02201e+06
 photon_compressor_budget,bench_cycles,68069
 photon_compressor_budget,bench_lanes,4
 photon_compressor_budget,bench_pixels_per_cycle,0.537956
