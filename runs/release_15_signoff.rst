@@ -71,7 +71,7 @@ the base fingerprint check against ``runs/base_fingerprint_90mhz.txt`` and the
 saturate long run passed.
 
 The equivalence of the grade's synthesized and placed netlists to its RTL was
-proved (``make speed-equiv``, both ``eqcheck exit 0``). The dense run's power
+proved (``make speed-equiv``, both proofs passing). The dense run's power
 and IR (``make speed-dense-ir``): 116.83 mW, at most 130.0 by its goal, and
 1.50% of drop. ``make speed-power-breakdown`` wrote both runs' tables, which
 are those of ``runs/power_recovery.rst``: 51.36 mW of instance power on the
