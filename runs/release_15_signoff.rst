@@ -90,10 +90,15 @@ On that build, after the record::
 
     signoff run signoff/photon_compressor_90mhz.toml --release -j 4 -D build=build --out build/signoff/release_90mhz
 
-The release run had passed 26 checks (lock, design, size, structure, equiv,
-crossings, frozen, placement, grid, antenna, power, rtl, bench, coverage,
-parasitics, slack, corners, electrical, clocks, sdc, constrained, exceptions,
-macros, routing, ir and lvs; rebuilt had nothing to judge) when the session had to close, with
-gatesim, mutants, drc, faults, goals and record still running; it gave no
-verdict, and release 1.5 has no ``--release`` sign-off yet. The record run
-above judged the same build with every check but the release bars.
+It ended in ``SIGNOFF PASS`` with 32 checks passed in 68 minutes, the lock,
+faults and record checks among them (record: 20 of 20 figures within 2% of
+``runs/signoff.csv`` as the record run wrote it); rebuilt and levels had
+nothing to judge.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  faults       1 of 1 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS photon_compressor_90mhz: 32 passed; not applicable: rebuilt, levels
