@@ -33,6 +33,12 @@ module photon_compressor_tb;
   // flag needs a few more register-port cycles to come back.
   localparam int CONFIG_CORE_CYCLES = 64;
   localparam int HELD_PIXELS = 4;
+
+  // Sustained rate of the workload, once both stripe slots are full and past
+  // the input queue: from pixel 16 of stripe 2 to pixel 16 of stripe 15
+  localparam int STRIPE_PIXELS = 2048;
+  localparam int SUSTAIN_FIRST_PIXEL = 2 * STRIPE_PIXELS + 16;
+  localparam int SUSTAIN_LAST_PIXEL = 15 * STRIPE_PIXELS + 16;
   localparam int CONFIG_SLACK_CTL_CYCLES = 8;
 
   // Ports
@@ -326,6 +332,8 @@ module photon_compressor_tb;
   int feed_accepted = 0;
   longint first_accept_cycle = -1;
   longint last_accept_cycle = -1;
+  longint sustain_start_cycle = -1;
+  longint sustain_end_cycle = -1;
   longint last_progress_cycle = 0;
 
   // Gap bursts for the gaps run: the pattern changes every few hundred cycles
@@ -572,6 +580,8 @@ module photon_compressor_tb;
     feed_accepted++;
     if (first_accept_cycle < 0) first_accept_cycle = core_cycle;
     last_accept_cycle = core_cycle;
+    if (feed_accepted == SUSTAIN_FIRST_PIXEL + 1) sustain_start_cycle = core_cycle;
+    if (feed_accepted == SUSTAIN_LAST_PIXEL + 1) sustain_end_cycle = core_cycle;
     last_progress_cycle = core_cycle;
   endfunction
 
@@ -869,6 +879,8 @@ module photon_compressor_tb;
     feed_accepted = 0;
     first_accept_cycle = -1;
     last_accept_cycle = -1;
+    sustain_start_cycle = -1;
+    sustain_end_cycle = -1;
     pix_taken = 1'b0;
     feed_fresh = 1'b1;
     feed_on = 1'b1;
@@ -925,9 +937,12 @@ module photon_compressor_tb;
     longint span;
     start_case("workload");
     wait_case_done();
-    span = last_accept_cycle - first_accept_cycle + 1;
-    rate = real'(feed_accepted) / real'(span);
-    note($sformatf("%0d pixels over %0d cycles", feed_accepted, span));
+    if (sustain_start_cycle < 0 || sustain_end_cycle <= sustain_start_cycle)
+      fail("the workload did not reach pixel 16 of stripe 15");
+    span = sustain_end_cycle - sustain_start_cycle;
+    rate = real'(SUSTAIN_LAST_PIXEL - SUSTAIN_FIRST_PIXEL) / real'(span);
+    note($sformatf("%0d pixels over %0d cycles, stripes 2 to 15 with both slots full",
+                   SUSTAIN_LAST_PIXEL - SUSTAIN_FIRST_PIXEL, span));
     if (print_figures) begin
       $display("FIGURE pixels_per_cycle %0.6f", rate);
       $display("FIGURE lanes %0d", LANES);
