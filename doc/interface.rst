@@ -177,8 +177,9 @@ are allowed anywhere, and the output is the same for any pattern of gaps on
 either stream.
 
 ``pix_ready`` is low while ``rst_n`` is asserted and until the reset synchroniser
-releases the core, while the ingest pads a row or stripe, while the stripe buffer
-has no free slot, and between frames while ``CTRL.ENABLE`` is 0.
+releases the core, after a core reset until the registers have crossed again,
+while the ingest pads a row or stripe, while the stripe buffer has no free slot,
+and between frames while ``CTRL.ENABLE`` is 0.
 
 Output stream
 -------------
@@ -268,7 +269,8 @@ and holds them until ``ctl_ack`` is high. The block performs the access once and
 raises ``ctl_ack``, with ``ctl_rdata`` valid for a read, within three ``ctl_clk``
 cycles of ``ctl_req`` rising at the pin. The host then lowers ``ctl_req``, and
 the block lowers ``ctl_ack`` within three cycles. A new access starts once
-``ctl_ack`` is low. ``ctl_rdata`` is zero after a write. An access to an address
+``ctl_ack`` is low. ``ctl_rdata`` is zero after a write, and holds its value
+until the next access, however long the host holds ``ctl_req``. An access to an address
 with no register acknowledges normally, reads zero and writes nothing. The low
 two address bits are part of the address, so only the listed addresses decode.
 
@@ -313,7 +315,8 @@ two address bits are part of the address, so only the listed addresses decode.
      - ``COUNTS``
      - RO
      - 0
-     - bits 15:0 stripe packets sent, bits 31:16 frames started
+     - bits 15:0 stripe packets sent, each counted at its last word; bits 31:16
+       frames started (a held start of frame counts when its frame starts)
    * - 0x18
      - ``ERRORS``
      - RO
@@ -328,9 +331,13 @@ release 1.3.1 the three fields of ``ERRORS`` stop at all ones (``0xFF``,
 as a few, while ``BYTES`` and ``COUNTS`` still wrap. A field held at all ones no
 longer changes from copy to copy, so it sets no new ``STATUS`` bit once software
 has cleared its bit. After
-``ctl_rst_n`` the counter registers read zero until the first copy arrives. After
-``rst_n`` they keep the last copy until the next one, which holds the cleared
-counters. ``BYTES`` counts four bytes for each word sent.
+``ctl_rst_n`` the counter registers read zero until the first copy arrives. The
+first copy after ``ctl_rst_n`` holds the counters as they were when the reset
+was asserted. The next one, within 16 ``ctl_clk`` cycles of the reset's end, is
+at most 64 core cycles old, and sets the ``STATUS`` bits of the fields that
+changed during the reset. After
+``rst_n`` the counter registers keep the last copy until the next one, which
+holds the cleared counters. ``BYTES`` counts four bytes for each word sent.
 
 ``STATUS`` bits 0 to 2 are set in the register-port domain when a new copy of
 ``ERRORS`` differs from the previous copy in the matching field, so a core reset
@@ -367,7 +374,10 @@ Where requests meet
        Counter registers return the last copy taken before the reset until the
        next copy after it.
    * - A register access while ``ctl_rst_n`` is asserted
-     - Not acknowledged. After the reset a request still high is performed once.
+     - Not acknowledged. A request that is high when the reset ends is taken as a
+       new request once the reset synchroniser releases the port, two
+       ``ctl_clk`` cycles after ``ctl_rst_n`` rises, and is acknowledged within
+       three cycles of that. It is performed once.
    * - ``ctl_rst_n`` while a configuration word crosses
      - The core captures either the whole old word or nothing. After the reset the
        reset values cross and apply at the next start of frame.
@@ -383,4 +393,5 @@ Where requests meet
    * - ``CTRL.ENABLE`` cleared during a frame
      - The frame completes. The next start of frame waits until it is set again.
        A start-of-frame pixel that arrives before the frame completes is taken,
-       ends the frame early and is held until ``ENABLE`` is set.
+       ends the frame early and is held until ``ENABLE`` is set. The new frame
+       uses the ``ROUND`` value held when ``ENABLE`` is set.

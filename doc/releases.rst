@@ -453,6 +453,7 @@ the list of the copy's inputs) that change no result.
      - Measured
      - Met
    * - Compression loss against an unbounded coder, 16-stripe workload
+       (specification, section Known limitations, gives its spots)
      - 5% at 0.1, 0.2 and 0.3 photons per pixel
      - 0.0%, 0.0%, 0.8% (seed 2026); 0.0%, 0.0%, 0.9% (seed 4051, not used to
        choose the rule); release 1.0 lost 0.0%, 23.3%, 15.8%

@@ -95,8 +95,9 @@ photons per unit of pixel value, scaled by 2^16) and a signed offset ``O``
 value ``0x0080_0222`` is an offset of +0.5 photon and a reciprocal of 1/120.
 
 Both fields cross from the register port in one transfer. The core takes the
-value that it holds when it accepts a start-of-frame pixel and uses it for the
-whole frame, so a frame never mixes two settings.
+value that it holds when a start-of-frame pixel starts its frame (for one held
+while ``ENABLE`` is 0, when ``ENABLE`` is set) and uses it for the whole frame,
+so a frame never mixes two settings.
 
 Ingest and frame checks
 -----------------------
@@ -566,13 +567,17 @@ stable.
        number restarts at 0. The first packet after the reset is the first stripe of
        the next frame, with its first-stripe flag set.
      - The registers keep their values. The core receives them again within 64 core
-       cycles of its reset release, before it can accept a start of frame. Counter
-       registers read the core's cleared counters after the next refresh.
+       cycles of its reset release, before it can accept a start of frame. While
+       ``ctl_rst_n`` is asserted the core waits, with ``pix_ready`` low, until the
+       registers cross after it. Counter registers read the core's cleared
+       counters after the next refresh.
    * - ``ctl_rst_n`` alone
      - Unaffected, except that the configuration returns to its reset values, which
        the core applies at the next start of frame.
      - Registers return to their reset values. ``ctl_ack`` is low during reset.
-       A request that is high when the reset ends is taken as a new request.
+       A request that is high when the reset ends is taken as a new request once
+       the reset synchroniser releases the port, two ``ctl_clk`` cycles after
+       ``ctl_rst_n`` rises, and is acknowledged within three cycles of that.
 
 Crossings
 ---------
@@ -589,7 +594,9 @@ domain cannot change a word while it is captured.
 
 A configuration write reaches the core within 64 core cycles of ``ctl_ack``, or
 within 64 core cycles of the end of a core reset. The counters seen at the
-register port are at most 64 core cycles old.
+register port are at most 64 core cycles old, except the first copy after
+``ctl_rst_n``, which holds the counters as they were when that reset was
+asserted.
 
 Clocks, scan and modes
 ----------------------
@@ -1782,8 +1789,9 @@ shifts a sample. A denser plane is sent raw in 256 bytes even where its whole
 codeword would fit in fewer.
 
 The table gives the segment bytes that the channel sends over 16 stripes of the
-model's workload (Poisson counts at a constant mean, with a multi-photon spot in
-about four stripes of ten) against the bytes of the same MQ coder without a
+model's workload (Poisson counts at a constant mean and, in each stripe with a
+probability of 0.4, one Gaussian spot of 10 to 150 photons in all, with a
+standard deviation of 0.7 to 2.0 pixels, at a random place) against the bytes of the same MQ coder without a
 segment budget, so that no plane falls back to raw. Headers and word padding are
 not counted. Planes that are missing from the table are empty in every stripe
 and send nothing. The loss is the extra bytes sent as a percentage of the
