@@ -596,7 +596,14 @@ A configuration write reaches the core within 64 core cycles of ``ctl_ack``, or
 within 64 core cycles of the end of a core reset. The counters seen at the
 register port are at most 64 core cycles old, except the first copy after
 ``ctl_rst_n``, which holds the counters as they were when that reset was
-asserted.
+asserted. The core's request stays high through that reset, and its holding
+register loads only while request and acknowledge are low. The port captures
+the held word four ``ctl_clk`` edges after its reset synchroniser releases it,
+which is two edges after ``ctl_rst_n`` rises. The acknowledge's round trip and
+the next request then take nine more edges at most at 75 MHz (seven at 90 MHz,
+where three core cycles are shorter than one ``ctl_clk`` cycle), so the next
+copy, which is current, arrives within 15 ``ctl_clk`` cycles of the reset's
+end, or 16 if the release misses its first edge.
 
 Clocks, scan and modes
 ----------------------
