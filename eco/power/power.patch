@@ -11,9 +11,10 @@ that each change answers and its measured gain.
   INITENC when a pass's first decision enters the coding stage with no decision
   behind it, for a pass that its lane stopped early.
 - coder_lane: a lane whose plane turns out empty when its stripe completes
-  stops taking decisions for the rest of the pass, reports its pass result at
-  once (no codeword, no raw samples; the packer never reads an empty plane's
-  segment) and lets its gates close. The decision registers take only the
+  stops taking decisions for the rest of the pass, reports its pass result
+  (no codeword, no raw samples; the packer never reads an empty plane's
+  segment) as soon as every earlier result of the lane is reported, and then
+  lets its gates close. The decision registers take only the
   lane's own decisions, so an idle lane's coder inputs hold still. The FIFO
   gate opens only for a push and clocks only the FIFO storage; the FIFO's other
   registers move to the packer gate. The word gates take scan_en as their test
@@ -47,8 +48,8 @@ diff -ruN a/rtl/coder_lane.sv b/rtl/coder_lane.sv
  
 +  // A pass that starts before its stripe is complete codes every plane. Once the
 +  // stripe completes and the lane's plane turns out empty, the lane stops taking
-+  // decisions for the rest of the pass, reports its pass result at once and lets
-+  // its clocks close: the packer never reads an empty plane's segment.
++  // decisions for the rest of the pass and lets its clocks close once it has
++  // reported the pass result: the packer never reads an empty plane's segment.
 +  logic        plane_empty;
 +  logic        empty_stop;
 +  logic        stopped;
@@ -92,12 +93,14 @@ diff -ruN a/rtl/coder_lane.sv b/rtl/coder_lane.sv
        in_first <= dec_first;
        in_bit <= dec_bit;
        in_label <= dec_label;
-@@ -77,16 +94,18 @@
+@@ -77,16 +94,20 @@
    end
  
    // lane clocks
 -  // Each register group has a gate of its own with the same enable, so that the
 -  // tree below a gate stays small and close to its registers.
++  logic empty_waiting;
++
 +  // Each register group has a gate of its own, so that the tree below a gate
 +  // stays small and close to its registers. The context, coder and packer gates
 +  // open while the lane is busy; the FIFO gate opens for a push.
@@ -110,11 +113,11 @@ diff -ruN a/rtl/coder_lane.sv b/rtl/coder_lane.sv
 +  logic push;
  
 -  assign gate_enable = in_live | lane_busy;
-+  assign gate_enable = in_live | lane_busy | stopped;
++  assign gate_enable = in_live | lane_busy | stopped | empty_waiting;
  
    clock_gate u_context_gate (
      .clk         (clk),
-@@ -111,7 +130,7 @@
+@@ -111,7 +132,7 @@
  
    clock_gate u_fifo_gate (
      .clk         (clk),
@@ -123,7 +126,7 @@ diff -ruN a/rtl/coder_lane.sv b/rtl/coder_lane.sv
      .test_enable (test_mode),
      .gated_clk   (fifo_clk)
    );
-@@ -162,6 +181,7 @@
+@@ -162,6 +183,7 @@
      .clk         (coder_clk),
      .context_clk (context_clk),
      .rst_n       (rst_n),
@@ -131,7 +134,7 @@ diff -ruN a/rtl/coder_lane.sv b/rtl/coder_lane.sv
      .next_valid  (in_live),
      .next_first  (in_first),
      .next_label  (in_label),
-@@ -505,7 +525,7 @@
+@@ -505,7 +527,7 @@
  
    assign displaced = push_packer & store_done;
  
@@ -140,7 +143,7 @@ diff -ruN a/rtl/coder_lane.sv b/rtl/coder_lane.sv
      if (!rst_n) begin
        spare_valid <= 1'b0;
      end else begin
-@@ -513,7 +533,7 @@
+@@ -513,7 +535,7 @@
      end
    end
  
@@ -149,7 +152,7 @@ diff -ruN a/rtl/coder_lane.sv b/rtl/coder_lane.sv
      if (close) begin
        spare_entry <= {1'b1, packer_slot, packer_plane, word_after, bytes_after};
      end else if (displaced) begin
-@@ -526,7 +546,6 @@
+@@ -526,7 +548,6 @@
    logic [2:0]  fifo_write;
    logic [2:0]  fifo_read;
    logic [3:0]  fifo_count;
@@ -157,7 +160,7 @@ diff -ruN a/rtl/coder_lane.sv b/rtl/coder_lane.sv
    logic        pop;
    logic [42:0] push_entry;
    logic [42:0] head;
-@@ -550,13 +569,17 @@
+@@ -550,13 +571,17 @@
    assign wr_data = head[31:0];
    assign pop = wr_req & wr_grant;
  
@@ -176,37 +179,65 @@ diff -ruN a/rtl/coder_lane.sv b/rtl/coder_lane.sv
      if (!rst_n) begin
        fifo_write <= 3'd0;
        fifo_read <= 3'd0;
-@@ -575,7 +598,7 @@
+@@ -575,7 +600,35 @@
    // result of the pass, reported once its closing word is granted
    logic result_waiting;
  
 -  always_ff @(posedge fifo_clk or negedge rst_n) begin
++  // An empty plane's result waits until every earlier result of the lane is
++  // reported, since the previous pass can still be closing when the lane stops.
++  // The count holds the passes that the lane has started and not yet reported.
++  logic [1:0] results_owed;
++  logic       empty_report;
++  logic       empty_slot;
++  logic [2:0] empty_plane;
++
++  assign empty_report = empty_waiting & (results_owed == 2'd1);
++
++  always_ff @(posedge packer_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      results_owed <= 2'd0;
++      empty_waiting <= 1'b0;
++      empty_slot <= 1'b0;
++      empty_plane <= 3'd0;
++    end else begin
++      results_owed <= results_owed + {1'b0, in_live & in_first} - {1'b0, res_valid};
++      if (stopped) begin
++        empty_waiting <= 1'b1;
++        empty_slot <= front_slot;
++        empty_plane <= front_plane;
++      end else if (empty_report) begin
++        empty_waiting <= 1'b0;
++      end
++    end
++  end
++
 +  always_ff @(posedge packer_clk or negedge rst_n) begin
      if (!rst_n) begin
        res_valid <= 1'b0;
        result_waiting <= 1'b0;
-@@ -584,13 +607,19 @@
+@@ -584,13 +637,19 @@
        res_length <= 9'd0;
        res_raw_start <= 12'd0;
      end else begin
 -      res_valid <= pop & head[42];
-+      res_valid <= (pop & head[42]) | stopped;
++      res_valid <= (pop & head[42]) | empty_report;
        if (close) begin
          result_waiting <= 1'b1;
          res_slot <= packer_slot;
          res_plane <= packer_plane;
          res_length <= length_now;
          res_raw_start <= raw_start_now;
-+      end else if (stopped) begin
++      end else if (empty_report) begin
 +        // an empty plane's result: no codeword and no raw samples
-+        res_slot <= front_slot;
-+        res_plane <= front_plane;
++        res_slot <= empty_slot;
++        res_plane <= empty_plane;
 +        res_length <= 9'd0;
 +        res_raw_start <= 12'd2048;
        end else if (pop && head[42]) begin
          result_waiting <= 1'b0;
        end
-@@ -647,7 +676,7 @@
+@@ -647,7 +706,7 @@
  
    // Checks: no word is lost, no segment exceeds 256 bytes, and passes do not overlap
    // in the packer.
@@ -215,11 +246,15 @@ diff -ruN a/rtl/coder_lane.sv b/rtl/coder_lane.sv
      if (rst_n) begin
        assert (!(push && fifo_count == 4'd8 && !pop));
        assert (!(spare_valid && (push_packer || store_done)));
-@@ -655,6 +684,7 @@
+@@ -655,6 +714,11 @@
        assert (!(flush_valid && pack_valid && pack_coded && pack_count != 2'd0));
        assert (!(open && pack_count != 2'd0));
        assert (in_count <= 3'd4);
-+      assert (!(stopped && (close || result_waiting || packer_close_pending || pop && head[42])));
++      assert (!(empty_report && (close || result_waiting || packer_close_pending || pop && head[42])));
++      assert (!(stopped && empty_waiting));
++      assert (!(empty_waiting && in_live && in_first));
++      assert (!(results_owed == 2'd3 && in_live && in_first));
++      assert (!(results_owed == 2'd0 && res_valid));
        if (close) begin
          assert (!result_waiting);
          assert ({1'b0, word_after, 2'b00} + {6'd0, position_after} <= 9'd256);
