@@ -58,11 +58,6 @@ scheme = "qualified"
 from = ["u_control.u_*_crossing.src_hold"]
 reason = "the holding register loads only while request and synchronised acknowledge are low, and the receiver captures it one cycle after the synchronised request rises"
 
-[[allow]]
-what = "drivers"
-names = ["clock_spine_*"]
-reason = "each clock spine stage after the first is two clkinv_8 in parallel on the same input and output nets, which halves the delay of the long segment that it drives"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

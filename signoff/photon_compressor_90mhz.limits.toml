@@ -3,8 +3,9 @@
 kind = "block"
 kit = "sky130hd"
 
-# planned at 65,000 cells as placed, at eight lanes; this is the ceiling
-cells = 130000
+# planned at 65,000 cells as placed, at eight lanes; sign-off allows 1.5 times
+# this setting, so the ceiling is 130,000 synthesized cells
+cells = 86667
 
 [limits]
 ir_drop_pct = 3

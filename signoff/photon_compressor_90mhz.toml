@@ -65,11 +65,6 @@ scheme = "qualified"
 from = ["u_control.u_*_crossing.src_hold"]
 reason = "the holding register loads only while request and synchronised acknowledge are low, and the receiver captures it one cycle after the synchronised request rises"
 
-[[allow]]
-what = "drivers"
-names = ["clock_spine_*", "clock_lane_feed_*"]
-reason = "each clock spine stage after the first is three clkinv_8 in parallel, and each lane feed two, on the same input and output nets, which cuts the delay of the long net that each drives"
-
 # Spare cells: every input is on its cluster's tie cell and every output is
 # open. The structure check finds no constant output or unread input in them,
 # and an [[allow]] entry that matches no finding fails that check, so none is
