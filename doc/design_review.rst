@@ -75,8 +75,9 @@ Model checks are in ``model/review_checks.py``.
      - A ``clkbuf_8`` trunk costs about 0.4 ns a stage at the slow corner, so the
        tree reaches 3.7 to 4.3 ns against the 3.5 ns limit.
      - high
-     - A spine of ``clkinv_8`` stages, two in parallel after the first, on met3 and
-       met4 from the west pin, with taps, lane gate feeds and port taps branching
+     - A spine of ``clkinv_8`` stages, two in parallel after the first (a drive
+       of 16 on one net, over the approved list's 8 for the clock tree, listed as
+       a miss), on met3 and met4 from the west pin, with taps, lane gate feeds and port taps branching
        off it, and four clock gates a lane so that the trees below them stay at
        three or four levels.
      - Trunk estimate at placement (``flow/clock_trunk.tcl``), the clock report of

@@ -519,7 +519,8 @@ the list of the copy's inputs) that change no result.
      - yes
    * - Sustained throughput over 16 stripes
      - ``LANES / 8`` pixels per cycle
-     - 0.538 at 4 lanes (1.076 of the target)
+     - 0.500 at 4 lanes once both stripe slots are full (record run of
+       ``runs/release_15_relayout.rst``)
      - yes
    * - Size
      - about 37,000 cells as placed
@@ -610,7 +611,8 @@ sign-off.
      - yes
    * - Sustained throughput over 16 stripes
      - ``LANES / 8`` pixels per cycle
-     - 0.538 at 4 lanes (1.076 of the target)
+     - 0.500 at 4 lanes once both stripe slots are full (record run of
+       ``runs/release_15_relayout.rst``)
      - yes
    * - Size
      - about 37,000 cells as placed

@@ -768,13 +768,22 @@ about 3.8 mm. A chain of ``clkbuf_8`` stages costs about 0.4 ns a stage there, s
 the tree starts with a trunk of ``clkinv_8`` repeaters on met3 from the west pin
 along the central channel, and the tree builder works below its taps. Only
 ``clkbuf_1`` to ``clkbuf_8``, ``clkinv_1`` to ``clkinv_8`` and the lane clock
-gates are used.
+gates are used, but the spine does not keep to the list's drive limit of 8 for
+a clock net, as the next paragraph says.
 
 The trunk is a spine that runs east from the pin along the central channel, in
 about four segments of equal length (``CLOCK_REPEATER_SPACING``, 950 um at most).
 Each stage after the first is two ``clkinv_8`` in parallel
 (``CLOCK_SPINE_WIDTH``), which nearly halves the delay of the long segment behind
-it. The first stage is single, so the clk port's driver sees one input load. The
+it. The first stage is single, so the clk port's driver sees one input load.
+Each of these stages drives its net with a drive of 16, on a net that switches
+every cycle, where the reliability and yield review allows the clock tree drive
+8 at most, and nothing checks the current of the parallel drivers in the spine's
+wires over the detector's service life. Every release has this miss (three
+in parallel, a drive of 24, in the eight-lane releases, and 16 on each of
+their lane feeds). It is listed in ``tb/pending`` for each sign-off
+configuration, and ``flow/clock_drivers.py`` lists every net with several
+drivers and its drive after each sign-off. The
 data flows west to east, as the clock does, so a register takes the clock as the
 spine brings it and the tree is not balanced across the core. Branches leave the
 spine through one ``clkinv_8`` that sits on the spine at an inverted segment, so
@@ -847,8 +856,13 @@ encodes, decodes its own output back to the counts, and writes the testbench's
 stimulus and expected streams into ``tests/cases/``. The self-checking testbench
 (``tb/``) compares every output word with the model's stream. The sustained
 workload run sends 16 stripes with ``pix_valid`` and ``out_ready`` held high and
-prints ``FIGURE pixels_per_cycle``, the accepted pixels divided by the cycles from
-the first to the last accepted pixel inclusive, and ``FIGURE lanes``.
+prints ``FIGURE lanes`` and ``FIGURE pixels_per_cycle``, the sustained rate once
+both stripe slots are full: the 26,624 pixels from pixel 16 of stripe 2 to pixel
+16 of stripe 15 divided by the cycles between their acceptance. Stripes 0 and 1
+enter the empty slots at one pixel a cycle, and the first 16 pixels of a stripe
+can wait in the input queue, so neither counts. The four-lane channel reads
+0.500 and the eight-lane releases 1.000, and a coder that takes longer than
+``8 / LANES`` cycles a pixel fails the run.
 
 RTL freeze
 ----------
@@ -1095,8 +1109,9 @@ check fails on a copy with one expected word changed. Both run in CI.
 The dense testbench (``tests/dense/photon_compressor_dense_tb.sv``) programs
 ``ROUND`` and ``CTRL``, feeds one pixel a cycle whenever ``pix_ready`` is high,
 holds ``out_ready`` high and compares every output word with the expected
-stream. It prints ``FIGURE dense_pixels_per_cycle``, counted as the main
-testbench counts its throughput. ``make dense-run`` runs it on the patched copy
+stream. It prints ``FIGURE dense_pixels_per_cycle``, the accepted pixels
+divided by the cycles from the first to the last accepted pixel, which counts
+the two stripes that fill the empty slots, so it is not a sustained rate. ``make dense-run`` runs it on the patched copy
 at eight lanes, wrapped in a probe (``tests/dense/photon_compressor_dense_probe.sv``)
 that counts the window-hold cycles and the deepest level of each lane FIFO.
 ``DENSE_LANES=4`` runs it at release 1.1's four lanes. A wrong word fails the
@@ -1168,7 +1183,8 @@ spare at placement, so no decision register is duplicated.
 The clock tree is the channel's spine with four changes, set in
 ``flow/config_full_rate.mk``. Each spine stage after the first is three
 ``clkinv_8`` in parallel, and each lane feed two, because all eight lanes' feeds
-hang on the spine segment over the lanes. Each lane clock gate is moved to the
+hang on the spine segment over the lanes. Their drives of 24 and 16 exceed the
+clock tree's limit of 8, a listed miss (`Clock tree`_). Each lane clock gate is moved to the
 middle of its registers before the tree is built (``CLOCK_GATES_TO_SINKS``),
 because the placer leaves a gate beside its enable logic, up to 400 um away. The
 spine and the lane feeds are routed at the layers' own spacing

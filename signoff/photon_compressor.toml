@@ -58,6 +58,12 @@ scheme = "qualified"
 from = ["u_control.u_*_crossing.src_hold"]
 reason = "the holding register loads only while request and synchronised acknowledge are low, and the receiver captures it one cycle after the synchronised request rises"
 
+# A window that stalls one cycle a pass sustains less than LANES / 8 pixels a
+# cycle, and the workload run's throughput check must see it
+[[fault]]
+patch = "tests/faults/window_stall.patch"
+fails = "bench"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
