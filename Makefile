@@ -820,3 +820,6 @@ speed-%: $(SPEED_DESIGN)
 include tests/dense/dense.mk
 include tests/mutants/mutants.mk
 include tools/dense.mk
+
+# Stop case of the speed grade: generator check and self-test
+include tests/stop/stop.mk

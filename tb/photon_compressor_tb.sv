@@ -101,6 +101,15 @@ module photon_compressor_tb;
   longint max_cycles = 600_000;
   int progress_limit = 10_000;
 
+  // Output held low for the first cycles of a case, and one idle cycle before
+  // each pixel whose index leaves pix_idle_offset over a multiple of
+  // pix_idle_period; both off unless a plusarg or the stop test sets them
+  int out_hold_cycles = 0;
+  int pix_idle_period = 0;
+  int pix_idle_offset = 0;
+  longint feed_start_cycle = 0;
+  int pix_idled = -1;
+
   // Clocks
   // Both clocks have a sampling strobe a quarter period before each rising
   // edge. The bench drives on the falling edge and samples at the strobe, so
@@ -629,6 +638,8 @@ module photon_compressor_tb;
   function automatic void drive_core();
     bit pix_gap;
     bit out_gap;
+    bit pix_idle;
+    bit start_hold;
     if (gap_bursts) begin
       if (burst_left == 0) begin
         int pattern;
@@ -655,7 +666,9 @@ module photon_compressor_tb;
 
     // Hold an offered pixel until it is taken
     if (!(pix_valid && !pix_taken && feed_on && !feed_fresh)) begin
-      if (feed_on && feed_next < feed_stop && feed_next < pix_count && !pix_gap) begin
+      pix_idle = pix_idle_period > 0 && feed_next % pix_idle_period == pix_idle_offset && pix_idled != feed_next;
+      if (pix_idle) pix_idled = feed_next;
+      if (feed_on && feed_next < feed_stop && feed_next < pix_count && !pix_gap && !pix_idle) begin
         pix_valid = 1'b1;
         {pix_eor, pix_sof, pix_data} = pix_mem[feed_next];
       end else begin
@@ -665,7 +678,11 @@ module photon_compressor_tb;
     end
     pix_taken = 1'b0;
     feed_fresh = 1'b0;
-    out_ready = !(out_hold || out_gap);
+
+    // Count the start hold as progress, since the ingest stops behind it
+    start_hold = feed_on && core_cycle < feed_start_cycle + out_hold_cycles;
+    if (start_hold) last_progress_cycle = core_cycle;
+    out_ready = !(out_hold || out_gap || start_hold);
   endfunction
 
   initial begin
@@ -885,6 +902,8 @@ module photon_compressor_tb;
     feed_fresh = 1'b1;
     feed_on = 1'b1;
     last_progress_cycle = core_cycle;
+    feed_start_cycle = core_cycle;
+    pix_idled = -1;
   endfunction
 
   task automatic wait_case_done();
@@ -1345,6 +1364,53 @@ module photon_compressor_tb;
     check_counters();
   endtask
 
+  // A pause longer than two whole stripes of coding is a stopped stream
+  localparam int STOP_STALL_CYCLES = 2 * STRIPE_PIXELS * 8 / LANES;
+
+  // Stripes K and F in turn, F with planes 1, 3 and 5 empty. The output is
+  // held at the start, so the ingest then restarts as the window frees a slot,
+  // with each stripe complete well before the window's pass over it starts. An
+  // idle cycle before the last pixel of every stripe makes a stripe take 2049
+  // cycles against the 2048 of a pass, so the end of each F moves two cycles
+  // later against the pass over it than the end of the F before, across the
+  // cycles in which lanes 1, 3 and 5 close the segment of the K before it. That
+  // hazard is two cycles wide or more, so no F steps over it.
+  task automatic test_stop();
+    longint released;
+    longint moved;
+    longint longest;
+    int seen;
+    if (!$test$plusargs("out_hold_cycles=")) out_hold_cycles = 12_000;
+    if (!$test$plusargs("pix_idle_period=")) pix_idle_period = STRIPE_PIXELS;
+    if (!$test$plusargs("pix_idle_offset=")) pix_idle_offset = STRIPE_PIXELS - 1;
+    note($sformatf("output held for %0d cycles, one idle cycle before pixel %0d of every %0d",
+                   out_hold_cycles, pix_idle_offset, pix_idle_period));
+    start_case("stop");
+    released = feed_start_cycle + out_hold_cycles;
+    while (core_cycle < released) @(posedge core_strobe);
+    note($sformatf("output released at pixel %0d, %0d words sent", feed_next, mon_words));
+
+    // Pixels or words must keep moving until the whole stream is out
+    moved = core_cycle;
+    longest = 0;
+    seen = feed_accepted + mon_words;
+    while (!(feed_next >= pix_count && monitor_done())) begin
+      @(posedge core_strobe);
+      if (feed_accepted + mon_words != seen) begin
+        seen = feed_accepted + mon_words;
+        if (core_cycle - moved > longest) longest = core_cycle - moved;
+        moved = core_cycle;
+      end else if (core_cycle - moved > STOP_STALL_CYCLES) begin
+        abort($sformatf("stream stopped at cycle %0d after %0d of %0d packets (word %0d of %0d, pixel %0d of %0d): no pixel or word for %0d cycles, pix_ready %b out_valid %b",
+                        moved, mon_packets, mon_total_packets, mon_ptr[0], exp_count_a, feed_next, pix_count,
+                        STOP_STALL_CYCLES, pix_ready, out_valid));
+      end
+    end
+    note($sformatf("longest pause of pixels and words after the release: %0d cycles", longest));
+    wait_case_done();
+    check_counters();
+  endtask
+
   // Rounding at both clamps, on the pixels of the short case. With the
   // lowest offset every count is zero, so the packet is known without the
   // model. With the highest offset and reciprocal most counts clamp at 255,
@@ -1447,6 +1513,9 @@ module photon_compressor_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("pix_gap=%d", pix_gap_pct));
     void'($value$plusargs("out_gap=%d", out_gap_pct));
+    void'($value$plusargs("out_hold_cycles=%d", out_hold_cycles));
+    void'($value$plusargs("pix_idle_period=%d", pix_idle_period));
+    void'($value$plusargs("pix_idle_offset=%d", pix_idle_offset));
     void'($value$plusargs("figures=%d", print_figures));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("test_mode=%d", test_mode));
@@ -1478,6 +1547,7 @@ module photon_compressor_tb;
       "frame":     run_case("frame");
       "r1":        run_case("r1");
       "r2":        test_r2();
+      "stop":      test_stop();
       "r3":        run_case("r3");
       "r4":        run_case("r4");
       "r8":        test_r8();
