@@ -178,3 +178,64 @@ saturate-long-run-selftest: $(SATURATE_DESIGN) $(FULL_RATE_DESIGN)
 	if grep -q '^BENCH FAIL' $(SATURATE_LONG_DIR)/selftest/sim.log && grep -q 'ERRORS after 5 more frame errors' $(SATURATE_LONG_DIR)/selftest/sim.log; then \
 	    echo "saturate-long-run-selftest: PASS, the wrapped count was caught"; \
 	else echo "saturate-long-run-selftest: FAIL, the run did not catch the wrapped count"; exit 1; fi
+
+# Stop case: +test=stop of the main bench on a patched copy, with the output
+# held for the first 12,000 cycles and an idle cycle before the last pixel of
+# every stripe. Verilator-style messages name the lane of a failed assertion.
+STOP_PLUSARGS = +test=stop +out_hold_cycles=12000 +pix_idle_period=2048 +pix_idle_offset=2047
+
+# $(1) release name, $(2) copy's folder, $(3) design sources, $(4) defines,
+# $(5) clock period (ns); leaves the exit code in stop_run/status beside the copy
+define stop_sim
+	@mkdir -p $(dir $(2))stop_run
+	@printf '%s\n' $(RESET_X_MODELS) $(addprefix -D,$(4)) $(3) $(2)/tb/photon_compressor_tb.sv > $(dir $(2))stop_run/files.f
+	@echo "stop-run: +test=stop on release $(1) in the simulator, log in $(dir $(2))stop_run/sim.log"
+	@log=$(dir $(2))stop_run/sim.log; status=0; start=$$(date +%s); \
+	poppy sim -f $(dir $(2))stop_run/files.f --top photon_compressor_tb --timescale 1ns/1ps --seed 1 \
+	    --threads 1 --build-threads 2 --messages verilator $(STOP_PLUSARGS) +period_ns=$(5) > $$log 2>&1 || status=$$?; \
+	echo $$status > $(dir $(2))stop_run/status; \
+	grep -aE '^\[[0-9]+\] stop: (output released|longest|case stop done)|%Error|^(ERROR|BENCH)' $$log | head -12; \
+	echo "stop-run: release $(1), $$(( $$(date +%s) - start )) s"
+endef
+
+# $(1) copy's folder of a run that must pass
+define stop_verdict
+	@log=$(dir $(1))stop_run/sim.log; status=$$(cat $(dir $(1))stop_run/status); \
+	if [ "$$status" = 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "stop-run: PASS"; \
+	else echo "stop-run: FAIL, exit $$status"; exit 1; fi
+endef
+
+.PHONY: speed-stop-run saturate-stop-run budget-stop-run speed-stop-run-selftest
+speed-stop-run: speed-copy
+	$(call stop_sim,1.5,$(SPEED_SRC),$(SPEED_SOURCES),$(FULL_RATE_DEFINES),11.111)
+	$(call stop_verdict,$(SPEED_SRC))
+
+saturate-stop-run: saturate-copy
+	$(call stop_sim,1.3.1,$(SATURATE_SRC),$(SATURATE_SOURCES),$(FULL_RATE_DEFINES),13.333)
+	$(call stop_verdict,$(SATURATE_SRC))
+
+budget-stop-run: budget-copy
+	$(call stop_sim,1.1,$(BUDGET_SRC),$(BUDGET_SOURCES),,13.333)
+	$(call stop_verdict,$(BUDGET_SRC))
+
+# The run must fail on the grade's sources with the power patch of the tag
+# v1.5, whose lanes report an empty plane at once, also while they still close
+# the stripe before: lanes 1, 3 and 5 fail their assertion and the stream stops
+STOP_SELFTEST_TAG ?= v1.5
+STOP_SELFTEST_SRC = $(SPEED)/stop_selftest/src
+STOP_SELFTEST_LOG = $(SPEED)/stop_selftest/stop_run/sim.log
+speed-stop-run-selftest:
+	@rm -rf $(STOP_SELFTEST_SRC) && mkdir -p $(STOP_SELFTEST_SRC)
+	@git show $(STOP_SELFTEST_TAG):$(POWER_PATCH) > $(SPEED)/stop_selftest/power.patch \
+	    || { echo "speed-stop-run-selftest: FAIL, no $(POWER_PATCH) at $(STOP_SELFTEST_TAG)"; exit 1; }
+	@cp -r --parents design.json $(SATURATE_TREES) $(STOP_SELFTEST_SRC)/
+	@for patch in $(filter-out $(POWER_PATCH),$(SPEED_PATCHES)) $(SPEED)/stop_selftest/power.patch; do \
+	    patch -d $(STOP_SELFTEST_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	@echo "speed-stop-run-selftest: the grade's sources with $(POWER_PATCH) of $(STOP_SELFTEST_TAG) in $(STOP_SELFTEST_SRC)"
+	$(call stop_sim,1.5 as tagged $(STOP_SELFTEST_TAG),$(STOP_SELFTEST_SRC),$(addprefix $(STOP_SELFTEST_SRC)/,$(FULL_RATE_FILES)),$(FULL_RATE_DEFINES),11.111)
+	@status=$$(cat $(dir $(STOP_SELFTEST_SRC))stop_run/status); missing=0; \
+	for lane in 1 3 5; do grep -q "Assertion failed in photon_compressor_tb.dut.g_lane\[$$lane\]" $(STOP_SELFTEST_LOG) || missing=1; done; \
+	if [ "$$status" = 1 ] && [ $$missing = 0 ] && grep -q '^ERROR \[stop\] .* stream stopped' $(STOP_SELFTEST_LOG); then \
+	    echo "speed-stop-run-selftest: PASS, lanes 1, 3 and 5 failed their assertion and the stream stopped"; \
+	else echo "speed-stop-run-selftest: FAIL, exit $$status"; exit 1; fi
