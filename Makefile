@@ -280,25 +280,26 @@ ci-full-rate: full-rate-copy dense-case-check dense-case-selftest
 	$(MAKE) --no-print-directory revision-check revision-check-selftest revision-runs revision-runs-selftest \
 	    REVISION_NETLIST=$(FULL_RATE)/place/photon_compressor.v
 
-# The ECO's design check, its long run with the self-test, and sign-off's early
-# checks of its configuration on release 1.3's placement. The ECO's bench runs
-# in make signoff; CI runs the speed grade's, which holds every run of it with
-# the grade's ID.
+# The ECO's design check, its long run with the self-test, the stop case on its
+# copy, and sign-off's early checks of its configuration on release 1.3's
+# placement. The ECO's bench runs in make signoff; CI runs the speed grade's,
+# which holds every run of it with the grade's ID.
 FULL_RATE_PLACED_DEF = $(abspath $(FULL_RATE))/layout/results/sky130hd/photon_compressor/base/3_place.def
 .PHONY: ci-saturate
 ci-saturate: saturate-copy
 	signoff run $(SATURATE_CONFIG) --only lock,design -j $(NUM_CORES) \
 	    -D build=$(BUILD) --out $(CI_OUT)/saturate
-	$(MAKE) --no-print-directory saturate-long-run saturate-long-run-selftest
+	$(MAKE) --no-print-directory saturate-long-run saturate-long-run-selftest saturate-stop-run
 	signoff run $(SATURATE_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) --early $(FULL_RATE_PLACED_DEF) --out $(CI_OUT)/saturate_early
 
-# The speed grade's bench with the dense and saturate benches, its flow through
-# detailed placement with the floorplan and scan check, sign-off's early
-# checks, the spare check and the revision checks on the placed netlist. The
-# equivalence of its netlists runs in make signoff.
+# The speed grade's bench with the dense and saturate benches, the stop case's
+# check and self-test, its flow through detailed placement with the floorplan
+# and scan check, sign-off's early checks, the spare check and the revision
+# checks on the placed netlist, and last the stop case in the simulator with
+# its self-test. The equivalence of its netlists runs in make signoff.
 SPEED_PLACED = $(abspath $(SPEED))/layout/results/sky130hd/photon_compressor/base
 .PHONY: ci-speed
-ci-speed: speed-copy
+ci-speed: speed-copy stop-case-check stop-case-selftest
 	signoff run $(SPEED_CONFIG) --only lock,design,bench -j $(NUM_CORES) \
 	    -D build=$(BUILD) --out $(CI_OUT)/speed_90mhz
 	$(SPEED_MAKE) ci-flow place
@@ -308,6 +309,7 @@ ci-speed: speed-copy
 	$(MAKE) --no-print-directory revision-runs BUILD=$(SPEED) REVISION_NETLIST=$(SPEED)/place/photon_compressor.v REVISION_ID=0x50430200
 	$(MAKE) --no-print-directory endpoint-report-selftest
 	$(MAKE) --no-print-directory power-breakdown-selftest
+	$(MAKE) --no-print-directory speed-stop-run speed-stop-run-selftest
 
 ci-early: $(LAYOUT_RESULTS)/3_3_place_gp.def
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) --early $< --out $(CI_OUT)/early

@@ -92,6 +92,16 @@ defines = ["PHOTON_COMPRESSOR_LANES=8"]
 timescale = "1ns/1ps"
 plusargs = ["+test=saturate"]
 
+# Lanes 1, 3 and 5 stopped on an empty plane while they close the stripe
+# before: the output held for the first 12,000 cycles, then one idle cycle
+# before the last pixel of every stripe (tests/cases/README.rst, case stop)
+[[extra_bench]]
+top = "photon_compressor_tb"
+files = ["$build/speed_90mhz/src/tb/photon_compressor_tb.sv"]
+defines = ["PHOTON_COMPRESSOR_LANES=8"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stop +out_hold_cycles=12000 +pix_idle_period=2048 +pix_idle_offset=2047"]
+
 [[goal]]
 figure = "clock_latency_ns"
 max = 3.5
