@@ -219,21 +219,19 @@ budget-stop-run: budget-copy
 	$(call stop_sim,1.1,$(BUDGET_SRC),$(BUDGET_SOURCES),,13.333)
 	$(call stop_verdict,$(BUDGET_SRC))
 
-# The run must fail on the grade's sources with the power patch of the tag
-# v1.5, whose lanes report an empty plane at once, also while they still close
-# the stripe before: lanes 1, 3 and 5 fail their assertion and the stream stops
-STOP_SELFTEST_TAG ?= v1.5
+# The run must fail on the grade's sources with tests/faults/early_empty_result.patch
+# on top, whose lanes report an empty plane at once, also while they still
+# close the stripe before: lanes 1, 3 and 5 fail their assertion and the stream stops
+STOP_SELFTEST_FAULT = tests/faults/early_empty_result.patch
 STOP_SELFTEST_SRC = $(SPEED)/stop_selftest/src
 STOP_SELFTEST_LOG = $(SPEED)/stop_selftest/stop_run/sim.log
 speed-stop-run-selftest:
 	@rm -rf $(STOP_SELFTEST_SRC) && mkdir -p $(STOP_SELFTEST_SRC)
-	@git show $(STOP_SELFTEST_TAG):$(POWER_PATCH) > $(SPEED)/stop_selftest/power.patch \
-	    || { echo "speed-stop-run-selftest: FAIL, no $(POWER_PATCH) at $(STOP_SELFTEST_TAG)"; exit 1; }
 	@cp -r --parents design.json $(SATURATE_TREES) $(STOP_SELFTEST_SRC)/
-	@for patch in $(filter-out $(POWER_PATCH),$(SPEED_PATCHES)) $(SPEED)/stop_selftest/power.patch; do \
+	@for patch in $(SPEED_PATCHES) $(STOP_SELFTEST_FAULT); do \
 	    patch -d $(STOP_SELFTEST_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
-	@echo "speed-stop-run-selftest: the grade's sources with $(POWER_PATCH) of $(STOP_SELFTEST_TAG) in $(STOP_SELFTEST_SRC)"
-	$(call stop_sim,1.5 as tagged $(STOP_SELFTEST_TAG),$(STOP_SELFTEST_SRC),$(addprefix $(STOP_SELFTEST_SRC)/,$(FULL_RATE_FILES)),$(FULL_RATE_DEFINES),11.111)
+	@echo "speed-stop-run-selftest: the grade's sources with $(STOP_SELFTEST_FAULT) in $(STOP_SELFTEST_SRC)"
+	$(call stop_sim,1.5 with the early empty result,$(STOP_SELFTEST_SRC),$(addprefix $(STOP_SELFTEST_SRC)/,$(FULL_RATE_FILES)),$(FULL_RATE_DEFINES),11.111)
 	@status=$$(cat $(dir $(STOP_SELFTEST_SRC))stop_run/status); missing=0; \
 	for lane in 1 3 5; do grep -q "Assertion failed in photon_compressor_tb.dut.g_lane\[$$lane\]" $(STOP_SELFTEST_LOG) || missing=1; done; \
 	if [ "$$status" = 1 ] && [ $$missing = 0 ] && grep -q '^ERROR \[stop\] .* stream stopped' $(STOP_SELFTEST_LOG); then \
