@@ -292,15 +292,15 @@ ci-saturate: saturate-copy
 	$(MAKE) --no-print-directory saturate-long-run saturate-long-run-selftest saturate-stop-run
 	signoff run $(SATURATE_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) --early $(FULL_RATE_PLACED_DEF) --out $(CI_OUT)/saturate_early
 
-# The speed grade's bench with the dense and saturate benches, the stop case's
-# check and self-test, its flow through detailed placement with the floorplan
+# The speed grade's bench, its coverage, which also runs the dense, saturate and
+# stop benches, the stop case's check and self-test, its flow through detailed placement with the floorplan
 # and scan check, sign-off's early checks, the spare check and the revision
 # checks on the placed netlist, and last the stop case in the simulator with
 # its self-test. The equivalence of its netlists runs in make signoff.
 SPEED_PLACED = $(abspath $(SPEED))/layout/results/sky130hd/photon_compressor/base
 .PHONY: ci-speed
 ci-speed: speed-copy stop-case-check stop-case-selftest
-	signoff run $(SPEED_CONFIG) --only lock,design,bench -j $(NUM_CORES) \
+	signoff run $(SPEED_CONFIG) --only lock,design,bench,coverage -j $(NUM_CORES) \
 	    -D build=$(BUILD) --out $(CI_OUT)/speed_90mhz
 	$(SPEED_MAKE) ci-flow place
 	signoff run $(SPEED_CONFIG) -j $(NUM_CORES) -D build=$(BUILD) --early $(SPEED_PLACED)/3_3_place_gp.def --out $(CI_OUT)/speed_90mhz_early
