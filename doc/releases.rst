@@ -8,6 +8,13 @@ speed grade as release 1.4, whose power recovery is release 1.5. The README
 holds the tables of the current releases 1.3.1 and 1.5; release 1.1's, the
 four-lane channel's current release, is below, after release 1.4's.
 
+No release meets the clock tree's drive limit of 8 on one net. Each clock spine
+stage after the first is two ``clkinv_8`` in parallel in the four-lane releases
+and three in the eight-lane ones, and from release 1.2.1 each lane feed is two,
+so each table has a row for it. The releases that build from this checkout list
+it in ``tb/pending``. The configurations at tags ``v1.2``, ``v1.2.1`` and
+``v1.4`` allowed those nets with an ``[[allow]]`` entry instead.
+
 Release 1.4: the 90 MHz speed grade
 -----------------------------------
 
@@ -61,6 +68,10 @@ and 1.3.1 leave them up to 242 ps early (``runs/speed_90mhz_timing.rst``).
      - 3.5 ns
      - latest 3.370, mean 2.899 (sign-off ``clock_latency_ns`` 2.899)
      - yes
+   * - Drive on one clock net (approved list, clock tree)
+     - 8
+     - 24 on each spine stage after the first (three ``clkinv_8``), 16 on each lane feed (two)
+     - no
    * - Port registers around the mean arrival, every corner
      - 300 ps (500 ps for scan and reset ports)
      - 81 ps, 112 ps; sign-off's port skew 81 ps
@@ -154,6 +165,11 @@ project's own scripts, which ``make signoff`` runs on the same layout.
      - latest 3.394, mean 2.959
      - latest 3.308, mean 2.937 (sign-off ``clock_latency_ns`` 2.937)
      - yes
+   * - Drive on one clock net (approved list, clock tree)
+     - 8
+     - 24 on each spine stage after the first, 16 on each lane feed
+     - as release 1.2.1
+     - no
    * - Port registers around the mean arrival, every corner
      - 300 ps (500 ps for scan and reset ports)
      - 69 ps, 72 ps; sign-off's port skew 132 ps
@@ -272,6 +288,11 @@ runs straight, and each lane feed is now two inverters in parallel
      - latest 3.624, mean 3.147
      - latest 3.394, mean 2.959 (sign-off ``clock_latency_ns`` 2.959)
      - yes
+   * - Drive on one clock net (approved list, clock tree)
+     - 8
+     - 24 on each spine stage after the first (three ``clkinv_8``)
+     - 24 on each spine stage after the first, 16 on each lane feed (two)
+     - no
    * - Port registers around the mean arrival, every corner
      - 300 ps (500 ps for scan and reset ports)
      - 281 ps, 284 ps
@@ -375,6 +396,10 @@ layout. Later commits change only documents.
      - mean 3.147 ns (sign-off); latest register 3.624 ns
        (``flow/clock_report.tcl``)
      - mean yes, latest register no (open)
+   * - Drive on one clock net (approved list, clock tree)
+     - 8
+     - 24 on each spine stage after the first (three ``clkinv_8``)
+     - no
    * - Port registers around the mean arrival, every corner
      - 300 ps (sign-off: 1.2 ns in the scan modes)
      - 281 ps (stream and register ports), 284 ps (scan inputs and resets);
@@ -483,6 +508,10 @@ the list of the copy's inputs) that change no result.
      - 3.5 ns
      - mean 2.764 ns, latest register 3.303 ns (``flow/clock_report.tcl``)
      - yes
+   * - Drive on one clock net (approved list, clock tree)
+     - 8
+     - 16 on each spine stage after the first (two ``clkinv_8``)
+     - no
    * - Port registers around the mean arrival, every corner
      - 300 ps (sign-off: 500 ps with macros)
      - 221 ps (stream and register ports), 205 ps (scan inputs and resets)
@@ -588,6 +617,10 @@ sign-off.
      - mean 2.756 ns (sign-off), latest register 3.267 ns
        (``flow/clock_report.tcl``)
      - yes
+   * - Drive on one clock net (approved list, clock tree)
+     - 8
+     - 16 on each spine stage after the first (two ``clkinv_8``)
+     - no
    * - Port registers around the mean arrival, every corner
      - 300 ps (sign-off: 500 ps with macros)
      - 200 ps (stream and register ports), 195 ps (scan
