@@ -553,7 +553,7 @@ section named is the specification's "Power recovery of the 90 MHz grade".
        push as its enable instead. The word gates below the context gate are
        the only new level.
      - The project's clock report at the tree stage and routed: the latest
-       register is a context word at 3.732 ns routed, over 3.5 ns (open).
+       register is a context word at 3.826 ns routed, over 3.5 ns (open).
    * - P7
      - 64 word gates a lane on the lane feed would raise its load from 4 to
        67 gate pins.
@@ -583,7 +583,7 @@ section named is the specification's "Power recovery of the 90 MHz grade".
      - medium
      - The workload target is 115.0 mW and the dense run's 130.0 mW, goals of
        sign-off's power check.
-     - Sign-off ``power`` on both runs: 98.16 and 116.83 mW.
+     - Sign-off ``power`` on both runs: 98.42 and 117.18 mW.
    * - P6
      - The plan named a 150 ps clock slew without its corner.
      - low

@@ -356,9 +356,9 @@ Release 1.5, the grade's power recovery, replaces release 1.4 with the same
 outline, pins, macros, spine, port taps and constraints. Clock it at
 11.111 ns; the scan modes and ``ctl_clk`` stay at 40 ns. Take its views from
 ``build/speed_90mhz/handoff/`` (``make speed-handoff``, checked on the working
-build of ``6364053``). Its context-word registers sit one clock gate and one
+build of ``bd5e036``). Its context-word registers sit one clock gate and one
 buffer deeper than release 1.4's registers, so its latest register arrives
-later; the mean moves by 0.13 ns.
+later; the mean moves by 0.17 ns.
 
 .. list-table:: Figures of release 1.5 from its clock report and slow-corner
    timing view, read by the rule of the table above
@@ -367,32 +367,32 @@ later; the mean moves by 0.13 ns.
    * - Figure
      - Release 1.5
    * - ``clk`` arrival at the slow corner, minimum, mean, maximum (ns)
-     - 1.711, 3.028, 3.732
+     - 1.857, 3.067, 3.826
    * - ``clk`` arrival at the fast corner, minimum, mean, maximum (ns)
-     - 0.645, 1.091, 1.317
+     - 0.688, 1.112, 1.354
    * - ``ctl_clk`` arrival at the slow corner, minimum, mean, maximum (ns)
-     - 1.063, 1.128, 1.191
+     - 0.998, 1.059, 1.122
    * - Port registers from the mean, slow corner (ns)
-     - -0.145
+     - +0.059
    * - ``pix_data[0]`` setup, hold
-     - -1.325, 1.878
+     - -1.425, 1.989
    * - ``pix_ready`` clock to output
-     - 3.988
-   * - ``out_data[0]`` clock to output
      - 4.180
+   * - ``out_data[0]`` clock to output
+     - 4.230
    * - ``out_valid`` clock to output
-     - 4.922
+     - 4.492
    * - ``out_ready`` setup, hold
-     - 0.633, 1.714
+     - 0.694, 1.937
    * - ``ctl_req`` setup, hold (``ctl_clk``)
-     - 0.020, 0.522
+     - 0.192, 0.324
    * - ``ctl_ack`` clock to output (``ctl_clk``)
-     - 2.180
+     - 2.135
 
 Every port of release 1.5 meets the budgets of the interface specification at
-11.111 ns; sign-off's slowest stream output, ``out_valid``, has +2.08 ns of
-slack at the slow corner. Release 1.5 draws 98.2 mW on the workload and
-116.8 mW on the dense run (section Power).
+11.111 ns; sign-off's slowest stream output, ``out_last``, has +2.08 ns of
+slack at the slow corner. Release 1.5 draws 98.4 mW on the workload and
+117.2 mW on the dense run (section Power).
 
 Hand-off views
 --------------
@@ -741,10 +741,10 @@ the supply with either activity, so it leaves your grid the same share. The
 the dense run at 11.111 ns, with the SRAMs estimated at 6.0 and 8.4 mW each, and
 reads 1.50% on ``VDD`` and 1.35% on ``VSS`` with either activity (27 mV at
 ``u_segment1``), which leaves your grid 1.5%. Release 1.5, its power recovery, draws
-98.2 mW on the workload and 116.8 mW on the dense run with the same SRAM
+98.4 mW on the workload and 117.2 mW on the dense run with the same SRAM
 estimates, and reads 1.50% on the workload and on the dense run, so it leaves
-your grid the same 1.5%; budget four channels of release 1.5 at 393 mW on the
-workload and 467 mW with every lane coding. If your straps cannot run on those rows, run the block's
+your grid the same 1.5%; budget four channels of release 1.5 at 394 mW on the
+workload and 469 mW with every lane coding. If your straps cannot run on those rows, run the block's
 drop analysis again with your positions.
 
 Neighbours

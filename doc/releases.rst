@@ -686,9 +686,14 @@ Closed in each release
 
 Closed in release 1.5:
 
-* Power of the 90 MHz grade at 98.16 mW on the workload and 116.83 mW on the
+* Power of the 90 MHz grade at 98.42 mW on the workload and 117.18 mW on the
   dense run, from 137.3 and 143.4 mW, with the breakdown by unit and group
   before and after (``runs/power_recovery.rst``).
+* An empty plane's result that waits for the lane's earlier result, so a stop
+  as the lane closes the pass before no longer stops the block
+  (``runs/release_15_relayout.rst``), with the main bench's ``+test=stop``.
+* The workload's throughput measured as the sustained rate once both stripe
+  slots are full.
 * Lanes of planes that turn out empty gated for the rest of their pass.
 * Lane gates that drive only clock gates built without the tree builder.
 

@@ -1771,16 +1771,21 @@ Empty planes
 The top registers, each cycle, the planes of each stripe buffer slot that are
 empty once its stripe is complete (row 3's count has reached 128 words and the
 slot's occupancy flags are final). A lane that is coding a pass whose plane is
-flagged stops taking decisions for the rest of the pass and, one cycle later,
-reports its pass result with no codeword and no raw samples, so the packer,
-which never reads an empty plane's segment, need not wait for it. Its
-pipeline drains the decisions already taken, its FIFO writes what it holds into
-the empty plane's segment, and its gates close. The coding register returns to
-INITENC when the next pass's first decision enters the coding stage with no
+flagged stops taking decisions for the rest of the pass and reports its pass
+result with no codeword and no raw samples, so the packer, which never reads an
+empty plane's segment, need not wait for it. The result goes out two cycles
+after the stop is registered (``stopped``), or, while the lane still owes the
+result of the pass before (its closing word not yet formed, flushed or granted),
+two cycles after that result, since both use the lane's one set of result
+registers. A two-bit count of the passes that the lane has started and not
+reported decides this, and the lane's gates stay open while the result waits.
+Its pipeline drains the decisions already taken, its FIFO writes what it holds
+into the empty plane's segment, and its gates close. The coding register returns
+to INITENC when the next pass's first decision enters the coding stage with no
 decision behind it. A slot's flags clear when a new stripe claims it, and a
-stripe takes at least 8,192 cycles to fill, so a flag never meets a later
-pass. The decision registers of a lane take only its own decisions, so an idle
-lane's coder inputs hold still.
+stripe takes at least 8,192 cycles to fill, so a flag never meets a later pass.
+The decision registers of a lane take only its own decisions, so an idle lane's
+coder inputs hold still.
 
 Timing and latency
 ~~~~~~~~~~~~~~~~~~
@@ -1789,14 +1794,14 @@ The stream is unchanged, and no output word comes later than in release 1.4:
 a stopped lane no longer writes its segment or closing word, so the other
 lanes wait less at the segment buffer and packets start up to a few cycles
 earlier on the workload (the record gives each run). The context words are the
-latest registers: 3.732 ns routed at the slow corner, over the 3.5 ns aim
+latest registers: 3.826 ns routed at the slow corner, over the 3.5 ns aim
 (`Known limitations`_).
 
 Figures
 ~~~~~~~
 
-98.16 mW on the workload and 116.83 mW on the dense run (release 1.4: 137.3 and
-143.4 mW); the lanes 20.8 and 37.5 mW. The rest of release 1.5's figures are in
+98.42 mW on the workload and 117.18 mW on the dense run (release 1.4: 137.3 and
+143.4 mW); the lanes 21.1 and 37.8 mW. The rest of release 1.5's figures are in
 the README and the sign-off record.
 
 Known limitations
@@ -1952,12 +1957,16 @@ The full-rate derivative has the following known limitations.
 Release 1.5 has the following known limitations.
 
 * Its latest registers, the context words behind their word gates, arrive at
-  3.732 ns at the slow corner on the routed layout, 232 ps over the 3.5 ns aim
-  (the mean, 3.028 ns, is within the goal on ``clock_latency_ns``). Five
+  3.826 ns at the slow corner on the routed layout, 326 ps over the 3.5 ns aim
+  (the mean, 3.067 ns, is within the goal on ``clock_latency_ns``). Five
   layouts with the word gates, the FIFO gates and their trees arranged in
   different ways all missed it (``runs/power_recovery.rst``): two gate levels
   below the lane feed, which arrives at 1.87 ns, cost at least 1.2 ns at the
-  slow corner. The project's clock report fails on it, as a listed miss.
+  slow corner. The project's clock report fails on it, a miss listed in
+  ``tb/pending`` as ``clock_report``.
+* Like every release, it drives each clock spine stage after the first with
+  three ``clkinv_8`` in parallel and each lane feed with two, above the clock
+  tree's drive limit of 8 (`Clock tree`_).
 * The spine's third stage drives the lane feeds with a 1.09 ns edge at the
   slow corner, as in release 1.4 (1.05 ns), above the 0.21 ns aim, which the
   trees below the gates keep.
