@@ -335,3 +335,15 @@ near an SRAM rests on its typical-only view.
      - 0
      - 721,354 (1.5)
      - ``release_15_signoff.rst``
+   * - Release 1.5 laid out again, record run of every release, clean checkout
+     - ``bd5e036``
+     - full sign-off of releases 1.0, 1.1, 1.3, 1.3.1 and 1.5 with their project
+       checks (each ``SIGNOFF OPEN`` on the listed clock drivers; the grade's
+       clock report failed on the latest register, listed)
+     - +0.124 (1.5)
+     - 0
+     - +0.068 (1.5)
+     -
+     - 0
+     - 722,103 (1.5)
+     - ``release_15_relayout.rst``

@@ -1,7 +1,7 @@
 name,figure,value
 photon_compressor,bench_cycles,68081
 photon_compressor,bench_lanes,4
-photon_compressor,bench_pixels_per_cycle,0.537956
+photon_compressor,bench_pixels_per_cycle,0.5
 photon_compressor,cell_area_um2,412350
 photon_compressor,core_area_um2,4.22649e+06
 photon_compressor,die_area_um2,4.37518e+06
@@ -13,31 +13,31 @@ photon_compressor,multicycles,3
 photon_compressor,period_ns,13.333
 photon_compressor,power_mw,74.7618
 photon_compressor,setup_slack_ns,1.56672
-photon_compressor,sustained_throughput_ratio,1.07591
+photon_compressor,sustained_throughput_ratio,1
 photon_compressor,synth_cells,32361
 photon_compressor,timed_endpoints,53609
 photon_compressor,wire_length_um,1.84005e+06
 photon_compressor_90mhz,bench_cycles,35344
 photon_compressor_90mhz,bench_lanes,8
 photon_compressor_90mhz,bench_pixels_per_cycle,1
-photon_compressor_90mhz,cell_area_um2,721354
+photon_compressor_90mhz,cell_area_um2,722103
 photon_compressor_90mhz,core_area_um2,4.22649e+06
 photon_compressor_90mhz,die_area_um2,4.37518e+06
-photon_compressor_90mhz,excepted_endpoints,9744
+photon_compressor_90mhz,excepted_endpoints,9968
 photon_compressor_90mhz,exceptions,26
-photon_compressor_90mhz,hold_slack_ns,0.098664
+photon_compressor_90mhz,hold_slack_ns,0.067971
 photon_compressor_90mhz,max_delays_ns,11.111
 photon_compressor_90mhz,multicycles,3
 photon_compressor_90mhz,period_ns,11.111
-photon_compressor_90mhz,power_mw,98.1622
-photon_compressor_90mhz,setup_slack_ns,0.11612
+photon_compressor_90mhz,power_mw,98.4242
+photon_compressor_90mhz,setup_slack_ns,0.123833
 photon_compressor_90mhz,sustained_throughput_ratio,1
-photon_compressor_90mhz,synth_cells,55313
-photon_compressor_90mhz,timed_endpoints,91646
-photon_compressor_90mhz,wire_length_um,3.02201e+06
+photon_compressor_90mhz,synth_cells,55398
+photon_compressor_90mhz,timed_endpoints,92150
+photon_compressor_90mhz,wire_length_um,3.01953e+06
 photon_compressor_budget,bench_cycles,68069
 photon_compressor_budget,bench_lanes,4
-photon_compressor_budget,bench_pixels_per_cycle,0.537956
+photon_compressor_budget,bench_pixels_per_cycle,0.5
 photon_compressor_budget,cell_area_um2,411233
 photon_compressor_budget,core_area_um2,4.22649e+06
 photon_compressor_budget,die_area_um2,4.37518e+06
@@ -49,7 +49,7 @@ photon_compressor_budget,multicycles,3
 photon_compressor_budget,period_ns,13.333
 photon_compressor_budget,power_mw,74.9249
 photon_compressor_budget,setup_slack_ns,0.374506
-photon_compressor_budget,sustained_throughput_ratio,1.07591
+photon_compressor_budget,sustained_throughput_ratio,1
 photon_compressor_budget,synth_cells,32383
 photon_compressor_budget,timed_endpoints,53501
 photon_compressor_budget,wire_length_um,1.92576e+06
