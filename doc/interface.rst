@@ -332,9 +332,10 @@ as a few, while ``BYTES`` and ``COUNTS`` still wrap. A field held at all ones no
 longer changes from copy to copy, so it sets no new ``STATUS`` bit once software
 has cleared its bit. After
 ``ctl_rst_n`` the counter registers read zero until the first copy arrives. The
-first copy after ``ctl_rst_n`` holds the counters as they were when the reset
-was asserted. The next one, within 16 ``ctl_clk`` cycles of the reset's end, is
-at most 64 core cycles old, and sets the ``STATUS`` bits of the fields that
+first copy after ``ctl_rst_n`` holds the counters as they were between 64 core
+cycles before the reset was asserted and four core cycles after it. The next
+one, within 16 ``ctl_clk`` cycles of the reset's end, is at most 64 core cycles
+old, and sets the ``STATUS`` bits of the fields that
 changed during the reset. After
 ``rst_n`` the counter registers keep the last copy until the next one, which
 holds the cleared counters. ``BYTES`` counts four bytes for each word sent.

@@ -595,9 +595,16 @@ domain cannot change a word while it is captured.
 A configuration write reaches the core within 64 core cycles of ``ctl_ack``, or
 within 64 core cycles of the end of a core reset. The counters seen at the
 register port are at most 64 core cycles old, except the first copy after
-``ctl_rst_n``, which holds the counters as they were when that reset was
-asserted. The core's request stays high through that reset, and its holding
-register loads only while request and acknowledge are low. The port captures
+``ctl_rst_n``, which holds the counters from between 64 core cycles before that
+reset was asserted and four core cycles after it. The core's holding register
+loads only while request and acknowledge are low, and the reset clears the
+acknowledge, so a core whose request is low loads it as soon as its
+synchroniser shows that and then keeps its request high through the reset: the
+acknowledge's two synchroniser flops show it low at the second core edge after
+the assertion, or the third if the first edge misses it, and the holding
+register loads at the next edge, within four core cycles. A core whose request
+is high at the assertion keeps the word that it loaded before, at most 64 core
+cycles old. The port captures
 the held word four ``ctl_clk`` edges after its reset synchroniser releases it,
 which is two edges after ``ctl_rst_n`` rises. The acknowledge's round trip and
 the next request then take nine more edges at most at 75 MHz (seven at 90 MHz,
