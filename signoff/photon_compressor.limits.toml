@@ -3,8 +3,9 @@
 kind = "block"
 kit = "sky130hd"
 
-# planned at 37,000 cells; this is the ceiling
-cells = 74000
+# planned at 37,000 cells; sign-off allows 1.5 times this setting, so the
+# ceiling is 74,000 synthesized cells
+cells = 49334
 
 [limits]
 ir_drop_pct = 3
