@@ -136,6 +136,29 @@ clock-drivers-selftest:
 	    echo "clock-drivers-selftest: PASS, the second driver of out_valid was caught"; \
 	else echo "clock-drivers-selftest: FAIL, exit $$status"; exit 1; fi
 
+# The latest register of a clock report that its pending row lists, against
+# the figure that the row gives
+CLOCK_LISTED = $(PYTHON) flow/clock_listed.py --pending $(PENDING) --key clock_report
+
+# The comparison must fail on a report later than the row's figure and on a
+# line that it cannot read, and pass a report at the figure
+CLOCK_LISTED_SELFTEST = $(BUILD)/clock_listed_selftest
+.PHONY: clock-listed-selftest
+clock-listed-selftest:
+	@mkdir -p $(CLOCK_LISTED_SELFTEST)
+	@printf '%s\n' 'clock_report   release 1.5: the latest clk register at 3.732 ns at the slow corner against 3.5 ns' \
+	    > $(CLOCK_LISTED_SELFTEST)/pending
+	@for late in 3.732:0 3.733:1; do \
+	  printf 'Clock report: clk      slow     registers 13482  min 1.857  mean 3.067  max %s ns  port registers  61\n' \
+	    $${late%%:*} > $(CLOCK_LISTED_SELFTEST)/clock_$${late%%:*}.rpt; \
+	  $(PYTHON) flow/clock_listed.py --pending $(CLOCK_LISTED_SELFTEST)/pending --report $(CLOCK_LISTED_SELFTEST)/clock_$${late%%:*}.rpt; \
+	  status=$$?; if [ $$status -ne $${late#*:} ]; then echo "clock-listed-selftest: FAIL, exit $$status at $${late%%:*} ns"; exit 1; fi; done
+	@{ cat $(CLOCK_LISTED_SELFTEST)/clock_3.732.rpt; echo 'garbled line'; } > $(CLOCK_LISTED_SELFTEST)/garbled.rpt
+	@out=$$($(PYTHON) flow/clock_listed.py --pending $(CLOCK_LISTED_SELFTEST)/pending --report $(CLOCK_LISTED_SELFTEST)/garbled.rpt); \
+	status=$$?; echo "$$out"; if [ $$status -eq 1 ] && echo "$$out" | grep -q 'line 2 not understood'; then \
+	    echo "clock-listed-selftest: PASS, the later register and the garbled line were caught"; \
+	else echo "clock-listed-selftest: FAIL, exit $$status on the garbled report"; exit 1; fi
+
 # Synthesis, global placement with the chains, and the floorplan checks
 ci-flow: $(LAYOUT_RESULTS)/3_3_place_gp.def $(LAYOUT_PLACED_NETLIST)
 	$(LAYOUT_CHECK) --def $< $(LAYOUT_CHECK_ARGS)
@@ -256,7 +279,7 @@ ci-function:
 
 ci-selftests:
 	$(MAKE) --no-print-directory offlist-selftest check-floorplan-selftest check-macros-selftest clock-drivers-selftest \
-	    reset-x reset-x-selftest
+	    clock-listed-selftest reset-x reset-x-selftest
 
 # The ECO's model checks and its bench on the patched copy
 .PHONY: ci-budget
@@ -791,16 +814,20 @@ speed-fingerprint:
 speed-fingerprint-check:
 	$(MAKE) --no-print-directory base-fingerprint-check $(SPEED_FINGERPRINT)
 
-# Project checks of the grade's layout: clock report, floorplan and scan check,
+# Project checks of the grade's layout: clock report (with the latest register
+# against the figure of its pending row while one lists it), floorplan and scan check,
 # off-list count, scan shift of every chain, the four-state reset run with the
 # grade's bench, the spare clusters, the revision bits and their nine ID runs,
 # the base fingerprint and the saturate long run
 SPEED_CHECKS_FAILED = $(SPEED)/checks.failed
 SPEED_CHECKS_OPEN = $(SPEED)/checks.open
 SPEED_NETLIST = $(SPEED_FINAL_DIR)/photon_compressor.v
+SPEED_CLOCK_SUMMARY = $(SPEED)/layout/reports/sky130hd/photon_compressor/base/7_eco_clock.rpt
 speed-checks: $(SPEED_DESIGN)
-	@rm -f $(SPEED_CHECKS_FAILED) $(SPEED_CHECKS_OPEN)
+	@rm -f $(SPEED_CHECKS_FAILED) $(SPEED_CHECKS_OPEN) $(SPEED_CLOCK_SUMMARY)
 	$(call listed_check,clock_report,$(SPEED_MAKE) clock-report STAGE=7_eco,$(SPEED_CHECKS_FAILED),$(SPEED_CHECKS_OPEN))
+	-@if grep -q '^clock_report[[:space:]]' $(PENDING); then \
+	    $(CLOCK_LISTED) --report $(SPEED_CLOCK_SUMMARY) || touch $(SPEED_CHECKS_FAILED); fi
 	-$(SPEED_MAKE) check-final || touch $(SPEED_CHECKS_FAILED)
 	-$(SPEED_MAKE) scan-shift SCAN_NETLIST=$(SPEED_NETLIST) || touch $(SPEED_CHECKS_FAILED)
 	-$(SPEED_MAKE) reset-x-netlist RESET_X_NETLIST=$(SPEED_NETLIST) RESET_X_DIR=$(SPEED)/reset_x \
