@@ -341,11 +341,15 @@ foreach net $spine_nets {
 # place of the tree builder's inverter pairs; more are split by x into groups
 # of at most that many, each behind one clkbuf_8 at its middle. That saves the
 # levels of a tree on the way to the latest registers. Only layouts that set
-# CLOCK_GATE_NET_FANOUT do this.
+# CLOCK_GATE_NET_FANOUT do this. With CLOCK_GATE_CLONES each further group is
+# driven by a copy of the gate instead, with the gate's own clock, enable and
+# test enable, so the group's gates sit one level nearer the lane feed; the
+# gate itself moves to the middle of the first group.
 set gate_nets_built {}
 if {[info exists ::env(CLOCK_GATE_NET_FANOUT)]} {
   set fanout $::env(CLOCK_GATE_NET_FANOUT)
   set gate_buffer [$db findMaster sky130_fd_sc_hd__clkbuf_8]
+  set clone_gates [expr {[info exists ::env(CLOCK_GATE_CLONES)] && $::env(CLOCK_GATE_CLONES)}]
   foreach iterm $gate_pins {
     set gate [$iterm getInst]
     set gclk_net [[$gate findITerm GCLK] getNet]
@@ -377,20 +381,45 @@ if {[info exists ::env(CLOCK_GATE_NET_FANOUT)]} {
       set xs [lsort -integer [lmap sink $group {lindex $sink 0}]]
       set ys [lsort -integer [lmap sink $group {lindex $sink 1}]]
       set middle [expr {[llength $group] / 2}]
-      set cell [place_cell $gate_buffer "clock_gate_net_${base}_$g" [lindex $xs $middle] [lindex $ys $middle]]
+      set x [lindex $xs $middle]
+      set y [lindex $ys $middle]
+      if {$clone_gates && $g == 0} {
+        # the gate itself keeps the first group, at its middle
+        set master [$gate getMaster]
+        $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        continue
+      }
+      if {$clone_gates} {
+        # a copy of the gate with the same clock, enable and test enable
+        set cell [place_cell [$gate getMaster] "[$gate getName]_copy_$g" $x $y]
+        foreach pin {CLK GATE SCE} {
+          set source [[$gate findITerm $pin] getNet]
+          set kept [$source isDoNotTouch]
+          $source setDoNotTouch 0
+          [$cell findITerm $pin] connect $source
+          $source setDoNotTouch $kept
+        }
+        set output GCLK
+      } else {
+        set cell [place_cell $gate_buffer "clock_gate_net_${base}_$g" $x $y]
+        [$cell findITerm A] connect $gclk_net
+        set output X
+      }
       set net [odb::dbNet_create $block "clock_gate_net_${base}_${g}_out"]
       foreach sink $group {
         set pin [lindex $sink 2]
         $pin disconnect
         $pin connect $net
       }
-      [$cell findITerm A] connect $gclk_net
-      [$cell findITerm X] connect $net
+      [$cell findITerm $output] connect $net
       $net setSigType CLOCK
-      lappend spine_cells $cell
+      if {!$clone_gates} {
+        lappend spine_cells $cell
+      }
       lappend spine_nets $net
     }
-    puts [format "Clock spine: %s drives %d clock gates through %d clkbuf_8" [$gate getName] [llength $sinks] $groups]
+    puts [format "Clock spine: %s drives %d clock gates through %d %s" [$gate getName] [llength $sinks] $groups \
+      [expr {$clone_gates ? "copies of itself, itself included" : "clkbuf_8"}]]
   }
   foreach name $gate_nets_built {
     set_dont_touch [get_nets $name]
