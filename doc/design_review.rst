@@ -552,18 +552,20 @@ section named is the specification's "Power recovery of the 90 MHz grade".
      - No gate sits below the FIFO or packer gate: the FIFO gate takes the
        push as its enable instead. The word gates below the context gate are
        the only new level.
-     - The project's clock report at the tree stage and routed: the latest
-       register is a context word at 3.826 ns routed, over 3.5 ns (open).
+     - The project's clock report at the tree stage and routed: the context
+       words arrive by 3.410 ns routed; the latest register is a coding
+       register of lane 5 at 3.534 ns, over 3.5 ns (open).
    * - P7
      - 64 word gates a lane on the lane feed would raise its load from 4 to
        67 gate pins.
      - high
-     - The word gates sit below the context gate, whose net is built without
-       the tree builder, through one clkbuf_8 per 16 word gates; the feed
-       keeps its four gate pins. No gate sits outside the lanes.
+     - The word gates sit below the context gate, in six groups of at most 11,
+       each driven by the context gate or a copy of it with the same inputs,
+       with no buffer or tree builder between; the feed drives nine gate pins
+       (the four gates and five copies). No gate sits outside the lanes.
      - The clock report at the tree and routed, and the clock path of the
-       latest register (feed 1.87, context gate 0.70, buffer 0.56, word gate
-       0.53 ns at the tree stage) in the record.
+       latest context word (feed 2.03, copy 0.83, word gate 0.54 ns, routed)
+       in ``runs/release_15_clock.rst``.
    * - P8
      - +0.2 ns of placed setup is too thin a floor for downsizing.
      - medium
@@ -583,7 +585,7 @@ section named is the specification's "Power recovery of the 90 MHz grade".
      - medium
      - The workload target is 115.0 mW and the dense run's 130.0 mW, goals of
        sign-off's power check.
-     - Sign-off ``power`` on both runs: 98.42 and 117.18 mW.
+     - Sign-off ``power`` on both runs: 98.77 and 117.44 mW.
    * - P6
      - The plan named a 150 ps clock slew without its corner.
      - low

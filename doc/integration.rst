@@ -356,9 +356,10 @@ Release 1.5, the grade's power recovery, replaces release 1.4 with the same
 outline, pins, macros, spine, port taps and constraints. Clock it at
 11.111 ns; the scan modes and ``ctl_clk`` stay at 40 ns. Take its views from
 ``build/speed_90mhz/handoff/`` (``make speed-handoff``, checked on the working
-build of ``bd5e036``). Its context-word registers sit one clock gate and one
-buffer deeper than release 1.4's registers, so its latest register arrives
-later; the mean moves by 0.17 ns.
+build of ``26096f5``). Its context-word registers sit one clock gate deeper
+than release 1.4's registers, below the lane's context gate or a copy of it;
+its latest register, a coding register, arrives 0.16 ns later than release
+1.4's and the mean 0.12 ns later.
 
 .. list-table:: Figures of release 1.5 from its clock report and slow-corner
    timing view, read by the rule of the table above
@@ -367,32 +368,32 @@ later; the mean moves by 0.17 ns.
    * - Figure
      - Release 1.5
    * - ``clk`` arrival at the slow corner, minimum, mean, maximum (ns)
-     - 1.857, 3.067, 3.826
+     - 1.869, 3.017, 3.534
    * - ``clk`` arrival at the fast corner, minimum, mean, maximum (ns)
-     - 0.688, 1.112, 1.354
+     - 0.694, 1.094, 1.278
    * - ``ctl_clk`` arrival at the slow corner, minimum, mean, maximum (ns)
-     - 0.998, 1.059, 1.122
+     - 1.000, 1.060, 1.122
    * - Port registers from the mean, slow corner (ns)
-     - +0.059
+     - -0.072
    * - ``pix_data[0]`` setup, hold
-     - -1.425, 1.989
+     - -1.424, 1.988
    * - ``pix_ready`` clock to output
-     - 4.180
+     - 4.165
    * - ``out_data[0]`` clock to output
-     - 4.230
+     - 4.233
    * - ``out_valid`` clock to output
-     - 4.492
+     - 4.451
    * - ``out_ready`` setup, hold
-     - 0.694, 1.937
+     - 0.589, 2.158
    * - ``ctl_req`` setup, hold (``ctl_clk``)
-     - 0.192, 0.324
+     - 0.168, 0.353
    * - ``ctl_ack`` clock to output (``ctl_clk``)
-     - 2.135
+     - 2.142
 
 Every port of release 1.5 meets the budgets of the interface specification at
-11.111 ns; sign-off's slowest stream output, ``out_last``, has +2.08 ns of
-slack at the slow corner. Release 1.5 draws 98.4 mW on the workload and
-117.2 mW on the dense run (section Power).
+11.111 ns; sign-off's slowest stream output, ``out_last``, has +2.02 ns of
+slack at the slow corner. Release 1.5 draws 98.8 mW on the workload and
+117.4 mW on the dense run (section Power).
 
 Hand-off views
 --------------
@@ -741,10 +742,10 @@ the supply with either activity, so it leaves your grid the same share. The
 the dense run at 11.111 ns, with the SRAMs estimated at 6.0 and 8.4 mW each, and
 reads 1.50% on ``VDD`` and 1.35% on ``VSS`` with either activity (27 mV at
 ``u_segment1``), which leaves your grid 1.5%. Release 1.5, its power recovery, draws
-98.4 mW on the workload and 117.2 mW on the dense run with the same SRAM
+98.8 mW on the workload and 117.4 mW on the dense run with the same SRAM
 estimates, and reads 1.50% on the workload and on the dense run, so it leaves
-your grid the same 1.5%; budget four channels of release 1.5 at 394 mW on the
-workload and 469 mW with every lane coding. If your straps cannot run on those rows, run the block's
+your grid the same 1.5%; budget four channels of release 1.5 at 395 mW on the
+workload and 470 mW with every lane coding. If your straps cannot run on those rows, run the block's
 drop analysis again with your positions.
 
 Neighbours

@@ -686,7 +686,13 @@ Closed in each release
 
 Closed in release 1.5:
 
-* Power of the 90 MHz grade at 98.42 mW on the workload and 117.18 mW on the
+* Release 1.5's context words arrive by 3.410 ns at the slow corner, each
+  group of at most 11 word gates behind a copy of its lane's context gate, and
+  the latest register moved from 3.826 to 3.534 ns, still over 3.5 ns and
+  listed (``runs/release_15_clock.rst``); the grade's clock check fails on a
+  layout whose latest register is later than the figure that its pending row
+  gives.
+* Power of the 90 MHz grade at 98.77 mW on the workload and 117.44 mW on the
   dense run, from 137.3 and 143.4 mW, with the breakdown by unit and group
   before and after (``runs/power_recovery.rst``).
 * An empty plane's result that waits for the lane's earlier result, so a stop

@@ -1760,7 +1760,8 @@ Gates by group
      - a word gate, ``clock_gate`` (sdlclkp_4), below the context gate
      - the clear at a pass's first decision, or the registered write valid
        with the registered write label equal to the word
-     - ``scan_en``; the context gate through one clkbuf_8 per 16 word gates
+     - ``scan_en``; the lane feed through the context gate or one of its five
+       copies, one for each group of at most 11 word gates
 
 Each word takes the cleared or the written value, with no hold multiplexer.
 The context read-modify-write stays one cycle: the read of a context for the
@@ -1768,9 +1769,18 @@ next decision takes the write register's value when the labels match (the
 bypass), as before; the word gates change only when a written value lands in
 its word, one cycle after it leaves the coding stage. The word gate's enable is
 decoded from the write register, which is launched on the coder gate's clock,
-and meets the gate's setup at its own clock edge, one context-gate and one
-buffer delay before the word registers' edge; sign-off times it in the
-functional and capture modes with the coder loop.
+and meets the gate's setup at the gate's own clock edge, which comes from the
+lane feed through the context gate or a copy of it, one word-gate delay before
+the word registers' edge; sign-off times it in the functional and capture
+modes with the coder loop.
+
+The layout splits each lane's 64 word gates by x into six groups of at most 11
+and drives each group from a copy of the context gate at its middle, with the
+context gate's clock, enable and test enable (the context gate itself drives
+the first group). A copy is the same cell on the same inputs, so its clock is
+the context gate's; sign-off's equivalence check proves the routed netlist
+equal to the synthesized one. No buffer or tree builder sits between the lane
+feed and the word gates.
 
 Empty planes
 ~~~~~~~~~~~~
@@ -1800,14 +1810,15 @@ Timing and latency
 The stream is unchanged, and no output word comes later than in release 1.4:
 a stopped lane no longer writes its segment or closing word, so the other
 lanes wait less at the segment buffer and packets start up to a few cycles
-earlier on the workload (the record gives each run). The context words are the
-latest registers: 3.826 ns routed at the slow corner, over the 3.5 ns aim
+earlier on the workload (the record gives each run). The context words arrive
+by 3.410 ns routed at the slow corner; the latest registers are lane 5's
+coding registers below its coder gate's tree, at 3.534 ns, over the 3.5 ns aim
 (`Known limitations`_).
 
 Figures
 ~~~~~~~
 
-98.42 mW on the workload and 117.18 mW on the dense run (release 1.4: 137.3 and
+98.77 mW on the workload and 117.44 mW on the dense run (release 1.4: 137.3 and
 143.4 mW); the lanes 21.1 and 37.8 mW. The rest of release 1.5's figures are in
 the README and the sign-off record.
 
@@ -1963,18 +1974,22 @@ The full-rate derivative has the following known limitations.
 
 Release 1.5 has the following known limitations.
 
-* Its latest registers, the context words behind their word gates, arrive at
-  3.826 ns at the slow corner on the routed layout, 326 ps over the 3.5 ns aim
-  (the mean, 3.067 ns, is within the goal on ``clock_latency_ns``). Five
-  layouts with the word gates, the FIFO gates and their trees arranged in
-  different ways all missed it (``runs/power_recovery.rst``): two gate levels
-  below the lane feed, which arrives at 1.87 ns, cost at least 1.2 ns at the
-  slow corner. The project's clock report fails on it, a miss listed in
-  ``tb/pending`` as ``clock_report``.
+* Its latest registers, lane 5's coding registers below the tree of its coder
+  gate, arrive at 3.534 ns at the slow corner on the routed layout, 34 ps over
+  the 3.5 ns aim (the mean, 3.017 ns, is within the goal on
+  ``clock_latency_ns``). Its feed reaches the coder gate at 2.02 ns, as the
+  other lanes' feeds reach theirs, and the gate and its tree take 1.52 ns: the
+  gate's 303 registers reach from the lane's context words to its coder,
+  663 um apart in x (430 um in lane 1), and the tree builder spends a
+  ``clkbuf_4`` level (0.43 ns) on the way to the farthest. The layouts tried
+  are in ``runs/release_15_clock.rst``. The
+  project's clock report fails on it, a miss listed in ``tb/pending`` as
+  ``clock_report``, and fails outright if a layout puts it later than the
+  figure listed there.
 * Like every release, it drives each clock spine stage after the first with
   three ``clkinv_8`` in parallel and each lane feed with two, above the clock
   tree's drive limit of 8 (`Clock tree`_).
-* The spine's third stage drives the lane feeds with a 1.09 ns edge at the
+* The spine's third stage drives the lane feeds with a 1.11 ns edge at the
   slow corner, as in release 1.4 (1.05 ns), above the 0.21 ns aim, which the
   trees below the gates keep.
 * Packets start earlier than in release 1.4 in most runs (never later), so

@@ -16,7 +16,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config_full_rate.mk
 # buffer and no tree builder between the lane feed and the word gates. A copy
 # takes about 0.8 ns into 11 gates, and the word registers arrive by 3.41 ns.
 # The latest registers are then lane 5's coding registers below its coder
-# gate's tree, at 3.53 ns routed: lane 5 lies along the south edge, farthest
-# from the spine.
+# gate's tree, at 3.53 ns routed, whose registers lie 663 um apart in x.
 export CLOCK_GATE_NET_FANOUT = 11
 export CLOCK_GATE_CLONES = 1

@@ -347,3 +347,28 @@ near an SRAM rests on its typical-only view.
      - 0
      - 722,103 (1.5)
      - ``release_15_relayout.rst``
+   * - Release 1.5, clock below the lane feeds: six layouts (copies of the
+       context gate kept)
+     - working trees on ``288518e`` and ``26096f5``
+     - routed; latest register 4.053, 3.836, 3.596, 3.537, 3.534 and 3.668 ns
+     - +0.186 (kept, routed repair)
+     - 0
+     - +0.062 (kept, routed repair)
+     - 0
+     -
+     -
+     - ``release_15_clock.rst``
+   * - Release 1.5 with the context gates' copies, record run of every
+       release, clean checkout
+     - ``26096f5``
+     - full sign-off of releases 1.0, 1.1, 1.3, 1.3.1 and 1.5 with their project
+       checks (each ``SIGNOFF OPEN`` on the listed clock drivers; the grade's
+       clock report failed on the latest register, 3.534 ns, listed, and no
+       later than the row's figure)
+     - +0.196 (1.5)
+     - 0
+     - +0.052 (1.5)
+     -
+     - 0
+     - 720,795 (1.5)
+     - ``release_15_clock.rst``

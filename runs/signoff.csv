@@ -20,21 +20,21 @@ photon_compressor,wire_length_um,1.84005e+06
 photon_compressor_90mhz,bench_cycles,35344
 photon_compressor_90mhz,bench_lanes,8
 photon_compressor_90mhz,bench_pixels_per_cycle,1
-photon_compressor_90mhz,cell_area_um2,722103
+photon_compressor_90mhz,cell_area_um2,720795
 photon_compressor_90mhz,core_area_um2,4.22649e+06
 photon_compressor_90mhz,die_area_um2,4.37518e+06
 photon_compressor_90mhz,excepted_endpoints,9968
 photon_compressor_90mhz,exceptions,26
-photon_compressor_90mhz,hold_slack_ns,0.067971
+photon_compressor_90mhz,hold_slack_ns,0.052404
 photon_compressor_90mhz,max_delays_ns,11.111
 photon_compressor_90mhz,multicycles,3
 photon_compressor_90mhz,period_ns,11.111
-photon_compressor_90mhz,power_mw,98.4242
-photon_compressor_90mhz,setup_slack_ns,0.123833
+photon_compressor_90mhz,power_mw,98.7746
+photon_compressor_90mhz,setup_slack_ns,0.19649
 photon_compressor_90mhz,sustained_throughput_ratio,1
 photon_compressor_90mhz,synth_cells,55398
-photon_compressor_90mhz,timed_endpoints,92150
-photon_compressor_90mhz,wire_length_um,3.01953e+06
+photon_compressor_90mhz,timed_endpoints,92270
+photon_compressor_90mhz,wire_length_um,3.02472e+06
 photon_compressor_budget,bench_cycles,68069
 photon_compressor_budget,bench_lanes,4
 photon_compressor_budget,bench_pixels_per_cycle,0.5
