@@ -356,7 +356,7 @@ Release 1.5, the grade's power recovery, replaces release 1.4 with the same
 outline, pins, macros, spine, port taps and constraints. Clock it at
 11.111 ns; the scan modes and ``ctl_clk`` stay at 40 ns. Take its views from
 ``build/speed_90mhz/handoff/`` (``make speed-handoff``, checked on the working
-build of ``26096f5``). Its context-word registers sit one clock gate deeper
+build of ``310f357``). Its context-word registers sit one clock gate deeper
 than release 1.4's registers, below the lane's context gate or a copy of it;
 its latest register, a coding register, arrives 0.16 ns later than release
 1.4's and the mean 0.12 ns later.
