@@ -4,8 +4,8 @@ kind = "block"
 kit = "sky130hd"
 
 # planned at 37,000 cells; sign-off allows 1.5 times this setting, so the
-# ceiling is 74,000 synthesized cells
-cells = 49334
+# ceiling is 55,500 synthesized cells
+cells = 37000
 
 [limits]
 ir_drop_pct = 3
@@ -79,6 +79,12 @@ output_ns = [0.0, 20.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 30
 against = "mean"
+
+# core-clock insertion delay, the mean arrival at the registers; the latest
+# register is the project's own clock report
+[[goal]]
+figure = "clock_latency_ns"
+max = 3.5
 
 # sustained throughput of LANES/8 pixels per cycle over 16 stripes
 [[goal]]

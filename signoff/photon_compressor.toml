@@ -77,10 +77,6 @@ defines = ["PHOTON_COMPRESSOR_LANES=8"]
 timescale = "1ns/1ps"
 plusargs = ["+test=r2", "+test=r3", "+test=gaps +seed=4"]
 
-[[goal]]
-figure = "clock_latency_ns"
-max = 3.5
-
 # Feed points where the chip's met5 straps cross the block's met4 straps,
 # written by flow/power_sources.tcl when the grid is built
 [power]

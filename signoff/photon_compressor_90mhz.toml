@@ -102,10 +102,6 @@ defines = ["PHOTON_COMPRESSOR_LANES=8"]
 timescale = "1ns/1ps"
 plusargs = ["+test=stop +out_hold_cycles=12000 +pix_idle_period=2048 +pix_idle_offset=2047"]
 
-[[goal]]
-figure = "clock_latency_ns"
-max = 3.5
-
 # A context word's clock gate enable stuck at 0 corrupts the stream, and the
 # main bench must see it, since capture goes through the functional enable
 [[fault]]

@@ -80,6 +80,12 @@ driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 30
 against = "mean"
 
+# core-clock insertion delay, the mean arrival at the registers; the latest
+# register is the project's own clock report
+[[goal]]
+figure = "clock_latency_ns"
+max = 3.5
+
 # sustained throughput of LANES/8 pixels per cycle over 16 stripes
 [[goal]]
 figure = "sustained_throughput_ratio"

@@ -79,10 +79,6 @@ defines = ["PHOTON_COMPRESSOR_LANES=8"]
 timescale = "1ns/1ps"
 plusargs = ["+test=dense", "+test=dense +seed=5 +pix_gap=80 +out_gap=20"]
 
-[[goal]]
-figure = "clock_latency_ns"
-max = 3.5
-
 # The outline, pins and pin order of the four-lane channel
 [frozen]
 start = "$build/final/photon_compressor.def"

@@ -87,10 +87,6 @@ defines = ["PHOTON_COMPRESSOR_LANES=8"]
 timescale = "1ns/1ps"
 plusargs = ["+test=saturate"]
 
-[[goal]]
-figure = "clock_latency_ns"
-max = 3.5
-
 # The ECO's own figures: no cell added, removed, moved or resized, and the
 # nets that the stage routed again
 [[goal]]
