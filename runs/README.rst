@@ -372,3 +372,17 @@ near an SRAM rests on its typical-only view.
      - 0
      - 720,795 (1.5)
      - ``release_15_clock.rst``
+   * - Record run of every release on the locked limits of 37,000 cells and
+       the 3.5 ns goal on ``clock_latency_ns``, clean checkout
+     - ``b23e611``
+     - full sign-off of releases 1.0, 1.1, 1.3, 1.3.1 and 1.5 with their project
+       checks (each ``SIGNOFF OPEN`` on the listed clock drivers; sizes of 1.0
+       and 1.1 32,351 and 32,373 of 55,500; the grade's clock report failed on
+       the latest register, 3.534 ns, listed; routed DEFs as ``26096f5``'s)
+     - +0.196 (1.5)
+     - 0
+     - +0.052 (1.5)
+     -
+     - 0
+     - 720,795 (1.5)
+     - ``limits_record.rst``
